@@ -102,7 +102,12 @@ high, and that nibble is the most significant nibble of the first word. Every
 eight nibbles form one 32-bit word, most significant nibble first, so a word
 takes 80 ns. The frame ends at the first nibble at which ``link<f>_frame`` is
 sampled low; an incomplete last word is discarded. Between frames
-``link<f>_frame`` stays low for at least two nibbles.
+``link<f>_frame`` stays low for at least two nibbles. A front end starts
+``link<f>_clk`` at least eight periods before the first nibble of a frame,
+with ``link<f>_frame`` low, and may stop it eight periods after a frame ends.
+A receiver starts a frame only at a rising edge of ``link<f>_frame`` that
+follows a low sample taken after its own reset ended, so a receiver released
+in the middle of a frame waits for the next one.
 
 2.2 Link words
 --------------
@@ -331,7 +336,10 @@ idles.
 
 The data path takes one hit per core cycle. Four complete frames of 512
 words each (a header, 510 hits and a trailer) are read in under 2,600 cycles,
-counted from the first hit-buffer read to the last. ``DRAIN_CYCLES`` holds
+counted from the first hit-buffer read to the last, when the clusters have
+three pixels on average. Records are 48 bits, so smaller clusters give more
+output words than the output link's 650 words in that time and the FIFO
+can fill; the reads then follow the link's pace. ``DRAIN_CYCLES`` holds
 that count for the last drain. The output FIFO stalls the reads when full and
 never drops data.
 
@@ -380,8 +388,8 @@ short. A read has no side effect.
    Value    Meaning
    ======== ==============================================================
    ``A1``   done
-   ``A2``   refused: the memory or BIST command was refused because a
-            drain or a BIST run is in progress
+   ``A2``   refused: a memory command was refused because a drain or a
+            BIST run is in progress
    ``A4``   error: no register at the address, a write to a read-only
             register, or a BIST start refused by its interlock
    ``A8``   no answer from the core domain
@@ -394,7 +402,9 @@ short. A read has no side effect.
 The SPI port is held in reset while ``spi_cs_n`` is high or ``rst_n`` is low.
 After ``rst_n`` rises it stays in reset until the core has seen ``spi_cs_n``
 high, so an access that was under way when ``rst_n`` rose is ignored up to
-its end. The first access after that works normally.
+its end. The first access after that works normally. The port is ready
+for an access that starts 100 ns after ``rst_n`` rises with ``spi_cs_n``
+high.
 
 5 Registers
 ===========
@@ -509,8 +519,9 @@ read pointers and its reader state. While it is set the receiver ignores its
 pins and the reader skips the lane. A frame of that lane that is being read
 is closed with an output trailer carrying the lane-reset flag. When the bit
 is cleared, the link side leaves reset first and the core side after it,
-and ``STATUS.LANE_READY`` bit f rises; a frame whose first nibble comes after
-that is received. A lane in reset at the start of a drain has no frame in it.
+and ``STATUS.LANE_READY`` bit f rises. The link side needs two edges of
+``link<f>_clk`` to leave reset, so the bit rises only while the link clock
+runs. A frame whose frame strobe rises after that is received. A lane in reset at the start of a drain has no frame in it.
 
 The SPI port's reset is described in section 4.3.
 
