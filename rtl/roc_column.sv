@@ -1,0 +1,1152 @@
+// ----------------------------------------------------------------------------
+// roc_column.sv  Hit queue and column labelling step
+// ----------------------------------------------------------------------------
+module roc_column #(
+  parameter int ACC_COUNT    = 16,
+  parameter int RECORD_DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  // calibrated items
+  input  logic        cal_item_valid,
+  input  logic [1:0]  cal_item_kind,
+  input  logic [1:0]  cal_item_lane,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] cal_item_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0] cal_item_charge,
+  output logic [7:0]  queue_space,
+  // output side
+  input  logic [9:0]  fifo_space,
+  input  logic        frame_done,
+  input  logic        record_free,
+  output logic        drop_order,
+  output logic        drop_cluster,
+  // accumulator stream
+  output logic        acc_hit_valid,
+  output logic [4:0]  acc_hit_index,
+  output logic [6:0]  acc_hit_row,
+  output logic [6:0]  acc_hit_column,
+  output logic [15:0] acc_hit_charge,
+  output logic [9:0]  acc_hit_time,
+  output logic        acc_op_valid,
+  output logic [1:0]  acc_op_kind,
+  output logic [4:0]  acc_op_source,
+  output logic [4:0]  acc_op_target,
+  output logic [27:0] acc_op_info
+);
+
+  localparam int ROWS        = 128;
+  localparam int QUEUE_DEPTH = 144;
+  localparam int SLOTS       = 4;
+
+  // Row codes in the label registers
+  localparam logic [4:0] CODE_EMPTY    = 5'd31;
+  localparam logic [4:0] CODE_OCCUPIED = 5'd30;
+  localparam logic [4:0] CODE_DROPPED  = 5'd29;
+
+  localparam logic [1:0] KIND_HIT   = 2'd0;
+  localparam logic [1:0] KIND_START = 2'd1;
+  localparam logic [1:0] KIND_END   = 2'd2;
+
+  localparam logic [1:0] OP_FOLD  = 2'd0;
+  localparam logic [1:0] OP_CLOSE = 2'd1;
+  localparam logic [1:0] OP_START = 2'd2;
+  localparam logic [1:0] OP_END   = 2'd3;
+
+  // Words that items already taken from the queue can still write: a record
+  // for every accumulator and every record credit, eight skip records and a
+  // header, trailer, padding and CRC word for each of two frames in flight,
+  // plus four words written but not yet counted in fifo_space.
+  localparam int RESERVE = (3 * (ACC_COUNT + RECORD_DEPTH + 16) + 1) / 2 + 8 + 4;
+
+  localparam logic [ACC_COUNT-1:0] ALL_FREE = '1;
+
+  // Lowest set bit of an accumulator mask
+  function automatic logic [4:0] lowest_index(input logic [ACC_COUNT-1:0] mask);
+    logic [4:0] index;
+    index = 5'd0;
+    for (int bit_index = ACC_COUNT - 1; bit_index >= 0; bit_index--) begin
+      if (mask[bit_index]) begin
+        index = 5'(bit_index);
+      end
+    end
+    return index;
+  endfunction
+
+  // One-hot accumulator mask of an index
+  function automatic logic [ACC_COUNT-1:0] acc_bit(input logic [4:0] index);
+    logic [ACC_COUNT-1:0] mask;
+    mask = '0;
+    for (int bit_index = 0; bit_index < ACC_COUNT; bit_index++) begin
+      if (index == 5'(bit_index)) begin
+        mask[bit_index] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [7:0] queue_next(input logic [7:0] pointer);
+    return (pointer == 8'(QUEUE_DEPTH - 1)) ? 8'd0 : pointer + 8'd1;
+  endfunction
+
+  // Pointers stay below the depth; the bound only keeps reads inside the array
+  function automatic logic [7:0] queue_index(input logic [7:0] pointer);
+    return (pointer < 8'(QUEUE_DEPTH)) ? pointer : 8'd0;
+  endfunction
+
+  // ===========================================================================
+  // Hit queue
+  // ===========================================================================
+
+  // Position part: kind, column, row (a frame marker keeps its lane in the
+  // low bits). Payload part: charge and time, or the marker's other fields.
+  // The builder reads only the position part.
+  logic [15:0] queue_position [QUEUE_DEPTH];
+  logic [25:0] queue_payload  [QUEUE_DEPTH];
+  logic [7:0]  write_pointer;
+  logic [7:0]  build_pointer;
+  logic [7:0]  take_pointer;
+  logic [7:0]  queue_count;
+  logic [7:0]  build_count;
+
+  logic        write_enable;
+  logic [15:0] write_position;
+  logic [25:0] write_payload;
+  logic        build_advance;
+  logic        take_advance;
+
+  // Order check on the way in
+  logic [6:0] write_column;
+  logic       write_has_column;
+  logic       order_flag;
+  logic [6:0] item_column;
+  logic       order_violation;
+
+  assign item_column     = cal_item_data[27:21];
+  assign order_violation = cal_item_valid && (cal_item_kind == KIND_HIT)
+                        && write_has_column && (item_column < write_column);
+
+  always_comb begin
+    write_enable   = 1'b0;
+    write_position = '0;
+    write_payload  = '0;
+    if (cal_item_valid) begin
+      case (cal_item_kind)
+        KIND_HIT: begin
+          write_enable   = !order_violation;
+          write_position = {KIND_HIT, item_column, cal_item_data[20:14]};
+          write_payload  = {cal_item_charge, cal_item_data[9:0]};
+        end
+        KIND_START: begin
+          write_enable   = 1'b1;
+          write_position = {KIND_START, 12'd0, cal_item_lane};
+          write_payload  = cal_item_data[25:0];
+        end
+        KIND_END: begin
+          write_enable   = 1'b1;
+          write_position = {KIND_END, 12'd0, cal_item_lane};
+          write_payload  = {cal_item_data[25:23], 1'b0, order_flag || order_violation, cal_item_data[20], 20'd0};
+        end
+        default: begin
+          write_enable = 1'b0;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_enable) begin
+      queue_position[write_pointer] <= write_position;
+      queue_payload[write_pointer]  <= write_payload;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer    <= 8'd0;
+      write_column     <= 7'd0;
+      write_has_column <= 1'b0;
+      order_flag       <= 1'b0;
+      drop_order       <= 1'b0;
+    end else begin
+      drop_order <= order_violation;
+      if (write_enable) begin
+        write_pointer <= queue_next(write_pointer);
+      end
+      if (cal_item_valid && cal_item_kind == KIND_START) begin
+        write_has_column <= 1'b0;
+        order_flag       <= 1'b0;
+      end else if (write_enable && cal_item_kind == KIND_HIT) begin
+        write_has_column <= 1'b1;
+        write_column     <= item_column;
+      end
+      if (order_violation) begin
+        order_flag <= 1'b1;
+      end
+    end
+  end
+
+  // Free entries are counted from the accumulators' pointer
+  logic [7:0] queue_count_next;
+
+  assign queue_count_next = queue_count + {7'd0, write_enable} - {7'd0, take_advance};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= 8'd0;
+      build_count <= 8'd0;
+      queue_space <= 8'(QUEUE_DEPTH);
+    end else begin
+      queue_count <= queue_count_next;
+      build_count <= build_count + {7'd0, write_enable} - {7'd0, build_advance};
+      queue_space <= 8'(QUEUE_DEPTH) - queue_count_next;
+    end
+  end
+
+  // ===========================================================================
+  // Label registers
+  // ===========================================================================
+
+  // Four column registers rotate between the builder, the step and the
+  // accumulators. Each row holds a code: empty, occupied, dropped, or the
+  // accumulator index that the step gave it.
+  logic [4:0] slot_code [SLOTS][ROWS];
+
+  logic [2:0] allocate_count;
+  logic [2:0] complete_count;
+  logic [2:0] step_count;
+  logic [2:0] release_count;
+  logic [SLOTS-1:0] slot_gap;
+
+  // ===========================================================================
+  // Occupancy builder
+  // ===========================================================================
+
+  // The builder reads the queue through its own pointer, ahead of the
+  // accumulators. With four registers, a busy column followed by sparse
+  // columns can want a fifth while the accumulators still label the busy
+  // column; the builder then waits for a free register. Free entries are
+  // counted from the accumulators' pointer, so the reader's credit already
+  // covers the entries that the builder holds back.
+  localparam logic [1:0] EVENT_START  = 2'd1;
+  localparam logic [1:0] EVENT_COLUMN = 2'd2;
+  localparam logic [1:0] EVENT_END    = 2'd3;
+
+  logic [15:0] build_entry;
+  logic [1:0]  build_kind;
+  logic [6:0]  build_column;
+  logic [6:0]  build_row;
+  logic        build_valid;
+
+  logic        build_in_column;
+  logic [6:0]  build_current;
+  logic        slot_free;
+  logic [2:0]  slots_used;
+
+  logic [1:0]  event_store [8];
+  logic [3:0]  event_write;
+  logic [3:0]  event_read;
+  logic        event_space;
+  logic        event_push;
+  logic [1:0]  event_push_kind;
+  logic        event_ready;
+  logic [1:0]  event_kind;
+
+  logic        build_allocate;
+  logic        build_set;
+  logic        build_gap;
+  logic        build_leave;
+
+  assign build_entry  = queue_position[queue_index(build_pointer)];
+  assign build_kind   = build_entry[15:14];
+  assign build_column = build_entry[13:7];
+  assign build_row    = build_entry[6:0];
+  assign build_valid  = (build_count != 8'd0);
+
+  assign slots_used  = allocate_count - release_count;
+  assign slot_free   = (slots_used != 3'd4);
+  assign event_space = ((event_write - event_read) != 4'd8);
+
+  always_comb begin
+    build_advance   = 1'b0;
+    build_allocate  = 1'b0;
+    build_set       = 1'b0;
+    build_gap       = 1'b0;
+    build_leave     = 1'b0;
+    event_push      = 1'b0;
+    event_push_kind = EVENT_COLUMN;
+    if (build_valid) begin
+      case (build_kind)
+        KIND_START: begin
+          if (event_space) begin
+            event_push      = 1'b1;
+            event_push_kind = EVENT_START;
+            build_advance   = 1'b1;
+          end
+        end
+        KIND_END: begin
+          // The last column is handed over first, the frame end a cycle later
+          if (event_space) begin
+            event_push = 1'b1;
+            if (build_in_column) begin
+              event_push_kind = EVENT_COLUMN;
+              build_leave     = 1'b1;
+            end else begin
+              event_push_kind = EVENT_END;
+              build_advance   = 1'b1;
+            end
+          end
+        end
+        default: begin
+          if (build_in_column && build_column == build_current) begin
+            build_set     = 1'b1;
+            build_advance = 1'b1;
+          end else if (slot_free && (!build_in_column || event_space)) begin
+            event_push     = build_in_column;
+            build_allocate = 1'b1;
+            build_gap      = !build_in_column || (build_column != build_current + 7'd1);
+            build_advance  = 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      build_pointer   <= 8'd0;
+      build_in_column <= 1'b0;
+      build_current   <= 7'd0;
+      allocate_count  <= 3'd0;
+      complete_count  <= 3'd0;
+      slot_gap        <= '0;
+      event_write     <= 4'd0;
+    end else begin
+      if (build_advance) begin
+        build_pointer <= queue_next(build_pointer);
+      end
+      if (build_leave || (build_advance && build_kind == KIND_START)) begin
+        build_in_column <= 1'b0;
+      end
+      if (build_allocate) begin
+        build_in_column                    <= 1'b1;
+        build_current                      <= build_column;
+        allocate_count                     <= allocate_count + 3'd1;
+        slot_gap[allocate_count[1:0]]      <= build_gap;
+      end
+      if (event_push) begin
+        event_write <= event_write + 4'd1;
+      end
+      if (event_push && event_push_kind == EVENT_COLUMN) begin
+        complete_count <= complete_count + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_push) begin
+      event_store[event_write[2:0]] <= event_push_kind;
+    end
+  end
+
+  assign event_ready = (event_write != event_read);
+  assign event_kind  = event_store[event_read[2:0]];
+
+  // ===========================================================================
+  // Column step
+  // ===========================================================================
+
+  // The previous column's labels, which merges rewrite in place. Two copies
+  // alternate: each step cycle writes its labels into the spare copy, and a
+  // step without a merge only swaps the copies, so that no wide enable hangs
+  // on the merge decision.
+  logic [4:0] window_a [ROWS];
+  logic [4:0] window_b [ROWS];
+  logic       window_select;
+  logic [4:0] window_code [ROWS];
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      window_code[row] = window_select ? window_b[row] : window_a[row];
+    end
+  end
+
+  logic [1:0]      step_slot;
+  logic [2:0]      plan_index;
+  logic            plan_load;
+  logic [1:0]      plan_slot;
+  logic            plan_gap_next;
+  logic [ROWS-1:0] plan_occupied_next;
+  logic [ROWS-1:0] plan_previous_next;
+  logic [ROWS-1:0] plan_window_next;
+  logic [ROWS-1:0] plan_touched_next;
+  logic [ROWS-1:0] plan_link_next;
+  logic [ROWS-1:0] plan_attached_next;
+
+  logic            plan_valid;
+  logic            step_final;
+  logic            step_gap;
+  logic [ROWS-1:0] current_occupied;
+  logic [ROWS-1:0] touched;
+  logic [ROWS-1:0] link;
+  logic [ROWS-1:0] zone_touched;
+  logic [ROWS-1:0] source_real;
+  logic [ROWS-1:0] run_start;
+  logic            step_complete;
+
+  assign step_slot = step_count[1:0];
+
+  // Plan: a column's runs, touch window and zones are registered a cycle
+  // ahead of its step, so that only inheritance and merge stay in the loop.
+  // The previous column's occupancy is still in the plan register then.
+  assign plan_index = plan_valid ? step_count + 3'd1 : step_count;
+  assign plan_load  = (!plan_valid || step_complete) && (complete_count != plan_index);
+  assign plan_slot  = plan_index[1:0];
+  assign plan_gap_next = slot_gap[plan_slot];
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      plan_occupied_next[row] = (slot_code[plan_slot][row] != CODE_EMPTY);
+      plan_previous_next[row] = current_occupied[row] && !plan_gap_next;
+    end
+    for (int row = 0; row < ROWS; row++) begin
+      plan_window_next[row]  = plan_occupied_next[row]
+                             | ((row > 0) ? plan_occupied_next[(row > 0) ? row - 1 : 0] : 1'b0)
+                             | ((row < ROWS - 1) ? plan_occupied_next[(row < ROWS - 1) ? row + 1 : 0] : 1'b0);
+      plan_touched_next[row] = plan_previous_next[row] && plan_window_next[row];
+    end
+    // A window row between two runs one row apart joins them only if occupied
+    for (int row = 0; row < ROWS - 1; row++) begin
+      plan_link_next[row] = plan_occupied_next[row]
+                          | (plan_occupied_next[row+1]
+                             & (((row == 0) || !plan_occupied_next[(row > 0) ? row - 1 : 0])
+                                | plan_previous_next[row]));
+    end
+    plan_link_next[ROWS-1] = 1'b0;
+  end
+
+  // Rows whose zone touches the previous column at all
+  logic [ROWS-1:0] attach_forward_join;
+  logic [ROWS-1:0] attach_backward_in;
+  logic [ROWS-1:0] attach_backward_join;
+  logic [ROWS-1:0] attach_forward;
+  logic [ROWS-1:0] attach_backward;
+
+  // The attach scans use the flag channel alone
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ROWS-1:0] attach_forward_value;
+  logic [ROWS-1:0] attach_backward_value;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      attach_forward_join[row]       = (row > 0) ? plan_link_next[(row > 0) ? row - 1 : 0] : 1'b0;
+      attach_backward_in[ROWS-1-row] = plan_touched_next[row];
+      attach_backward_join[ROWS-1-row] = plan_link_next[row];
+    end
+  end
+
+  roc_segment_scan #(
+    .ROWS  (ROWS),
+    .WIDTH (1)
+  ) u_attach_forward (
+    .value_in  ('0),
+    .valid_in  (plan_touched_next),
+    .join_in   (attach_forward_join),
+    .value_out (attach_forward_value),
+    .valid_out (attach_forward)
+  );
+
+  roc_segment_scan #(
+    .ROWS  (ROWS),
+    .WIDTH (1)
+  ) u_attach_backward (
+    .value_in  ('0),
+    .valid_in  (attach_backward_in),
+    .join_in   (attach_backward_join),
+    .value_out (attach_backward_value),
+    .valid_out (attach_backward)
+  );
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      plan_attached_next[row] = plan_occupied_next[row]
+                              && (attach_forward[row] || attach_backward[ROWS-1-row]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_valid       <= 1'b0;
+      step_gap         <= 1'b1;
+      current_occupied <= '0;
+      touched          <= '0;
+      link             <= '0;
+      zone_touched     <= '0;
+    end else begin
+      if (plan_load) begin
+        plan_valid       <= 1'b1;
+        step_gap         <= plan_gap_next;
+        current_occupied <= plan_occupied_next;
+        touched          <= plan_touched_next;
+        link             <= plan_link_next;
+        zone_touched     <= plan_attached_next;
+      end else if (step_complete) begin
+        plan_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      source_real[row] = touched[row] && (window_code[row] != CODE_DROPPED);
+      run_start[row]   = current_occupied[row]
+                       && ((row == 0) || !current_occupied[(row > 0) ? row - 1 : 0]);
+    end
+  end
+
+  // Inheritance scans, forward and backward along each zone of touching rows
+  logic [ROWS*5-1:0] forward_value_in;
+  logic [ROWS*5-1:0] backward_value_in;
+  logic [ROWS-1:0]   forward_valid_in;
+  logic [ROWS-1:0]   backward_valid_in;
+  logic [ROWS-1:0]   forward_join_in;
+  logic [ROWS-1:0]   backward_join_in;
+  logic [ROWS*5-1:0] forward_value;
+  logic [ROWS*5-1:0] backward_value;
+  logic [ROWS-1:0]   forward_valid;
+  logic [ROWS-1:0]   backward_valid;
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      forward_value_in[row*5 +: 5]             = window_code[row];
+      forward_valid_in[row]                    = source_real[row];
+      forward_join_in[row]                     = (row > 0) ? link[(row > 0) ? row - 1 : 0] : 1'b0;
+      backward_value_in[(ROWS-1-row)*5 +: 5]   = window_code[row];
+      backward_valid_in[ROWS-1-row]            = source_real[row];
+      backward_join_in[ROWS-1-row]             = link[row];
+    end
+  end
+
+  roc_segment_scan #(
+    .ROWS  (ROWS),
+    .WIDTH (5)
+  ) u_scan_forward (
+    .value_in  (forward_value_in),
+    .valid_in  (forward_valid_in),
+    .join_in   (forward_join_in),
+    .value_out (forward_value),
+    .valid_out (forward_valid)
+  );
+
+  roc_segment_scan #(
+    .ROWS  (ROWS),
+    .WIDTH (5)
+  ) u_scan_backward (
+    .value_in  (backward_value_in),
+    .valid_in  (backward_valid_in),
+    .join_in   (backward_join_in),
+    .value_out (backward_value),
+    .valid_out (backward_valid)
+  );
+
+  // Zone results per row
+  logic [4:0]      zone_label [ROWS];
+  logic [ROWS-1:0] zone_real;
+  logic [ROWS-1:0] mismatch;
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      zone_real[row]    = forward_valid[row] | backward_valid[ROWS-1-row];
+      zone_label[row]   = forward_valid[row] ? forward_value[row*5 +: 5]
+                                             : backward_value[(ROWS-1-row)*5 +: 5];
+    end
+    // Two labels in one zone: a merge is needed before the labels stand
+    for (int row = 0; row < ROWS - 1; row++) begin
+      mismatch[row] = link[row] && forward_valid[row] && source_real[row+1]
+                   && (window_code[row+1] != forward_value[row*5 +: 5]);
+    end
+    mismatch[ROWS-1] = 1'b0;
+  end
+
+  // First mismatch and the pair of labels it joins. Merges are rare, so the
+  // rows are registered first and the pair is picked in a cycle of its own.
+  logic [ROWS-1:0] mismatch_held;
+  logic [ROWS-1:0] mismatch_first;
+  logic [4:0]      merge_left;
+  logic [4:0]      merge_right;
+
+  assign mismatch_first = mismatch_held & (~mismatch_held + 1'b1);
+
+  always_comb begin
+    merge_left  = 5'd0;
+    merge_right = 5'd0;
+    for (int row = 0; row < ROWS - 1; row++) begin
+      merge_left  = merge_left  | ({5{mismatch_first[row]}} & forward_value[row*5 +: 5]);
+      merge_right = merge_right | ({5{mismatch_first[row]}} & window_code[row+1]);
+    end
+  end
+
+  // New runs: zones that touch no pixel of the previous column
+  logic [ROWS-1:0] new_rows;
+  logic [ROWS-1:0] new_lowest;
+  logic [ROWS-1:0] new_block;
+  logic [ROWS-1:0] dropped_rows;
+  logic [ROWS-1:0] dropped_starts;
+  logic [7:0]      dropped_runs;
+
+  assign new_rows     = current_occupied & ~zone_touched;
+  assign new_lowest   = new_rows & (~new_rows + 1'b1);
+  assign new_block    = new_rows & ~(new_rows + new_lowest);
+  assign dropped_rows = current_occupied & zone_touched & ~zone_real;
+
+  // Runs inside zones that touch only dropped pixels, counted a cycle later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_starts <= '0;
+    end else begin
+      dropped_starts <= step_final ? (run_start & dropped_rows) : '0;
+    end
+  end
+
+  always_comb begin
+    dropped_runs = 8'd0;
+    for (int row = 0; row < ROWS; row++) begin
+      dropped_runs = dropped_runs + {7'd0, dropped_starts[row]};
+    end
+  end
+
+  // Touched clusters, after the merges of this column
+  logic [ACC_COUNT-1:0] touched_labels;
+
+  always_comb begin
+    touched_labels = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      for (int index = 0; index < ACC_COUNT; index++) begin
+        touched_labels[index] = touched_labels[index]
+                              | (source_real[row] && window_code[row] == 5'(index));
+      end
+    end
+  end
+
+  // Step state
+  localparam logic [1:0] STEP_READY = 2'd0;
+  localparam logic [1:0] STEP_MERGE = 2'd1;
+  localparam logic [1:0] STEP_NEW   = 2'd2;
+  localparam logic [1:0] STEP_PICK  = 2'd3;
+
+  logic [1:0]           step_state;
+  logic [ACC_COUNT-1:0] open_mask;
+  logic [ACC_COUNT-1:0] free_mask;
+  logic [ACC_COUNT-1:0] merged_mask;
+  logic [ACC_COUNT-1:0] fold_mask;
+  logic [ACC_COUNT-1:0] fold_pending;
+  logic [4:0]           fold_target [ACC_COUNT];
+  logic [ACC_COUNT-1:0] close_hold;
+  logic                 frame_cluster_flag;
+  logic [ROWS-1:0]      pending_rows;
+  logic [4:0]           merge_low;
+  logic [4:0]           merge_high;
+  logic [9:0]           drop_backlog;
+
+  // Record queue toward the accumulator stream
+  localparam int RECORDS = 4;
+
+  logic [1:0]           record_kind  [RECORDS];
+  logic [ACC_COUNT-1:0] record_close [RECORDS];
+  logic [ACC_COUNT-1:0] record_fold  [RECORDS];
+  logic                 record_flag  [RECORDS];
+  logic [27:0]          record_info  [RECORDS];
+  logic [2:0]           record_write;
+  logic [2:0]           record_token;
+  logic [2:0]           record_read;
+  logic                 record_space;
+
+  assign record_space = ((record_write - record_read) != 3'd4);
+
+  // Step decisions
+  logic                 step_column;
+  logic                 step_merge;
+  logic                 step_marker;
+  logic [ACC_COUNT-1:0] free_now;
+  logic [ACC_COUNT-1:0] alloc_bit;
+  logic [4:0]           alloc_code;
+  logic                 alloc_dropped;
+  logic [ACC_COUNT-1:0] close_now;
+  logic                 merge_blocked;
+  logic [ROWS-1:0]      block_rows;
+  logic [ROWS-1:0]      pending_lowest;
+  logic [ROWS-1:0]      pending_block;
+  logic [ROWS-1:0]      pending_rest;
+
+  assign step_column = (step_state == STEP_READY) && event_ready && (event_kind == EVENT_COLUMN)
+                    && record_space && plan_valid;
+  assign step_merge  = step_column && (|mismatch);
+  assign step_final  = step_column && !(|mismatch);
+  assign step_marker = (step_state == STEP_READY) && event_ready && (event_kind != EVENT_COLUMN) && record_space;
+
+  assign free_now = (step_state == STEP_NEW) ? free_mask
+                  : (step_gap ? ALL_FREE : ~open_mask);
+
+  assign pending_lowest = pending_rows & (~pending_rows + 1'b1);
+  assign pending_block  = pending_rows & ~(pending_rows + pending_lowest);
+  assign pending_rest   = pending_rows & ~pending_block;
+  assign block_rows     = (step_state == STEP_NEW) ? pending_block : new_block;
+
+  always_comb begin
+    alloc_dropped = (free_now == '0);
+    alloc_code    = alloc_dropped ? CODE_DROPPED : lowest_index(free_now);
+    alloc_bit     = (alloc_dropped || block_rows == '0) ? '0 : acc_bit(alloc_code);
+  end
+
+  assign close_now     = step_gap ? open_mask : (open_mask & ~touched_labels & ~merged_mask);
+  assign merge_blocked = (fold_pending & acc_bit(merge_high)) != '0;
+  assign step_complete = (step_final && ((new_rows & ~new_block) == '0))
+                      || ((step_state == STEP_NEW) && (pending_rest == '0));
+
+  // Labels of the column: inherited, dropped, or the lowest new run's
+  logic [4:0] output_code [ROWS];
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      if (!current_occupied[row]) begin
+        output_code[row] = CODE_EMPTY;
+      end else if (zone_real[row]) begin
+        output_code[row] = zone_label[row];
+      end else if (dropped_rows[row]) begin
+        output_code[row] = CODE_DROPPED;
+      end else if (new_block[row]) begin
+        output_code[row] = alloc_code;
+      end else begin
+        output_code[row] = CODE_OCCUPIED;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_state         <= STEP_READY;
+      open_mask          <= '0;
+      free_mask          <= '0;
+      merged_mask        <= '0;
+      fold_mask          <= '0;
+      close_hold         <= '0;
+      frame_cluster_flag <= 1'b0;
+      pending_rows       <= '0;
+      merge_low          <= 5'd0;
+      merge_high         <= 5'd0;
+      mismatch_held      <= '0;
+      step_count         <= 3'd0;
+      event_read         <= 4'd0;
+      record_write       <= 3'd0;
+      drop_backlog       <= 10'd0;
+      drop_cluster       <= 1'b0;
+    end else begin
+      // frame markers
+      if (step_marker) begin
+        event_read   <= event_read + 4'd1;
+        record_write <= record_write + 3'd1;
+        open_mask    <= '0;
+        if (event_kind == EVENT_START) begin
+          frame_cluster_flag <= 1'b0;
+        end
+      end
+
+      // merge: hold the rows, pick the pair, then relabel
+      if (step_merge) begin
+        step_state    <= STEP_PICK;
+        mismatch_held <= mismatch;
+      end
+      if (step_state == STEP_PICK) begin
+        step_state <= STEP_MERGE;
+        merge_low  <= (merge_left < merge_right) ? merge_left : merge_right;
+        merge_high <= (merge_left < merge_right) ? merge_right : merge_left;
+      end
+      if (step_state == STEP_MERGE && !merge_blocked) begin
+        step_state  <= STEP_READY;
+        merged_mask <= merged_mask | acc_bit(merge_high);
+        fold_mask   <= fold_mask | acc_bit(merge_high);
+      end
+
+      // labels stand: closes, first new run, then the rest one per cycle
+      if (step_final) begin
+        close_hold   <= close_now;
+        open_mask    <= (step_gap ? '0 : touched_labels) | alloc_bit;
+        free_mask    <= free_now & ~alloc_bit;
+        pending_rows <= new_rows & ~new_block;
+        if (!step_complete) begin
+          step_state <= STEP_NEW;
+        end
+      end
+      if (step_state == STEP_NEW) begin
+        open_mask    <= open_mask | alloc_bit;
+        free_mask    <= free_mask & ~alloc_bit;
+        pending_rows <= pending_rest;
+        if (step_complete) begin
+          step_state <= STEP_READY;
+        end
+      end
+
+      if (step_complete) begin
+        event_read   <= event_read + 4'd1;
+        record_write <= record_write + 3'd1;
+        step_count   <= step_count + 3'd1;
+        merged_mask  <= '0;
+        fold_mask    <= '0;
+      end
+
+      // dropped runs, one pulse per cycle
+      if (step_final || step_state == STEP_NEW || dropped_starts != '0) begin
+        frame_cluster_flag <= frame_cluster_flag || (dropped_starts != '0)
+                            || ((step_final || step_state == STEP_NEW) && (block_rows != '0) && alloc_dropped);
+      end
+      drop_backlog <= drop_backlog
+                    + {2'd0, dropped_runs}
+                    + {9'd0, (step_final || step_state == STEP_NEW) && (block_rows != '0) && alloc_dropped}
+                    - {9'd0, drop_backlog != 10'd0};
+      drop_cluster <= (drop_backlog != 10'd0);
+    end
+  end
+
+  // Pending folds of earlier steps keep their own target until issued
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < ACC_COUNT; index++) begin
+        fold_target[index] <= 5'd0;
+      end
+    end else if (step_state == STEP_MERGE && !merge_blocked) begin
+      for (int index = 0; index < ACC_COUNT; index++) begin
+        if (merge_high == 5'(index) || (fold_mask[index] && fold_target[index] == merge_high)) begin
+          fold_target[index] <= merge_low;
+        end
+      end
+    end
+  end
+
+  // Previous-column labels: relabel on a merge, the spare copy takes each
+  // step cycle's labels, and new runs are placed once the copies swapped
+  logic window_relabel;
+  logic window_place;
+
+  assign window_relabel = (step_state == STEP_MERGE) && !merge_blocked;
+  assign window_place   = (step_state == STEP_NEW);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_select <= 1'b0;
+    end else if (step_final) begin
+      window_select <= !window_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < ROWS; row++) begin
+      if (step_column && window_select) begin
+        window_a[row] <= output_code[row];
+      end else if (!window_select && ((window_relabel && window_a[row] == merge_high)
+                                      || (window_place && pending_block[row]))) begin
+        window_a[row] <= window_relabel ? merge_low : alloc_code;
+      end
+      if (step_column && !window_select) begin
+        window_b[row] <= output_code[row];
+      end else if (window_select && ((window_relabel && window_b[row] == merge_high)
+                                     || (window_place && pending_block[row]))) begin
+        window_b[row] <= window_relabel ? merge_low : alloc_code;
+      end
+    end
+  end
+
+  // Label registers: cleared and filled by the builder, labelled by the step
+  logic [ROWS-1:0] build_row_select;
+
+  always_comb begin
+    build_row_select = '0;
+    build_row_select[build_row] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        if (build_allocate && allocate_count[1:0] == 2'(slot)) begin
+          slot_code[slot][row] <= build_row_select[row] ? CODE_OCCUPIED : CODE_EMPTY;
+        end else if (build_set && build_row_select[row] && (allocate_count[1:0] - 2'd1) == 2'(slot)) begin
+          slot_code[slot][row] <= CODE_OCCUPIED;
+        end else if (step_column && step_slot == 2'(slot) && current_occupied[row]) begin
+          slot_code[slot][row] <= output_code[row];
+        end else if (step_state == STEP_NEW && step_slot == 2'(slot) && pending_block[row]) begin
+          slot_code[slot][row] <= alloc_code;
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Accumulator stream
+  // ===========================================================================
+
+  // Take stage: one queue item per cycle. Each column's closes and merges
+  // are released as its first hit passes, behind the previous column's last
+  // hit, and a hit waits while its accumulator has a released operation.
+  logic [15:0] take_entry;
+  logic [25:0] take_payload;
+  logic [1:0]  take_kind;
+  logic [6:0]  take_column;
+  logic        take_valid;
+  logic        take_in_column;
+  logic [6:0]  take_current;
+  logic        take_new_column;
+  logic        take_needs_token;
+  logic        take_release;
+  logic        take_ready;
+  logic        reserve_ok;
+  logic [1:0]  frames_open;
+  logic        token_push;
+  logic [27:0] token_info;
+
+  assign take_entry       = queue_position[queue_index(take_pointer)];
+  assign take_payload     = queue_payload[queue_index(take_pointer)];
+  assign take_kind        = take_entry[15:14];
+  assign take_column      = take_entry[13:7];
+  assign take_valid       = (queue_count != build_count);
+  assign take_new_column  = (take_kind == KIND_HIT) && (!take_in_column || take_column != take_current);
+  assign take_needs_token = (take_kind != KIND_HIT) || take_new_column;
+  assign take_release     = take_in_column && (take_kind == KIND_END || take_new_column);
+
+  // Label stage
+  logic        label_valid;
+  logic [1:0]  label_slot;
+  logic [6:0]  label_row;
+  logic [6:0]  label_column;
+  logic [15:0] label_charge;
+  logic [9:0]  label_time;
+  logic [4:0]  label_code;
+  logic        label_go;
+  logic        label_busy;
+
+  logic                 op_fold_now;
+  logic [ACC_COUNT-1:0] busy_mask;
+  logic                 busy_all;
+
+  assign label_code = slot_code[label_slot][label_row];
+  assign label_busy = (label_code != CODE_DROPPED)
+                   && (busy_all || (busy_mask & acc_bit(label_code)) != '0);
+  assign label_go   = !label_busy && !op_fold_now;
+
+  assign take_ready = take_valid && reserve_ok
+                   && (!label_valid || label_go)
+                   && (!take_needs_token || (record_write != record_token))
+                   && !(take_kind == KIND_START && frames_open == 2'd2);
+
+  assign take_advance = take_ready;
+  assign token_push   = take_ready && take_needs_token;
+  assign token_info   = {take_entry[1:0], take_payload};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_pointer   <= 8'd0;
+      take_in_column <= 1'b0;
+      take_current   <= 7'd0;
+      release_count  <= 3'd0;
+      record_token   <= 3'd0;
+      reserve_ok     <= 1'b0;
+      frames_open    <= 2'd0;
+      label_valid    <= 1'b0;
+    end else begin
+      reserve_ok  <= (fifo_space >= 10'(RESERVE));
+      frames_open <= frames_open + {1'b0, token_push && take_kind == KIND_START} - {1'b0, frame_done};
+      if (take_advance) begin
+        take_pointer <= queue_next(take_pointer);
+      end
+      if (take_release && take_advance) begin
+        release_count <= release_count + 3'd1;
+      end
+      if (token_push) begin
+        record_token <= record_token + 3'd1;
+      end
+      if (take_advance) begin
+        if (take_kind == KIND_HIT) begin
+          take_in_column <= 1'b1;
+          take_current   <= take_column;
+        end else begin
+          take_in_column <= 1'b0;
+        end
+      end
+      if (take_advance) begin
+        label_valid <= (take_kind == KIND_HIT);
+      end else if (label_go) begin
+        label_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_advance) begin
+      label_slot   <= release_count[1:0] + {1'b0, take_release};
+      label_row    <= take_entry[6:0];
+      label_column <= take_column;
+      label_charge <= take_payload[25:10];
+      label_time   <= take_payload[9:0];
+    end
+  end
+
+  // Hit port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_hit_valid <= 1'b0;
+    end else begin
+      acc_hit_valid <= label_valid && label_go && (label_code != CODE_DROPPED);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    acc_hit_index  <= label_code;
+    acc_hit_row    <= label_row;
+    acc_hit_column <= label_column;
+    acc_hit_charge <= label_charge;
+    acc_hit_time   <= label_time;
+  end
+
+  // Operation port: folds in ascending source order, then closes, then the
+  // marker. A fold uses the hit datapath, so no hit goes in its cycle.
+  logic                 head_released;
+  logic [1:0]           head_slot;
+  logic [1:0]           head_kind;
+  logic [ACC_COUNT-1:0] head_fold;
+  logic [ACC_COUNT-1:0] head_close;
+  logic [4:0]           head_fold_index;
+  logic [4:0]           head_close_index;
+  logic [4:0]           head_fold_target;
+  logic [3:0]           credit;
+  logic                 credit_take;
+  logic                 op_issue;
+  logic [1:0]           op_kind;
+  logic                 op_pop;
+
+  logic [2:0]           released_count;
+
+  assign released_count   = record_token - record_read;
+  assign head_slot        = record_read[1:0];
+  assign head_released    = (record_token != record_read);
+  assign head_kind        = record_kind[head_slot];
+  assign head_fold        = record_fold[head_slot];
+  assign head_close       = record_close[head_slot];
+  assign head_fold_index  = lowest_index(head_fold);
+
+  always_comb begin
+    head_fold_target = 5'd0;
+    for (int index = 0; index < ACC_COUNT; index++) begin
+      if (head_fold_index == 5'(index)) begin
+        head_fold_target = fold_target[index];
+      end
+    end
+  end
+  assign head_close_index = lowest_index(head_close);
+
+  always_comb begin
+    op_issue    = 1'b0;
+    op_kind     = OP_CLOSE;
+    op_pop      = 1'b0;
+    credit_take = 1'b0;
+    op_fold_now = 1'b0;
+    if (head_released) begin
+      if (head_kind == KIND_START) begin
+        if (credit != 4'd0) begin
+          op_issue    = 1'b1;
+          op_kind     = OP_START;
+          op_pop      = 1'b1;
+          credit_take = 1'b1;
+        end
+      end else if (head_fold != '0) begin
+        op_issue    = 1'b1;
+        op_kind     = OP_FOLD;
+        op_fold_now = 1'b1;
+      end else if (head_close != '0) begin
+        if (credit != 4'd0) begin
+          op_issue    = 1'b1;
+          op_kind     = OP_CLOSE;
+          credit_take = 1'b1;
+        end
+      end else if (head_kind == KIND_END) begin
+        if (credit != 4'd0) begin
+          op_issue    = 1'b1;
+          op_kind     = OP_END;
+          op_pop      = 1'b1;
+          credit_take = 1'b1;
+        end
+      end else begin
+        op_pop = 1'b1;
+      end
+    end
+  end
+
+  // Busy accumulators: every close released and not yet issued; a pending
+  // fold holds every hit back, which costs little because merges are rare
+  always_comb begin
+    busy_mask = '0;
+    busy_all  = 1'b0;
+    for (int entry = 0; entry < RECORDS; entry++) begin
+      if ({1'b0, 2'(entry) - record_read[1:0]} < released_count) begin
+        busy_mask = busy_mask | record_close[entry];
+        busy_all  = busy_all | (record_fold[entry] != '0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_op_valid  <= 1'b0;
+      acc_op_kind   <= OP_CLOSE;
+      acc_op_source <= 5'd0;
+      acc_op_target <= 5'd0;
+      acc_op_info   <= 28'd0;
+      record_read   <= 3'd0;
+      credit        <= 4'(RECORD_DEPTH);
+    end else begin
+      acc_op_valid  <= op_issue;
+      acc_op_kind   <= op_kind;
+      acc_op_source <= (op_kind == OP_FOLD) ? head_fold_index : head_close_index;
+      acc_op_target <= head_fold_target;
+      acc_op_info   <= record_info[head_slot] | {5'd0, (op_kind == OP_END) && record_flag[head_slot], 22'd0};
+      credit        <= credit + {3'd0, record_free} - {3'd0, credit_take};
+      if (op_pop) begin
+        record_read <= record_read + 3'd1;
+      end
+    end
+  end
+
+  // Record fields: masks from the step, markers' fields from the take stage,
+  // and bits cleared as operations issue
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < RECORDS; entry++) begin
+      if ((step_marker || step_complete) && record_write[1:0] == 2'(entry)) begin
+        record_kind[entry]  <= step_marker ? ((event_kind == EVENT_START) ? KIND_START : KIND_END) : KIND_HIT;
+        record_close[entry] <= step_marker ? ((event_kind == EVENT_END) ? open_mask : '0)
+                                           : (step_final ? close_now : close_hold);
+        record_fold[entry]  <= step_marker ? '0 : fold_mask;
+        record_flag[entry]  <= frame_cluster_flag || (dropped_starts != '0);
+      end else if (op_issue && head_slot == 2'(entry)) begin
+        if (op_kind == OP_FOLD) begin
+          record_fold[entry] <= record_fold[entry] & ~acc_bit(head_fold_index);
+        end
+        if (op_kind == OP_CLOSE) begin
+          record_close[entry] <= record_close[entry] & ~acc_bit(head_close_index);
+        end
+      end
+      if (token_push && record_token[1:0] == 2'(entry)) begin
+        record_info[entry] <= token_info;
+      end
+    end
+  end
+
+  // Folds recorded but not yet issued; a merge of the same source waits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_pending <= '0;
+    end else begin
+      fold_pending <= (fold_pending & ~((op_issue && op_kind == OP_FOLD) ? acc_bit(head_fold_index) : '0))
+                    | ((step_state == STEP_MERGE && !merge_blocked) ? acc_bit(merge_high) : '0);
+    end
+  end
+
+endmodule

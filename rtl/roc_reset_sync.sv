@@ -1,0 +1,33 @@
+// ----------------------------------------------------------------------------
+// roc_reset_sync.sv  Reset synchroniser with test bypass
+// ----------------------------------------------------------------------------
+
+module roc_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Asynchronous assertion, release on the second edge
+  sg13g2_dfrbpq_1 u_stage1 (
+    .Q       (stage1),
+    .CLK     (clk),
+    .D       (1'b1),
+    .RESET_B (rst_in_n)
+  );
+
+  sg13g2_dfrbpq_1 u_stage2 (
+    .Q       (stage2),
+    .CLK     (clk),
+    .D       (stage1),
+    .RESET_B (rst_in_n)
+  );
+
+  // Scan controls the reset directly
+  assign rst_out_n = test_mode ? rst_in_n : stage2;
+
+endmodule
