@@ -1,0 +1,813 @@
+=================================
+Yaffle-ROC design specification
+=================================
+
+1 Design
+========
+
+Yaffle-ROC is the readout and clustering die of a pixel vertex-detector
+module. One bare die is wire-bonded to the module flex and serves four hybrid
+pixel front ends of 128 x 128 pixels. Between bunch trains each front end
+drains its stored hits over a 4-bit DDR link. The die stores the hits,
+converts each hit's ToT to charge, joins neighbouring pixels into clusters one
+column at a time and sends one record per cluster over an 8-bit output link
+with a forwarded clock. An SPI slave holds the configuration, loads the
+calibration memories and controls memory BIST. A pulse controller drives the
+shutter and power-pulse enables of the front ends from the train timing
+inputs.
+
+The die is one flat level in IHP SG13G2 with a ring of 87 pads. The core
+contains about 32,000 standard cells and ten SRAM macros and runs at 100 MHz
+at the slow corner (1.08 V, 125 C). Cell counts are estimates until trial
+synthesis. Ports, registers and data formats are defined in the Yaffle-ROC
+interface specification and are not repeated here.
+
+The die keeps the front end's 4-bit ToT (FE-I4 front-end chip overview,
+VERTEX 2012, section "FEI4 Analog Pixel") and its practice of joining small
+late hits to big ones by position rather than by time (same document, section
+"Time-walk Correction"). Cluster membership therefore depends on 8-connected
+adjacency alone, and a cluster takes its time from its largest hit.
+
+1.1 Names
+---------
+
+The level and its main names are listed below. The locked limits and the
+sign-off configuration use them.
+
+.. table:: Names
+
+   ======================================= ==========================================
+   Item                                    Name
+   ======================================= ==========================================
+   level and sign-off configuration        ``yaffle_roc``
+   top module, with the pad cells          ``yaffle_roc``
+   core module, inside the pad ring        ``roc_core``
+   open-cluster accumulators (parameter)   ``ACC_COUNT``, 16 planned, 12 to 24 allowed
+   ======================================= ==========================================
+
+1.2 Data flow
+-------------
+
+A hit passes through these steps:
+
+1. The receiver of link f captures the DDR nibbles beside its pads, assembles
+   32-bit words while ``link<f>_frame`` is high and writes each frame into hit
+   buffer f on ``link<f>_clk``. Its write pointer crosses into the core domain
+   in Gray code.
+2. The hit reader reads complete frames one at a time, in the order in which
+   they complete, at one word per core cycle.
+3. Calibration reads the pixel's class from the class memory of the same lane
+   and then the charge from the shared charge table.
+4. The column stage queues the hits, builds each column's 128-row occupancy
+   and labels the column against the previous one in a single cycle.
+5. The accumulators sum charge, charge-weighted position and size for each
+   open cluster and keep the time of its largest hit.
+6. The packer builds a 48-bit record for each closed cluster, codes its column
+   as a delta, adds the frame header, trailer and CRC-16 and writes the words
+   into the output FIFO.
+7. The output link sends each FIFO word as four bytes at 100 MHz with the
+   forwarded ``olink_clk``.
+
+Data flows from the links on the west and south edges to the output link on
+the east edge, and the floorplan follows that direction (section 8).
+
+2 Clocks and modes
+==================
+
+2.1 Clocks
+----------
+
+The clocks are listed below by their SDC names. The core clock, the four link
+clocks and the SPI clock are asynchronous to each other.
+
+.. table:: Clocks
+
+   ========================== =================================== ======================= =========================================
+   SDC clock                  Source                              Period                  Clocks
+   ========================== =================================== ======================= =========================================
+   ``core_clk``               pad ``clk``                         10 ns (func, mbist),    pipeline, memories, registers, BIST
+                                                                  40 ns (shift)
+   ``link0_clk`` to           pads ``link<f>_clk``                20 ns, both edges used  receivers and hit-buffer write ports
+   ``link3_clk``
+   ``spi_clk``                pad ``spi_sclk``                    100 ns                  SPI shift register and command decode
+   ``fe_clk``                 ``core_clk`` divided by 2 at a      20 ns                   the six front-end control registers
+                              clock gate
+   ``olink_clk``              generated on output port            10 ns                   forwarded clock of the output link
+                              ``olink_clk`` from ``core_clk``
+   ========================== =================================== ======================= =========================================
+
+Each clock carries 0.3 ns of setup and 0.05 ns of hold uncertainty in all
+modes, and timing applies 5% OCV to cells and nets. A crossing between
+asynchronous clocks and each asynchronous input is bounded by a maximum
+delay of one core period (10 ns).
+
+The front-end controls are launched on ``fe_clk`` and must be valid 12 ns
+after the ``clk`` edge at the pad, which leaves an output delay of 8 ns in the
+20 ns ``fe_clk`` period. Because ``fe_clk`` is divided inside the die, its
+phase is brought out on ``scan_out[2]`` while ``test_mode`` is low (R19), so
+the module can tell which ``clk`` edge launches the controls.
+
+2.2 Modes
+---------
+
+The design is timed in three modes. Each mode has its own SDC and is held by
+the case analysis listed below.
+
+.. table:: Timed modes
+
+   ========= ================================================ ======================================
+   Mode      Case analysis                                    Clocks
+   ========= ================================================ ======================================
+   func      ``test_mode`` = 0, ``BIST_EN`` = 0 at all macros all clocks of section 2.1
+   mbist     ``test_mode`` = 0, ``BIST_EN`` = 1 at all macros as func, ``core_clk`` at 100 MHz
+   shift     ``test_mode`` = 1, ``scan_en`` left free         ``core_clk`` at 25 MHz only
+   ========= ================================================ ======================================
+
+In shift all registers are clocked from the ``clk`` pad through a test clock
+mux in its domain, and the root clock gates and the ``fe_clk`` gate are held
+open. ``scan_en`` is left free so that the shift paths and the capture paths
+between the muxed domains are both timed at 25 MHz.
+
+3 Resets
+========
+
+``rst_n`` resets all domains. It asserts asynchronously and is released
+through a two-register synchroniser in the core domain and in each link
+domain. The core leaves reset at the second ``clk`` edge after ``rst_n``
+rises. In shift the synchronisers are bypassed so that scan controls all
+resets.
+
+No port accepts a transfer while the logic behind it is in reset. What the
+reset of each domain does on its own is listed below.
+
+.. list-table:: Resets by domain
+   :header-rows: 1
+   :widths: 14 20 40 26
+
+   * - Reset
+     - Held while
+     - Effect
+     - Release
+   * - die
+     - ``rst_n`` is low
+     - All domains are reset. The output link idles and the SPI port answers
+       with status ``00``.
+     - Core at the second ``clk`` edge, each link at the second edge of its
+       own clock, the SPI port as described below.
+   * - SPI port
+     - ``spi_cs_n`` is high or ``rst_n`` is low
+     - The shift register and command decode are reset and ``spi_miso`` is
+       low.
+     - At the fall of ``spi_cs_n``, once the core has seen ``spi_cs_n`` high
+       after ``rst_n`` (R17).
+   * - lane f
+     - ``CONTROL.LINK_RESET`` bit f is set
+     - The receiver ignores its pins, both core-side pointers are held at
+       zero and the reader skips the lane. A frame that is being read is
+       closed with a lane-reset trailer.
+     - The link side leaves reset first and the core side after it. Then
+       ``STATUS.LANE_READY`` bit f rises.
+
+The core domain has no reset other than ``rst_n``. A lane reset covers the
+whole lane because a reset of the link side alone corrupts the buffer (R5).
+The Gray write pointer would fall to zero in several bits at once, the core
+could capture a value between, and the fill count would then exceed the
+buffer.
+
+The SPI domain has no synchroniser, because ``spi_sclk`` runs only during an
+access and a synchroniser on it would take the first two bits of the first
+access (R6). Its reset is asynchronous, and the release at the fall of
+``spi_cs_n`` is timed as recovery against ``spi_sclk`` within the 50 ns from
+chip select to the first rising edge. After ``rst_n`` rises the port stays in
+reset until the core has seen ``spi_cs_n`` high, so an access that was under
+way when ``rst_n`` rose is ignored up to its end (R17). With ``spi_cs_n``
+high, the core sets a ready flag for the SPI port at the fifth ``clk`` edge
+after ``rst_n`` rises (two edges of reset synchroniser, two of the
+``spi_cs_n`` synchroniser and one to set the flag), which is at most 50 ns. An access whose ``spi_cs_n`` falls
+60 ns or more after ``rst_n`` rises is served. The flag changes only while
+``spi_cs_n`` is high and the port is held in reset. It therefore enters the
+SPI reset without a synchroniser.
+
+4 Memories
+==========
+
+The ten macros are the kit's SRAMs. Each sits behind a wrapper that brings
+out its BIST port, and ``A_DLY`` and ``B_DLY`` are tied to 1. They are listed
+below with their sizes and their read times at the slow corner.
+
+.. table:: Macros
+
+   =================== ===================================== ===== ============================ ================ ==============
+   Role                Macro                                 Count Clocks                       Size (um)        Read (ns), est.
+   =================== ===================================== ===== ============================ ================ ==============
+   hit buffer          ``RM_IHPSG13_2P_512x32_c2_bm_bist``   4     A writes on ``link<f>_clk``, 685.49 x 219.77  6.7
+                                                                   B reads on ``core_clk``
+   class memory        ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  4     ``core_clk``                 784.48 x 336.46  7.4
+   charge table        ``RM_IHPSG13_1P_256x64_c2_bm_bist``   1     ``core_clk``                 784.48 x 118.78  5.3
+   output FIFO         ``RM_IHPSG13_2P_512x32_c2_bm_bist``   1     ``core_clk`` on both ports   685.49 x 219.77  6.7
+   =================== ===================================== ===== ============================ ================ ==============
+
+The macros cover 1.902 mm2. Each has all its pins on the bottom edge on
+Metal2, blocks Metal1 to Metal4, and has vertical supply pins on Metal4.
+
+The figures in this section that come from the macros' Liberty views (read
+times, output load, hold and the delay cells derived from it) are estimates
+from the kit's views. The kit's fast SRAM views are characterised at 1.32 V
+and -55 C, while the fast corner of the standard cells is at -40 C.
+
+4.1 Read capture
+----------------
+
+The read times hold for the largest allowed ``DOUT`` load of 0.064 pF. What is
+left of the 10 ns period after the read and the 0.3 ns setup uncertainty is
+listed below.
+
+.. table:: Read budget at the slow corner (estimates)
+
+   ==================== ========== ===================
+   Macro                Read (ns)  Left (ns)
+   ==================== ========== ===================
+   2P 512x32            6.7        3.0
+   1P 1024x64           7.4        2.3
+   1P 256x64            5.3        4.4
+   ==================== ========== ===================
+
+For the class memory, 5% OCV on the launch clock and the read takes about
+0.5 ns, and skew and the capture register's setup take a few tenths more.
+About 1.5 ns is then left for the wire after ``DOUT``. The read data of each
+macro is therefore captured in a register row placed along its pin edge, and
+no logic sits between ``DOUT`` and that row.
+
+4.2 Input hold
+--------------
+
+Address, data and enable inputs need about 1.15 ns of hold at the slow corner
+and 1.38 ns at the slowest clock slew. Short paths from registers to these
+pins get delay cells, and about 1,500 to 3,000 hold delay cells are carried
+in the cell count and the area (R13).
+
+4.3 Calibration words
+---------------------
+
+A class-memory word holds the 4-bit classes of the 16 pixels in one column
+that share ``row[6:4]``. It is addressed by {``column[6:0]``, ``row[6:4]``},
+and ``row[3:0]`` selects the nibble. The charge table is addressed by {class,
+ToT}, and bits [16f+15:16f] of its word hold the 16-bit charge of front end f.
+Software loads both memories over SPI from injection scans and must load them
+again after an MBIST run.
+
+A memory command during a drain or a BIST run is refused with the busy status
+``A2``, which the host reads in the same access (R18). An accepted request is
+copied into the core domain before ``spi_cs_n`` can reset the SPI port. A
+write is accepted when bit 23 has been sampled, and ``spi_cs_n`` may rise no
+sooner than 100 ns after the last rising edge of ``spi_sclk``. A toggle
+through a two-register synchroniser and a copy of the held command, address
+and data take at most four core cycles (40 ns), which leaves 60 ns of margin.
+
+5 Units and the calibration pipeline
+====================================
+
+5.1 Units
+---------
+
+The core contains the units below, one module per file.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``roc_link_rx`` (4)
+     - ``link<f>_clk``
+     - DDR capture beside the pads, word assembly on ``link<f>_frame``,
+       hit-buffer write and Gray write pointer
+   * - ``roc_hit_reader``
+     - ``core_clk``
+     - Read pointers, complete frames in the order they complete, frame
+       time-out and credit-based flow control
+   * - ``roc_calib``
+     - ``core_clk``
+     - Class lookup in each lane beside its class memory and the shared
+       charge lookup
+   * - ``roc_column``
+     - ``core_clk``
+     - Hit queue, occupancy builder, 128-row occupancy and label registers,
+       run detection, inheritance from three neighbours and label merge
+   * - ``roc_cluster_acc``
+     - ``core_clk``
+     - ``ACC_COUNT`` accumulators of charge, charge x row, charge x column,
+       pixel count, largest charge and its time
+   * - ``roc_packer``
+     - ``core_clk``
+     - Cluster record, column delta code, CRC-16 per frame and output FIFO
+       write
+   * - ``roc_olink_tx``
+     - ``core_clk``
+     - FIFO read, byte serialiser, ``olink_frame`` and the forwarded clock
+   * - ``roc_spi_slave``, ``roc_regs``
+     - ``spi_clk``, ``core_clk``
+     - Command decode, handshake crossing, registers in the core domain and
+       the memory load path
+   * - ``roc_pulse_ctrl``
+     - ``core_clk``, ``fe_clk``
+     - Train sequencing and the six front-end controls
+   * - ``roc_mbist``
+     - ``core_clk``
+     - One March controller and a collar register stage at each macro
+   * - ``roc_clk_rst``
+     - all
+     - Root clock gates, test clock muxes, ``fe_clk`` gate and reset
+       synchronisers
+
+5.2 Calibration pipeline
+------------------------
+
+A hit takes at most 7 cycles from the edge at which its hit buffer samples the
+read address to its entry into the hit queue, through two dependent macro
+reads. The edges are listed below.
+
+.. table:: Calibration pipeline
+
+   ====== ===================================================================== ==============
+   Edge   Action                                                                Place
+   ====== ===================================================================== ==============
+   0      hit buffer f samples the read address                                 lane f
+   1      hit word captured at the hit buffer's pin edge                        lane f channel
+   2      class memory f samples {column, ``row[6:4]``}                         lane f channel
+   3      class word captured                                                   lane f channel
+   4      class nibble selected and registered with the hit                     lane f channel
+   5      charge table samples {class, ToT} after one transit to the centre     centre
+   6      table word captured                                                   centre
+   7      charge of front end f selected and written into the hit queue with    column stage
+          its row and time
+   ====== ===================================================================== ==============
+
+Nothing between the hit-buffer read and the hit queue can stall. The hit
+reader issues a read only when the queue has a free entry for every hit in
+flight, and its credit does not depend on column boundaries (R2).
+
+5.3 Column stage
+----------------
+
+Hits of one front end arrive in ascending column order. Each hit enters a hit
+queue of 144 entries (row, charge, time), which holds a full 128-row column
+with room behind it for the hits in flight. The occupancy builder reads the
+queue through its own pointer and sets each hit's row in its column's 128-bit
+occupancy register. A column is complete when the next column's first hit or
+the end of the frame reaches the builder. Its occupancy then enters the column
+step, which labels all 128 rows against the previous column's label row in one
+cycle. Runs and their three-neighbour touch masks are computed a cycle ahead,
+so only inheritance and merge remain in the one-cycle loop.
+
+Occupancy and label rows share four slots, which rotate so that the step can
+run ahead of the accumulators (R1). A slot is free again once the accumulators
+have taken the last hit of its column and the next column's step has read its
+labels. The builder stalls when no slot is free, so sparse columns after a busy
+one wait and do not overwrite labels that are still in use (R15).
+
+The accumulators take one hit per cycle from the queue through a second
+pointer and look up its label in its column's label row. A queue entry is
+freed when the accumulators take it. The closes and merges of a step enter the
+accumulator stream behind the last hit of the previous column, through a port
+of their own (R3). No cluster closes or folds before all its hits are in, and
+a close costs no hit cycle. Membership, allocation, merge order and the record
+fields follow the Yaffle-ROC interface specification, sections 3.3 and 3.4.
+
+The queue is read only while the output FIFO keeps a reserve of 64 words for
+records that may close. At most 24 records of 1.5 words (36 words), eight skip
+records for a column jump of 127 (12 words) and the trailer and CRC words come
+to 50 words, within the reserve. A full FIFO therefore stalls the drain and
+drops nothing.
+
+5.4 Frame ends and errors
+-------------------------
+
+A frame is complete when its trailer is stored, when its receiver has closed
+it, or when the time-out has closed it. The cases below end a frame early or
+drop data, and each is counted or flagged in the output trailer.
+
+.. list-table:: Frame errors
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Handling
+   * - buffer full
+     - The receiver keeps the last entry, drops further hits, counts them and
+       writes its own trailer with the overflow flag when the frame ends (R7).
+   * - frame not complete in time
+     - ``TIMEOUT`` x 16 core cycles after the drain starts, the reader closes
+       the frame with an error trailer. A silent front end then cannot hold the
+       drain branch on (R7). The receiver discards the rest of that frame up to
+       its end on the link, and the reader skips any of its words already in
+       the buffer (R16).
+   * - column below the current one
+     - The hit is dropped and counted (R11). The column delta then stays
+       non-negative.
+   * - no free accumulator
+     - The run is dropped and counted, and the trailer carries the cluster
+       flag.
+   * - lane reset during a read
+     - The frame is closed with the lane-reset flag (R5).
+
+6 Throughput
+============
+
+6.1 Drain figure
+----------------
+
+The figure ``drain_cycles`` counts four complete frames of 512 words (a
+header, 510 hits and a trailer) from the first hit-buffer read to the last,
+and the specification's limit is under 2,600 cycles. The pipeline takes one
+word per cycle and frames are read only once complete (R4). The 2,048 words
+therefore need 2,048 cycles when nothing holds the reads back. The link
+transfer lies outside the count. At one word in 8 core cycles a full frame
+takes about 4,100 cycles to arrive, and a whole drain about 6,300.
+
+6.2 Record budget
+-----------------
+
+The 2,040 hits of four full frames give about 680 clusters at a mean cluster
+of three pixels, which is the workload that the figure is measured on. The
+words that the output side can absorb while the reads stay within 2,600
+cycles are listed below.
+
+.. table:: Output words in 2,600 cycles
+
+   ======================================================== ========
+   Item                                                     Words
+   ======================================================== ========
+   output FIFO                                              512
+   output link, one word in 4 cycles                        650
+   absorbed in 2,600 cycles                                 1,162
+   headers, trailers and CRC words, three per frame         -12
+   FIFO reserve held back by the flow control               -64
+   left for records                                         1,086
+   ======================================================== ========
+
+The 1,086 words hold 34,752 bits, or 51.1 bits for each of 680 records, so
+records must average no more than 50 bits (R14). A record has 48 bits. The
+680 records take 1,020 words and leave 66 words of margin.
+
+With 48-bit records the output FIFO still fills before the reads end, because
+the reads produce about 0.5 words per cycle and the link takes 0.25. The FIFO
+reaches its reserve, 448 usable words, after about 1,760 cycles, and from then
+on the link sets the pace. The last of the 1,032 words is written after about
+(1,032 - 448) x 4 = 2,336 cycles, so ``drain_cycles`` is expected near 2,340,
+about 260 cycles under the limit. This is a derived figure, not a measured
+one. Smaller clusters give more records, and four full frames of isolated
+hits would give 2,040 records and need about 10,500 cycles of the output link.
+
+7 Clock and power structure
+===========================
+
+7.1 Core clock
+--------------
+
+The core clock enters at the middle of the north side. Behind the pad buffer,
+clock gates at the root split the tree into the three branches listed below.
+
+.. table:: Core clock branches
+
+   ============ ===================================================== ==========================================
+   Branch       Units                                                 Gate open
+   ============ ===================================================== ==========================================
+   drain        hit reader, calibration, column stage, accumulators,  during a drain, an SPI memory access or
+                packer                                                MBIST
+   BIST         BIST controller and collars                           during MBIST
+   always-on    registers, pulse controller, output link              always
+   ============ ===================================================== ==========================================
+
+The gate at the root adds a stage to the insertion delay, which the
+specification limits to 3.5 ns from the ``clk`` pad to all ``core_clk``
+sinks, macro clock pins included. The budget at the slow corner is listed
+below.
+
+.. table:: Core clock insertion budget
+
+   ============================== ==========
+   Stage                          Delay (ns)
+   ============================== ==========
+   pad and pad buffer             0.6
+   root clock gate                0.3
+   trunk to the centre            1.0
+   leaf tree                      1.2
+   total                          3.1
+   limit                          3.5
+   margin                         0.4
+   ============================== ==========
+
+``fe_clk`` is made by a clock gate on ``core_clk`` whose enable toggles each
+cycle. ``olink_clk`` is forwarded from the always-on branch.
+
+7.2 Link clocks
+---------------
+
+Each link clock tree stays small and near its pads, and the DDR capture
+registers get a branch of their own. The input pad's falling delay already
+makes the link clock about 0.6 ns later than its data, and the test clock mux
+adds about 0.2 ns. That leaves about 0.2 ns of the 1.0 ns input hold for the
+tree and the register, which is not enough. The data and frame inputs
+therefore get delay cells (R12). They have about 4.5 ns of setup slack, since
+data is valid 4.5 ns after an edge and is captured at the next edge 10 ns
+later.
+
+7.3 Idle power
+--------------
+
+Standard-cell power in the in-train window must stay at or below 15% of the
+sustained-drain figure. During a train the drain and BIST branches are gated,
+the link domains are stopped and ``spi_sclk`` runs only during an access.
+What remains is the always-on branch, the root of the tree up to the gates and
+leakage. The power of both windows is computed from the activity of the
+testbench's workload run, between the window bounds that it prints.
+
+8 Floorplan
+===========
+
+8.1 Core and die
+----------------
+
+The outline is derived from the trial netlist as listed below.
+
+.. table:: Core and die size
+
+   ======================================================== ===========
+   Item                                                     Value
+   ======================================================== ===========
+   standard cells after scan and hold repair                1.15 mm2
+   macros                                                   1.902 mm2
+   cells and macros                                         3.052 mm2
+   core area at 52% utilization                             5.87 mm2
+   square core side                                         2.42 mm
+   pad ring, bond pads and seal ring, each side             0.36 mm
+   die side                                                 3.14 mm
+   ======================================================== ===========
+
+The outline is frozen at RTL freeze from the measured area, and until then
+these figures are estimates.
+
+8.2 Lanes
+---------
+
+Each front end has a lane made of its hit buffer (R0) above its class memory
+(MX), with their pin edges facing each other across a horizontal channel.
+Macros keep R0 or MX so that Metal5 straps can cross their vertical Metal4
+supply pins. The channel holds the lane's capture registers, class select,
+hold delay cells and BIST collar, about 33,000 um2 of cells (R9). Along the
+784 um edge this needs about 70 um of rows, that is 18 rows of 3.78 um at
+about 60% density. Pin edges keep a halo of at most 10 um and the other edges
+40 um. The lane is therefore 784 um wide and 219.77 + 10 + 70 + 10 + 336.46 =
+646 um, about 650 um, tall.
+
+Lanes 0, 1 and 2 stack along the west edge, with lane 2 at the bottom beside
+the west end of the south side, where the pads of link 2 sit. Lane 3 stands
+along the south edge east of the stack. With halos the stack takes about
+2,190 um of the 2,420 um core height, and the stack and lane 3 take about
+1,730 um of the south edge. Each receiver sits at its lane's channel mouth
+nearest its pads. Channel mouths between macros get soft blockages.
+
+8.3 Centre and edges
+--------------------
+
+The charge table and the column stage take the centre, with the table's pins
+facing the column stage. The accumulators and the packer lie east of the
+centre, and the output FIFO stands along the east edge beside the output link
+pads. The SPI slave, the registers, the pulse controller and the BIST
+controller lie along the north edge near their pads.
+
+8.4 Pads
+--------
+
+The die has 87 pads, 59 of them signal pads and 28 supply pads (eight core
+and six I/O pairs). Their counts per side are listed below.
+
+.. table:: Pads per side
+
+   ====== ======= ============ =========== =======
+   Side   Signal  Core supply  I/O supply  Total
+   ====== ======= ============ =========== =======
+   north  19      4            4           27
+   east   16      4            4           24
+   west   12      4            2           18
+   south  12      4            2           18
+   total  59      16           12          87
+   ====== ======= ============ =========== =======
+
+The I/O cells are 80 um wide. The 27 pads of the north side take 2,160 um of
+a pad row of about 2,420 um between the corner cells. The pad list by group
+is given below. The order of the pads along each side follows the previous
+module board.
+
+.. list-table:: Pad list by group
+   :header-rows: 1
+   :widths: 20 50 10 20
+
+   * - Group
+     - Ports
+     - Pads
+     - Side
+   * - links 0 and 1
+     - ``link<f>_clk``, ``link<f>_frame``, ``link<f>_data[3:0]``
+     - 12
+     - west
+   * - links 2 and 3
+     - ``link<f>_clk``, ``link<f>_frame``, ``link<f>_data[3:0]``
+     - 12
+     - south
+   * - output link
+     - ``olink_clk``, ``olink_frame``, ``olink_data[7:0]``
+     - 10
+     - east
+   * - front-end controls
+     - ``fe_pwr_analog``, ``fe_pwr_digital``, ``fe_shutter``,
+       ``fe_time_reset``, ``fe_drain``, ``fe_inject``
+     - 6
+     - east
+   * - clock and reset
+     - ``clk``, ``rst_n``
+     - 2
+     - north
+   * - train timing
+     - ``train_pre``, ``train_start``, ``train_end``
+     - 3
+     - north
+   * - SPI
+     - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+     - 4
+     - north
+   * - test and BIST
+     - ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 10
+     - north
+   * - core supply
+     - ``VDD``, ``VSS``
+     - 16
+     - two pairs on each side
+   * - I/O supply
+     - ``IOVDD``, ``IOVSS``
+     - 12
+     - two pairs north and east, one pair west and south
+
+9 Power grid and IR drop
+========================
+
+The grid is a core ring with stripes on TopMetal1 and TopMetal2, fed by the
+eight core supply pairs, two on each side. Metal1 rails run along the rows,
+and Metal5 straps run over each macro's vertical Metal4 supply pins. Signals
+use Metal1 to Metal5 only.
+
+Static IR drop must stay within 3% on each rail, which is 36 mV at the typical
+corner's 1.20 V. The die is one flat level with no hardened block inside it,
+so the whole budget belongs to this level and no share is held back for a
+lower one. The die gets a seal ring and fill.
+
+10 Test
+=======
+
+10.1 Memory BIST
+----------------
+
+One controller broadcasts a March C- sequence to all ten macros at once
+through their BIST ports, with a collar register stage beside each macro. The
+elements of the sequence are listed below.
+
+.. table:: March C- elements
+
+   ======== ============= ===============
+   Element  Address order Operations
+   ======== ============= ===============
+   M0       either        w0
+   M1       up            r0, w1
+   M2       up            r1, w0
+   M3       down          r0, w1
+   M4       down          r1, w0
+   M5       either        r0
+   ======== ============= ===============
+
+That is 10 operations per word at one operation per cycle, so the 1,024-word
+class memories set the run time at 10 x 1,024 = 10,240 cycles. The smaller
+macros follow the same address sequence and ignore addresses beyond their
+size. The collar stages and read capture add a few cycles of latency at each
+of the six elements, and the enables are held low for a cycle on each side of
+a ``BIST_EN`` change. Together these add some tens of cycles, and a run takes
+about 10,300 cycles against the specification's limit of under 40,000. This
+is a derived figure, not a measured one.
+
+Two-port macros are written through port A and read through port B, because
+the Liberty views give read arcs only from the functional clocks (R10). Each
+BIST read is then timed from a ``B_CLK`` on ``core_clk``, and the hit buffers'
+``A_BIST_CLK`` is on ``core_clk`` as well. A single-port macro's ``A_CLK`` and
+``A_BIST_CLK`` come from one clock net.
+
+A start is refused with an error status unless no drain is in progress, the
+output FIFO is empty and all links are held in reset (R8). The controller holds
+both memory enables low for a cycle on each side of a ``BIST_EN`` change and
+resets the FIFO pointers when it ends. Results are readable over SPI and on
+``scan_out[0]`` (done) and ``scan_out[1]`` (fail) while ``test_mode`` is low.
+
+10.2 Scan
+---------
+
+Scan inserts four balanced chains, whose lengths differ by at most one
+register, over all registers around the macros. The chains run from
+``scan_in[3:0]`` to ``scan_out[3:0]`` and shift at 25 MHz. Lockup latches are
+placed where a chain crosses clock domains or clock edges. In test mode each
+macro's read data is replaced by a bypass from its inputs, so the logic on
+both sides of a macro is controllable and observable. The reset synchronisers
+are bypassed, the test clock muxes select ``clk`` and the clock gates are held
+open.
+
+11 Review rules
+===============
+
+The plan was reviewed before the RTL was written, by working concrete cases
+through it step by step. The rules that came from the findings are listed
+below. R15 to R19 came from later cases worked through the plan in the same
+way. The failing cases and the tests that cover them are in the Yaffle-ROC
+design review record.
+
+.. list-table:: Review rules
+   :header-rows: 1
+   :widths: 8 92
+
+   * - No.
+     - Rule
+   * - R1
+     - Hits enter a hit queue of 144 entries. Occupancy and label rows rotate
+       through four slots, and the accumulators look up each hit's label as
+       it leaves the queue.
+   * - R2
+     - The hit reader's credit counts free hit-queue entries against the hits
+       in flight and does not depend on column boundaries.
+   * - R3
+     - A step's closes and merges enter the accumulator stream behind the
+       last hit of the previous column, through a port of their own.
+   * - R4
+     - A frame is read only once it is complete, and frames are read in the
+       order in which they complete.
+   * - R5
+     - A link reset is a lane reset. Both core-side pointers are held at zero,
+       the reader skips the lane, a frame being read is closed with an error
+       trailer, the link side is released first and a status bit shows the
+       lane ready.
+   * - R6
+     - The SPI domain is reset asynchronously while ``spi_cs_n`` is high or
+       ``rst_n`` is low and leaves reset when ``spi_cs_n`` falls, timed as
+       recovery against ``spi_sclk``.
+   * - R7
+     - A receiver drops hits beyond 511 words, counts them and writes its own
+       trailer with the overflow flag. The reader skips lanes in reset, and a
+       programmable time-out closes an incomplete frame with an error trailer.
+   * - R8
+     - An MBIST start is refused with an error status unless no drain is in
+       progress, the output FIFO is empty and all links are held in reset.
+       Memory enables are low for a cycle around each ``BIST_EN`` change, the
+       FIFO pointers are reset when MBIST ends and the calibration memories
+       are loaded again.
+   * - R9
+     - Each lane channel has about 70 um of rows with halos of at most 10 um
+       on the pin edges. Macros stay R0 or MX, lanes 0 to 2 stack on the west
+       edge and lane 3 stands on the south edge.
+   * - R10
+     - In MBIST two-port macros are written through port A and read through
+       port B, and a single-port macro's two clock pins share one net.
+   * - R11
+     - A hit whose column is below the current column is dropped and counted.
+   * - R12
+     - Link data and frame inputs get delay cells for hold, and the DDR
+       capture registers get a clock branch of their own.
+   * - R13
+     - Macro input hold is taken as 1.15 ns at the slow corner and 1.38 ns at
+       the slowest clock slew, and 1,500 to 3,000 hold delay cells are carried
+       in the estimates.
+   * - R14
+     - Records average no more than 50 bits, after 12 words of frame overhead
+       and a FIFO reserve of 64 words.
+   * - R15
+     - The occupancy builder reads the hit queue through its own pointer and
+       stalls when no label slot is free, so sparse columns after a busy one
+       never overwrite labels.
+   * - R16
+     - After a time-out the rest of the frame is discarded by the receiver and
+       skipped by the reader.
+   * - R17
+     - After ``rst_n`` rises the SPI port stays in reset until the core has
+       seen ``spi_cs_n`` high.
+   * - R18
+     - Memory commands during a drain are refused with a busy status that the
+       host can read, and an accepted request is copied into the core domain
+       before ``spi_cs_n`` can reset it.
+   * - R19
+     - The ``fe_clk`` phase is output on ``scan_out[2]`` while ``test_mode``
+       is low.
+
+12 Status
+=========
+
+The design is not yet signed off. Figures from runs are kept in runs/, and no
+run has been made yet. All figures in this document are derived from the plan,
+the Yaffle-ROC interface specification or the kit's views, and those that rest
+on the SRAMs' Liberty views are estimates.
