@@ -161,8 +161,8 @@ runs of the testbench described in the Yaffle-ROC test plan.
        leaves reset at once and decodes from a bit in the middle of the
        command, which can write a wrong register.
      - serious
-     - After ``rst_n`` the SPI port stays in reset until the core has seen
-       ``spi_cs_n`` high.
+     - After ``rst_n`` the SPI port stays in reset until ``spi_cs_n`` has
+       been high, which an arming flop in the SPI domain records.
      - ``resets`` (``rst_n`` released during an access)
    * - R18
      - A memory write during a drain is held off in the SPI domain. The rise

@@ -400,11 +400,10 @@ short. A read has no side effect.
 ----------
 
 The SPI port is held in reset while ``spi_cs_n`` is high or ``rst_n`` is low.
-After ``rst_n`` rises it stays in reset until the core has seen ``spi_cs_n``
-high, so an access that was under way when ``rst_n`` rose is ignored up to
-its end. The first access after that works normally. The port is ready
-for an access that starts 100 ns after ``rst_n`` rises with ``spi_cs_n``
-high.
+After ``rst_n`` rises it stays in reset until ``spi_cs_n`` has been high,
+so an access that was under way when ``rst_n`` rose is ignored up to its
+end. The first access after that works normally. The port is ready for an
+access that starts 100 ns after ``rst_n`` rises with ``spi_cs_n`` high.
 
 5 Registers
 ===========

@@ -55,7 +55,6 @@ module roc_core #(
   logic       rst_spi_n;
 
   // Register and status nets
-  logic        spi_hold;
   logic        drain_start;
   logic        drain_active;
   logic        drain_end;
@@ -91,7 +90,6 @@ module roc_core #(
     .link_clk     (link_clk),
     .spi_sclk     (spi_sclk),
     .spi_cs_n     (spi_cs_n),
-    .spi_hold     (spi_hold),
     .drain_start  (drain_start),
     .drain_active (drain_active),
     .mem_req      (mem_req),
@@ -735,7 +733,6 @@ module roc_core #(
   roc_regs u_regs (
     .clk                 (clk_on),
     .rst_n               (rst_core_n),
-    .spi_cs_n            (spi_cs_n),
     .spi_req             (spi_req),
     .spi_write           (spi_write),
     .spi_addr            (spi_addr),
@@ -743,7 +740,6 @@ module roc_core #(
     .spi_ack             (spi_ack),
     .spi_rdata           (spi_rdata),
     .spi_status          (spi_status),
-    .spi_hold            (spi_hold),
     .drain_start         (drain_start),
     .timeout             (timeout),
     .link_reset          (link_reset),

@@ -39,12 +39,10 @@ module roc_olink_tx (
   // The packer sits on the drain branch, whose gate stays open for some
   // cycles after the last request, so its valid has fallen before the
   // branch stops and a valid never stands on a stopped clock.
-  logic       write_now;
   logic [9:0] write_pointer;
   logic [9:0] read_pointer;
 
-  assign write_now         = fifo_wr_valid;
-  assign fifo_write_enable = write_now;
+  assign fifo_write_enable = fifo_wr_valid;
   assign fifo_write_addr   = write_pointer[8:0];
   assign fifo_write_data   = fifo_wr_data;
 
@@ -53,7 +51,7 @@ module roc_olink_tx (
       write_pointer <= '0;
     end else if (fifo_clear) begin
       write_pointer <= '0;
-    end else if (write_now) begin
+    end else if (fifo_wr_valid) begin
       write_pointer <= write_pointer + 10'd1;
     end
   end
@@ -70,7 +68,7 @@ module roc_olink_tx (
   logic       end_pop;
   logic       end_match;
 
-  assign end_push  = write_now & fifo_wr_last;
+  assign end_push  = fifo_wr_valid & fifo_wr_last;
   assign end_match = (end_count != 4'd0) && (end_address[end_read_index] == read_pointer[8:0]);
 
   always_ff @(posedge clk) begin
@@ -109,7 +107,7 @@ module roc_olink_tx (
   logic [9:0] used_next;
   logic [9:0] end_count_next;
 
-  assign write_pointer_next = write_pointer + {9'd0, write_now};
+  assign write_pointer_next = write_pointer + {9'd0, fifo_wr_valid};
   assign read_pointer_next  = read_pointer + {9'd0, fifo_read_enable};
   assign used_next          = write_pointer_next - read_pointer_next;
   assign end_count_next     = {6'd0, end_count} + {9'd0, end_push} - {9'd0, end_pop};

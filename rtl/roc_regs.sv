@@ -6,7 +6,6 @@ module roc_regs (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        spi_cs_n,
   input  logic        spi_req,
   input  logic        spi_write,
   input  logic [6:0]  spi_addr,
@@ -14,7 +13,6 @@ module roc_regs (
   output logic        spi_ack,
   output logic [15:0] spi_rdata,
   output logic [7:0]  spi_status,
-  output logic        spi_hold,
 
   output logic        drain_start,
   output logic [15:0] timeout,
@@ -90,32 +88,20 @@ module roc_regs (
   // SPI handshake
   // ---------------------------------------------------------------------------
   logic req_synced;
-  logic cs_synced;
   logic access_now;
   logic write_now;
 
   roc_sync #(
-    .WIDTH (2)
+    .WIDTH (1)
   ) u_sync_spi (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({spi_cs_n, spi_req}),
-    .q     ({cs_synced, req_synced})
+    .d     (spi_req),
+    .q     (req_synced)
   );
 
   assign access_now = req_synced & ~spi_ack;
   assign write_now  = access_now & spi_write;
-
-  // SPI port hold
-  // Set by the core reset and cleared once chip select has been seen high,
-  // so an access under way when the reset ends is ignored to its end.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      spi_hold <= 1'b1;
-    end else if (cs_synced) begin
-      spi_hold <= 1'b0;
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Register state
@@ -230,7 +216,8 @@ module roc_regs (
   // Status byte
   // A BIST start goes to the controller whether or not the interlock holds,
   // and the controller sets REFUSED itself. The status byte is taken from
-  // the same interlock terms.
+  // the same interlock terms. A start during a run is answered as refused
+  // and does not reach the controller.
   always_comb begin
     status_next        = STATUS_DONE;
     take_write         = 1'b0;
@@ -250,7 +237,7 @@ module roc_regs (
       end
     end else if (spi_write && spi_addr == ADDR_BIST_CONTROL && spi_wdata[0]) begin
       if (bist_running) begin
-        status_next = STATUS_REFUSED;
+        status_next = STATUS_ERROR;
       end else begin
         send_bist_start = 1'b1;
         if (!bist_interlock) begin

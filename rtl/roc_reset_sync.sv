@@ -27,7 +27,13 @@ module roc_reset_sync (
     .RESET_B (rst_in_n)
   );
 
-  // Scan controls the reset directly
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // Scan controls the reset directly. The bypass is a kit mux, so that
+  // synthesis cannot merge it into the reset cone.
+  sg13g2_mux2_1 u_mux_bypass (
+    .X  (rst_out_n),
+    .A0 (stage2),
+    .A1 (rst_in_n),
+    .S  (test_mode)
+  );
 
 endmodule
