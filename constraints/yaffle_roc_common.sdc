@@ -182,9 +182,10 @@ set spi_answer [get_cells {
   u_core.u_regs.spi_ack*
   u_core.u_regs.spi_rdata*
   u_core.u_regs.spi_status*
+  u_core.u_regs.spi_hold*
 }]
-# The acknowledge enters a synchroniser in the SPI domain, and read data and
-# status are held while it stands.
+# The acknowledge enters a synchroniser in the SPI domain, read data and status
+# are held while it stands, and spi_hold falls only while the SPI clock idles.
 set_max_delay $bound -ignore_clock_latency -from $spi_answer -to [get_clocks spi_clk]
 # Asynchronous clocks, no hold relation
 set_false_path -hold -from $spi_answer -to [get_clocks spi_clk]

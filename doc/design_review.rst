@@ -161,8 +161,10 @@ runs of the testbench described in the Yaffle-ROC test plan.
        leaves reset at once and decodes from a bit in the middle of the
        command, which can write a wrong register.
      - serious
-     - After ``rst_n`` the SPI port stays in reset until ``spi_cs_n`` has
-       been high, which an arming flop in the SPI domain records.
+     - After ``rst_n`` the SPI port stays in reset for 512 core cycles,
+       longer than a whole 48-bit access at 10 MHz, so the rest of the
+       interrupted access is ignored. The core does not sample ``spi_cs_n``,
+       whose 50 ns SPI budget would not fit the 10 ns crossing bound.
      - ``resets`` (``rst_n`` released during an access)
    * - R18
      - A memory write during a drain is held off in the SPI domain. The rise

@@ -377,6 +377,7 @@ short. A read has no side effect.
    ``spi_cs_n`` low to first rising edge of ``spi_sclk``         50 ns min
    last rising edge of ``spi_sclk`` to ``spi_cs_n`` high         100 ns min
    ``spi_cs_n`` high time between accesses                       100 ns min
+   ``rst_n`` high to ``spi_cs_n`` low for the first access        6 us min
    ============================================================= =========
 
 4.2 Status
@@ -400,10 +401,12 @@ short. A read has no side effect.
 ----------
 
 The SPI port is held in reset while ``spi_cs_n`` is high or ``rst_n`` is low.
-After ``rst_n`` rises it stays in reset until ``spi_cs_n`` has been high,
-so an access that was under way when ``rst_n`` rose is ignored up to its
-end. The first access after that works normally. The port is ready for an
-access that starts 100 ns after ``rst_n`` rises with ``spi_cs_n`` high.
+After ``rst_n`` rises it stays in reset for another 512 core cycles after the
+core has left reset, 5.14 us in all. A whole access at 10 MHz takes 4.8 us,
+so the rest of an access that was under way when ``rst_n`` rose has ended by
+then and is ignored. The port is ready for an access whose ``spi_cs_n`` falls
+6 us or more after ``rst_n`` rises. An access that starts earlier has an
+undefined outcome, and the host must not start one.
 
 5 Registers
 ===========

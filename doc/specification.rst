@@ -158,8 +158,8 @@ reset of each domain does on its own is listed below.
      - ``spi_cs_n`` is high or ``rst_n`` is low
      - The shift register and command decode are reset and ``spi_miso`` is
        low.
-     - At the fall of ``spi_cs_n``, once ``spi_cs_n`` has been high since
-       ``rst_n`` rose (R17).
+     - At the fall of ``spi_cs_n``, once the 512-cycle hold after the core
+       reset has ended (R17).
    * - lane f
      - ``CONTROL.LINK_RESET`` bit f is set
      - The receiver ignores its pins, both core-side pointers are held at
@@ -179,14 +179,14 @@ access and a synchroniser on it would take the first two bits of the first
 access (R6). Its reset is asynchronous, and the release at the fall of
 ``spi_cs_n`` is timed as recovery against ``spi_sclk`` within the 50 ns from
 chip select to the first rising edge. After ``rst_n`` rises the port stays in
-reset until ``spi_cs_n`` has been high, so an access that was under way when
-``rst_n`` rose is ignored up to its end (R17). An arming flop in the SPI
-domain does this without a clock: ``rst_n`` clears it and a high
-``spi_cs_n`` sets it, and the port's reset is released only while it is set.
-The core samples no SPI pin, because a path from ``spi_cs_n`` into the core
-would carry the pin's 50 ns input budget into a 10 ns crossing bound. With
-``spi_cs_n`` high when ``rst_n`` rises, the port is armed at once, and an
-access whose ``spi_cs_n`` falls after ``rst_n`` has risen is served.
+reset for 512 core cycles after the core has left reset, so an access that
+was under way when ``rst_n`` rose has ended before the port can decode
+(R17). A whole access at 10 MHz takes 48 x 100 ns = 4.8 us, against
+514 x 10 ns = 5.14 us of hold. The hold is a core register that counts out
+the 512 cycles. The core samples no SPI pin, because a path from
+``spi_cs_n`` into the core would carry the pin's 50 ns input budget into a
+10 ns crossing bound. The first access may start 6 us after ``rst_n``
+rises.
 
 4 Memories
 ==========
@@ -794,8 +794,8 @@ design review record.
      - After a time-out the rest of the frame is discarded by the receiver and
        skipped by the reader.
    * - R17
-     - After ``rst_n`` rises the SPI port stays in reset until ``spi_cs_n``
-       has been high.
+     - After ``rst_n`` rises the SPI port stays in reset for 512 core cycles,
+       longer than a whole access.
    * - R18
      - Memory commands during a drain are refused with a busy status that the
        host can read, and an accepted request is copied into the core domain

@@ -1,20 +1,15 @@
 // ----------------------------------------------------------------------------
-// roc_centroid_divider.sv  Pipelined weighted row and column division
+// roc_centroid_divider.sv  Pipelined weighted position division
 // ----------------------------------------------------------------------------
-module roc_centroid_divider #(
-  parameter int PAYLOAD = 36
-) (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               in_valid,
-  input  logic [24:0]        in_charge,
-  input  logic [31:0]        in_row_sum,
-  input  logic [31:0]        in_column_sum,
-  input  logic [PAYLOAD-1:0] in_payload,
-  output logic               out_valid,
-  output logic [9:0]         out_row,
-  output logic [9:0]         out_column,
-  output logic [PAYLOAD-1:0] out_payload
+module roc_centroid_divider (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic [24:0] in_charge,
+  input  logic [31:0] in_sum,
+  output logic        out_valid,
+  output logic [9:0]  out_quotient,
+  output logic        out_inexact
 );
 
   // floor(8 x sum / charge) by restoring division, two quotient bits per
@@ -22,22 +17,18 @@ module roc_centroid_divider #(
   // remainder starts as sum / 128 and ten dividend bits are shifted in.
   localparam int STAGES = 5;
 
-  logic               stage_valid     [STAGES+1];
-  logic [24:0]        stage_divisor   [STAGES+1];
-  logic [25:0]        stage_row_rest  [STAGES+1];
-  logic [25:0]        stage_col_rest  [STAGES+1];
-  logic [9:0]         stage_row_bits  [STAGES+1];
-  logic [9:0]         stage_col_bits  [STAGES+1];
-  logic [PAYLOAD-1:0] stage_payload   [STAGES+1];
+  logic        stage_valid   [STAGES+1];
+  logic [24:0] stage_divisor [STAGES+1];
+  logic [25:0] stage_rest    [STAGES+1];
+  logic [9:0]  stage_bits    [STAGES+1];
+  logic [25:0] final_rest;
+  logic        final_inexact;
 
   always_comb begin
-    stage_valid[0]    = in_valid;
-    stage_divisor[0]  = in_charge;
-    stage_row_rest[0] = {1'b0, in_row_sum[31:7]};
-    stage_col_rest[0] = {1'b0, in_column_sum[31:7]};
-    stage_row_bits[0] = {in_row_sum[6:0], 3'b000};
-    stage_col_bits[0] = {in_column_sum[6:0], 3'b000};
-    stage_payload[0]  = in_payload;
+    stage_valid[0]   = in_valid;
+    stage_divisor[0] = in_charge;
+    stage_rest[0]    = {1'b0, in_sum[31:7]};
+    stage_bits[0]    = {in_sum[6:0], 3'b000};
   end
 
   // Two restoring steps on one remainder
@@ -51,10 +42,10 @@ module roc_centroid_divider #(
     for (int step = 0; step < 2; step++) begin
       trial = {value, bits[9 - step]} - {2'b00, divisor};
       if (!trial[26]) begin
-        value          = trial[25:0];
+        value              = trial[25:0];
         quotient[1 - step] = 1'b1;
       end else begin
-        value          = {value[24:0], bits[9 - step]};
+        value              = {value[24:0], bits[9 - step]};
         quotient[1 - step] = 1'b0;
       end
     end
@@ -62,11 +53,9 @@ module roc_centroid_divider #(
   endfunction
 
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
-    logic [27:0] row_step;
-    logic [27:0] col_step;
+    logic [27:0] step_result;
 
-    assign row_step = divide_two(stage_row_rest[stage], stage_row_bits[stage], stage_divisor[stage]);
-    assign col_step = divide_two(stage_col_rest[stage], stage_col_bits[stage], stage_divisor[stage]);
+    assign step_result = divide_two(stage_rest[stage], stage_bits[stage], stage_divisor[stage]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -76,19 +65,24 @@ module roc_centroid_divider #(
       end
     end
 
+    if (stage == STAGES - 1) begin : g_last
+      assign final_rest = step_result[27:2];
+    end
+
     always_ff @(posedge clk) begin
-      stage_divisor[stage+1]  <= stage_divisor[stage];
-      stage_row_rest[stage+1] <= row_step[27:2];
-      stage_col_rest[stage+1] <= col_step[27:2];
-      stage_row_bits[stage+1] <= {stage_row_bits[stage][7:0], row_step[1:0]};
-      stage_col_bits[stage+1] <= {stage_col_bits[stage][7:0], col_step[1:0]};
-      stage_payload[stage+1]  <= stage_payload[stage];
+      stage_divisor[stage+1] <= stage_divisor[stage];
+      stage_rest[stage+1]    <= step_result[27:2];
+      stage_bits[stage+1]    <= {stage_bits[stage][7:0], step_result[1:0]};
     end
   end
 
-  assign out_valid   = stage_valid[STAGES];
-  assign out_row     = stage_row_bits[STAGES];
-  assign out_column  = stage_col_bits[STAGES];
-  assign out_payload = stage_payload[STAGES];
+  // Only whether the last remainder is zero leaves the divider
+  always_ff @(posedge clk) begin
+    final_inexact <= (final_rest != '0);
+  end
+
+  assign out_valid    = stage_valid[STAGES];
+  assign out_quotient = stage_bits[STAGES];
+  assign out_inexact  = final_inexact;
 
 endmodule

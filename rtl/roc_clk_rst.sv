@@ -9,6 +9,7 @@ module roc_clk_rst (
   input  logic [3:0] link_clk,
   input  logic       spi_sclk,
   input  logic       spi_cs_n,
+  input  logic       spi_hold,
   input  logic       drain_start,
   input  logic       drain_active,
   input  logic       mem_req,
@@ -234,25 +235,12 @@ module roc_clk_rst (
     .clk_out   (spi_clk)
   );
 
-  // Port armed once chip select has been high since the die reset, so an
-  // access under way when rst_n rises is ignored to its end. Chip select
-  // sets the flop and rst_n clears it; no clock edge is needed.
-  logic spi_armed;
-
-  always_ff @(posedge spi_clk or negedge rst_n or posedge spi_cs_n) begin
-    if (!rst_n) begin
-      spi_armed <= 1'b0;
-    end else if (spi_cs_n) begin
-      spi_armed <= 1'b1;
-    end
-  end
-
   // Released by chip select without a synchroniser, because the SPI clock
   // runs only during an access. The release is timed as recovery.
   // The bypass is a kit mux, so that synthesis keeps the reset path apart
   logic spi_port_n;
 
-  assign spi_port_n = rst_n & ~spi_cs_n & spi_armed;
+  assign spi_port_n = rst_n & ~spi_cs_n & ~spi_hold;
 
   sg13g2_mux2_1 u_mux_spi_reset (
     .X  (rst_spi_n),

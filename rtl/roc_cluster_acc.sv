@@ -10,7 +10,9 @@ module roc_cluster_acc #(
   input  logic        acc_hit_valid,
   input  logic [4:0]  acc_hit_index,
   input  logic [6:0]  acc_hit_row,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [6:0]  acc_hit_column,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0] acc_hit_charge,
   input  logic [9:0]  acc_hit_time,
   // folds, closes and frame markers
@@ -48,8 +50,7 @@ module roc_cluster_acc #(
   logic [4:0]  product_index;
   logic [15:0] product_charge;
   logic [22:0] product_row;
-  logic [22:0] product_column;
-  logic [6:0]  product_last;
+  logic        product_parity;
   logic [9:0]  product_time;
   logic        product_op;
   logic [1:0]  product_op_kind;
@@ -71,8 +72,7 @@ module roc_cluster_acc #(
     product_index   <= acc_hit_index;
     product_charge  <= acc_hit_charge;
     product_row     <= acc_hit_charge * acc_hit_row;
-    product_column  <= acc_hit_charge * acc_hit_column;
-    product_last    <= acc_hit_column;
+    product_parity  <= acc_hit_column[0];
     product_time    <= acc_hit_time;
     product_op_kind <= acc_op_kind;
     product_source  <= acc_op_source;
@@ -87,8 +87,8 @@ module roc_cluster_acc #(
   logic [24:0] sum_charge [ACC_COUNT];
   logic [31:0] sum_row    [ACC_COUNT];
   logic [31:0] sum_column [ACC_COUNT];
+  logic        last_parity[ACC_COUNT];
   logic [3:0]  hit_count  [ACC_COUNT];
-  logic [6:0]  last_column[ACC_COUNT];
   logic [15:0] max_charge [ACC_COUNT];
   logic [9:0]  max_time   [ACC_COUNT];
   logic [ACC_COUNT-1:0] live;
@@ -107,12 +107,13 @@ module roc_cluster_acc #(
 
   // Read ports: the updated accumulator and the folded or closed one. A
   // closed accumulator only loses its live bit; it reads as empty after that.
+  // The last column of a closed cluster comes with the close.
   logic        base_live;
   logic [24:0] base_charge;
   logic [31:0] base_row;
   logic [31:0] base_column;
+  logic        base_parity;
   logic [3:0]  base_count;
-  logic [6:0]  base_last;
   logic [15:0] base_max;
   logic [9:0]  base_time;
 
@@ -120,7 +121,6 @@ module roc_cluster_acc #(
   logic [31:0] source_row;
   logic [31:0] source_column;
   logic [3:0]  source_count;
-  logic [6:0]  source_last;
   logic [15:0] source_max;
   logic [9:0]  source_time;
 
@@ -129,15 +129,14 @@ module roc_cluster_acc #(
     base_charge   = '0;
     base_row      = '0;
     base_column   = '0;
+    base_parity   = 1'b0;
     base_count    = '0;
-    base_last     = '0;
     base_max      = '0;
     base_time     = '0;
     source_charge = '0;
     source_row    = '0;
     source_column = '0;
     source_count  = '0;
-    source_last   = '0;
     source_max    = '0;
     source_time   = '0;
     for (int index = 0; index < ACC_COUNT; index++) begin
@@ -146,8 +145,8 @@ module roc_cluster_acc #(
         base_charge = sum_charge[index];
         base_row    = sum_row[index];
         base_column = sum_column[index];
+        base_parity = last_parity[index];
         base_count  = hit_count[index];
-        base_last   = last_column[index];
         base_max    = max_charge[index];
         base_time   = max_time[index];
       end
@@ -156,27 +155,32 @@ module roc_cluster_acc #(
         source_row    = sum_row[index];
         source_column = sum_column[index];
         source_count  = hit_count[index];
-        source_last   = last_column[index];
         source_max    = max_charge[index];
         source_time   = max_time[index];
       end
     end
   end
 
+  // The column sum holds the sum of charge x (last column - column). A
+  // cluster's hits come in its last column or the next one, and both sides
+  // of a fold share the last column, so a hit in the next column adds the
+  // charge so far and the low bit of the last column suffices.
+  logic advance;
+
+  assign advance = base_live && (product_parity != base_parity);
+
   // Addend: one hit, or a whole cluster in a fold
   logic [24:0] add_charge;
   logic [31:0] add_row;
   logic [31:0] add_column;
   logic [3:0]  add_count;
-  logic [6:0]  add_last;
   logic [15:0] add_max;
   logic [9:0]  add_time;
 
   assign add_charge = fold_now ? source_charge : {9'd0, product_charge};
   assign add_row    = fold_now ? source_row    : {9'd0, product_row};
-  assign add_column = fold_now ? source_column : {9'd0, product_column};
+  assign add_column = fold_now ? source_column : (advance ? {7'd0, base_charge} : 32'd0);
   assign add_count  = fold_now ? source_count  : 4'd1;
-  assign add_last   = fold_now ? source_last   : product_last;
   assign add_max    = fold_now ? source_max    : product_charge;
   assign add_time   = fold_now ? source_time   : product_time;
 
@@ -188,7 +192,6 @@ module roc_cluster_acc #(
   logic [31:0] new_row;
   logic [31:0] new_column;
   logic [3:0]  new_count;
-  logic [6:0]  new_last;
   logic [15:0] new_max;
   logic [9:0]  new_time;
 
@@ -196,13 +199,11 @@ module roc_cluster_acc #(
   logic [31:0] kept_row;
   logic [31:0] kept_column;
   logic [3:0]  kept_count;
-  logic [6:0]  kept_last;
 
   assign kept_charge = base_live ? base_charge : '0;
   assign kept_row    = base_live ? base_row    : '0;
   assign kept_column = base_live ? base_column : '0;
   assign kept_count  = base_live ? base_count  : '0;
-  assign kept_last   = base_live ? base_last   : '0;
 
   assign count_sum  = {1'b0, kept_count} + {1'b0, add_count};
   assign take_max   = !base_live || (add_max > base_max);
@@ -210,7 +211,6 @@ module roc_cluster_acc #(
   assign new_row    = kept_row + add_row;
   assign new_column = kept_column + add_column;
   assign new_count  = count_sum[4] ? 4'd15 : count_sum[3:0];
-  assign new_last   = (add_last > kept_last) ? add_last : kept_last;
   assign new_max    = take_max ? add_max : base_max;
   assign new_time   = take_max ? add_time : base_time;
 
@@ -236,8 +236,8 @@ module roc_cluster_acc #(
         sum_charge[index]  <= new_charge;
         sum_row[index]     <= new_row;
         sum_column[index]  <= new_column;
+        last_parity[index] <= fold_now ? base_parity : product_parity;
         hit_count[index]   <= new_count;
-        last_column[index] <= new_last;
         max_charge[index]  <= new_max;
         max_time[index]    <= new_time;
       end
@@ -265,7 +265,7 @@ module roc_cluster_acc #(
     rec_row_sum     <= source_row;
     rec_column_sum  <= source_column;
     rec_size        <= source_count;
-    rec_last_column <= source_last;
+    rec_last_column <= product_info[6:0];
     rec_time        <= source_time;
     rec_info        <= product_info;
   end

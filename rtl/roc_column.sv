@@ -39,10 +39,9 @@ module roc_column #(
   localparam int ROWS        = 128;
   localparam int QUEUE_DEPTH = 144;
   localparam int SLOTS       = 4;
+  localparam int PAIRS       = ROWS / 2;
 
   // Row codes in the label registers
-  localparam logic [4:0] CODE_EMPTY    = 5'd31;
-  localparam logic [4:0] CODE_OCCUPIED = 5'd30;
   localparam logic [4:0] CODE_DROPPED  = 5'd29;
 
   localparam logic [1:0] KIND_HIT   = 2'd0;
@@ -99,11 +98,21 @@ module roc_column #(
   // Hit queue
   // ===========================================================================
 
-  // Position part: kind, column, row (a frame marker keeps its lane in the
-  // low bits). Payload part: charge and time, or the marker's other fields.
-  // The builder reads only the position part.
-  logic [15:0] queue_position [QUEUE_DEPTH];
-  logic [25:0] queue_payload  [QUEUE_DEPTH];
+  // Queue word: tag, row, charge and time. The tag tells a column's first
+  // hit, and whether its column follows the last one. A frame marker has
+  // its kind in the row field and its lane and fields in the low 28 bits.
+  // The column is not stored: the builder counts it or takes it from the
+  // column store, and the take stage reads it from the label register.
+  localparam logic [1:0] TAG_HIT    = 2'd0;
+  localparam logic [1:0] TAG_NEXT   = 2'd1;
+  localparam logic [1:0] TAG_GAP    = 2'd2;
+  localparam logic [1:0] TAG_MARKER = 2'd3;
+  localparam logic       MARK_START = 1'b1;
+  localparam logic       MARK_END   = 1'b0;
+
+  // Kept as two arrays, each under the synthesis memory limit
+  logic [8:0]  queue_head [QUEUE_DEPTH];
+  logic [25:0] queue_data [QUEUE_DEPTH];
   logic [7:0]  write_pointer;
   logic [7:0]  build_pointer;
   logic [7:0]  take_pointer;
@@ -111,8 +120,7 @@ module roc_column #(
   logic [7:0]  build_count;
 
   logic        write_enable;
-  logic [15:0] write_position;
-  logic [25:0] write_payload;
+  logic [34:0] write_word;
   logic        build_advance;
   logic        take_advance;
 
@@ -127,26 +135,31 @@ module roc_column #(
   assign order_violation = cal_item_valid && (cal_item_kind == KIND_HIT)
                         && write_has_column && (item_column < write_column);
 
+  logic       item_first;
+  logic       item_gap;
+  logic [1:0] item_tag;
+
+  assign item_first = !write_has_column || (item_column != write_column);
+  assign item_gap   = !write_has_column || (item_column != write_column + 7'd1);
+  assign item_tag   = !item_first ? TAG_HIT : (item_gap ? TAG_GAP : TAG_NEXT);
+
   always_comb begin
     write_enable   = 1'b0;
-    write_position = '0;
-    write_payload  = '0;
+    write_word     = '0;
     if (cal_item_valid) begin
       case (cal_item_kind)
         KIND_HIT: begin
           write_enable   = !order_violation;
-          write_position = {KIND_HIT, item_column, cal_item_data[20:14]};
-          write_payload  = {cal_item_charge, cal_item_data[9:0]};
+          write_word     = {item_tag, cal_item_data[20:14], cal_item_charge, cal_item_data[9:0]};
         end
         KIND_START: begin
           write_enable   = 1'b1;
-          write_position = {KIND_START, 12'd0, cal_item_lane};
-          write_payload  = cal_item_data[25:0];
+          write_word     = {TAG_MARKER, MARK_START, 4'd0, cal_item_lane, cal_item_data[25:0]};
         end
         KIND_END: begin
           write_enable   = 1'b1;
-          write_position = {KIND_END, 12'd0, cal_item_lane};
-          write_payload  = {cal_item_data[25:23], 1'b0, order_flag || order_violation, cal_item_data[20], 20'd0};
+          write_word     = {TAG_MARKER, MARK_END, 4'd0, cal_item_lane, cal_item_data[25:23], 1'b0,
+                            order_flag || order_violation, cal_item_data[20], 20'd0};
         end
         default: begin
           write_enable = 1'b0;
@@ -157,8 +170,8 @@ module roc_column #(
 
   always_ff @(posedge clk) begin
     if (write_enable) begin
-      queue_position[write_pointer] <= write_position;
-      queue_payload[write_pointer]  <= write_payload;
+      queue_head[write_pointer] <= write_word[34:26];
+      queue_data[write_pointer] <= write_word[25:0];
     end
   end
 
@@ -187,20 +200,55 @@ module roc_column #(
     end
   end
 
-  // Free entries are counted from the accumulators' pointer
-  logic [7:0] queue_count_next;
+  // Column of each first hit after a gap, for the builder. The reader sees
+  // the smaller of the queue's and this store's free entries, and free
+  // entries are counted from the accumulators' pointer.
+  localparam int COLUMN_DEPTH = 32;
 
-  assign queue_count_next = queue_count + {7'd0, write_enable} - {7'd0, take_advance};
+  logic [6:0]  column_store [COLUMN_DEPTH];
+  logic [4:0]  column_write;
+  logic [4:0]  column_read;
+  logic [7:0]  column_count;
+  logic        column_push;
+  logic        column_pop;
+
+  assign column_push = write_enable && (cal_item_kind == KIND_HIT) && item_first && item_gap;
+
+  always_ff @(posedge clk) begin
+    if (column_push) begin
+      column_store[column_write] <= item_column;
+    end
+  end
+
+  logic [7:0] queue_count_next;
+  logic [7:0] column_count_next;
+  logic [7:0] queue_free;
+  logic [7:0] column_free;
+
+  assign queue_count_next  = queue_count + {7'd0, write_enable} - {7'd0, take_advance};
+  assign column_count_next = column_count + {7'd0, column_push} - {7'd0, column_pop};
+  assign queue_free        = 8'(QUEUE_DEPTH) - queue_count_next;
+  assign column_free       = 8'(COLUMN_DEPTH) - column_count_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= 8'd0;
-      build_count <= 8'd0;
-      queue_space <= 8'(QUEUE_DEPTH);
+      queue_count  <= 8'd0;
+      build_count  <= 8'd0;
+      column_count <= 8'd0;
+      column_write <= 5'd0;
+      column_read  <= 5'd0;
+      queue_space  <= 8'(COLUMN_DEPTH);
     end else begin
-      queue_count <= queue_count_next;
-      build_count <= build_count + {7'd0, write_enable} - {7'd0, build_advance};
-      queue_space <= 8'(QUEUE_DEPTH) - queue_count_next;
+      queue_count  <= queue_count_next;
+      build_count  <= build_count + {7'd0, write_enable} - {7'd0, build_advance};
+      column_count <= column_count_next;
+      queue_space  <= (column_free < queue_free) ? column_free : queue_free;
+      if (column_push) begin
+        column_write <= column_write + 5'd1;
+      end
+      if (column_pop) begin
+        column_read <= column_read + 5'd1;
+      end
     end
   end
 
@@ -209,9 +257,16 @@ module roc_column #(
   // ===========================================================================
 
   // Four column registers rotate between the builder, the step and the
-  // accumulators. Each row holds a code: empty, occupied, dropped, or the
-  // accumulator index that the step gave it.
-  logic [4:0] slot_code [SLOTS][ROWS];
+  // accumulators. The builder sets a column's number; the step writes the
+  // codes: dropped or the accumulator index. Two occupied neighbouring rows
+  // lie in one run and share a label, so a code is kept for each pair of
+  // rows and holds the label of its occupied rows.
+  logic [4:0]      slot_label    [SLOTS][PAIRS];
+  logic [6:0]      slot_column   [SLOTS];
+
+  // Occupancy is needed only until the column's plan is loaded, so two
+  // registers alternate: the one being built and one that waits
+  logic [ROWS-1:0] column_occupied [2];
 
   logic [2:0] allocate_count;
   logic [2:0] complete_count;
@@ -233,7 +288,8 @@ module roc_column #(
   localparam logic [1:0] EVENT_COLUMN = 2'd2;
   localparam logic [1:0] EVENT_END    = 2'd3;
 
-  logic [15:0] build_entry;
+  logic [8:0]  build_entry;
+  logic [1:0]  build_tag;
   logic [1:0]  build_kind;
   logic [6:0]  build_column;
   logic [6:0]  build_row;
@@ -243,6 +299,7 @@ module roc_column #(
   logic [6:0]  build_current;
   logic        slot_free;
   logic [2:0]  slots_used;
+  logic        occupancy_free;
 
   logic [1:0]  event_store [8];
   logic [3:0]  event_write;
@@ -258,14 +315,18 @@ module roc_column #(
   logic        build_gap;
   logic        build_leave;
 
-  assign build_entry  = queue_position[queue_index(build_pointer)];
-  assign build_kind   = build_entry[15:14];
-  assign build_column = build_entry[13:7];
+  assign build_entry  = queue_head[queue_index(build_pointer)];
+  assign build_tag    = build_entry[8:7];
+  assign build_kind   = (build_tag != TAG_MARKER) ? KIND_HIT
+                      : (build_entry[6] == MARK_START) ? KIND_START : KIND_END;
+  assign build_column = (build_tag == TAG_GAP) ? column_store[column_read] : build_current + 7'd1;
   assign build_row    = build_entry[6:0];
+  assign column_pop   = build_allocate && (build_tag == TAG_GAP);
   assign build_valid  = (build_count != 8'd0);
 
   assign slots_used  = allocate_count - release_count;
   assign slot_free   = (slots_used != 3'd4);
+  assign occupancy_free = ((allocate_count - step_count - {2'd0, plan_valid}) != 3'd2);
   assign event_space = ((event_write - event_read) != 4'd8);
 
   always_comb begin
@@ -299,13 +360,13 @@ module roc_column #(
           end
         end
         default: begin
-          if (build_in_column && build_column == build_current) begin
+          if (build_tag == TAG_HIT) begin
             build_set     = 1'b1;
             build_advance = 1'b1;
-          end else if (slot_free && (!build_in_column || event_space)) begin
+          end else if (slot_free && occupancy_free && (!build_in_column || event_space)) begin
             event_push     = build_in_column;
             build_allocate = 1'b1;
-            build_gap      = !build_in_column || (build_column != build_current + 7'd1);
+            build_gap      = (build_tag == TAG_GAP);
             build_advance  = 1'b1;
           end
         end
@@ -357,18 +418,15 @@ module roc_column #(
   // Column step
   // ===========================================================================
 
-  // The previous column's labels, which merges rewrite in place. Two copies
-  // alternate: each step cycle writes its labels into the spare copy, and a
-  // step without a merge only swaps the copies, so that no wide enable hangs
-  // on the merge decision.
-  logic [4:0] window_a [ROWS];
-  logic [4:0] window_b [ROWS];
-  logic       window_select;
-  logic [4:0] window_code [ROWS];
+  // The previous column's labels, which merges rewrite in place, one code
+  // for each pair of rows
+  logic [4:0] window_code [PAIRS];
+  logic [4:0] window_next [PAIRS];
+  logic [4:0] window_row  [ROWS];
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
-      window_code[row] = window_select ? window_b[row] : window_a[row];
+      window_row[row] = window_code[row/2];
     end
   end
 
@@ -382,7 +440,7 @@ module roc_column #(
   logic [ROWS-1:0] plan_window_next;
   logic [ROWS-1:0] plan_touched_next;
   logic [ROWS-1:0] plan_link_next;
-  logic [ROWS-1:0] plan_attached_next;
+  logic [PAIRS-1:0] plan_attached_next;
 
   logic            plan_valid;
   logic            step_final;
@@ -390,7 +448,7 @@ module roc_column #(
   logic [ROWS-1:0] current_occupied;
   logic [ROWS-1:0] touched;
   logic [ROWS-1:0] link;
-  logic [ROWS-1:0] zone_touched;
+  logic [PAIRS-1:0] zone_touched;
   logic [ROWS-1:0] source_real;
   logic [ROWS-1:0] run_start;
   logic            step_complete;
@@ -407,7 +465,7 @@ module roc_column #(
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
-      plan_occupied_next[row] = (slot_code[plan_slot][row] != CODE_EMPTY);
+      plan_occupied_next[row] = column_occupied[plan_index[0]][row];
       plan_previous_next[row] = current_occupied[row] && !plan_gap_next;
     end
     for (int row = 0; row < ROWS; row++) begin
@@ -426,53 +484,65 @@ module roc_column #(
     plan_link_next[ROWS-1] = 1'b0;
   end
 
-  // Rows whose zone touches the previous column at all
-  logic [ROWS-1:0] attach_forward_join;
-  logic [ROWS-1:0] attach_backward_in;
-  logic [ROWS-1:0] attach_backward_join;
-  logic [ROWS-1:0] attach_forward;
-  logic [ROWS-1:0] attach_backward;
+  // Runs that touch the previous column at all, one flag per pair of rows.
+  // The scans step over pairs as the inheritance scans do.
+  logic [PAIRS-1:0] attach_up_in;
+  logic [PAIRS-1:0] attach_up_join;
+  logic [PAIRS-1:0] attach_down_in;
+  logic [PAIRS-1:0] attach_down_join;
+  logic [PAIRS-1:0] attach_up;
+  logic [PAIRS-1:0] attach_down;
+  logic [ROWS-1:0]  attach_row;
 
   // The attach scans use the flag channel alone
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [ROWS-1:0] attach_forward_value;
-  logic [ROWS-1:0] attach_backward_value;
+  logic [PAIRS-1:0] attach_up_value;
+  logic [PAIRS-1:0] attach_down_value;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
-      attach_forward_join[row]       = (row > 0) ? plan_link_next[(row > 0) ? row - 1 : 0] : 1'b0;
-      attach_backward_in[ROWS-1-row] = plan_touched_next[row];
-      attach_backward_join[ROWS-1-row] = plan_link_next[row];
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      attach_up_in[pair]               = plan_touched_next[2*pair+1]
+                                       | (plan_link_next[2*pair] & plan_touched_next[2*pair]);
+      attach_up_join[pair]             = (pair > 0) && plan_link_next[2*pair]
+                                      && plan_link_next[(pair > 0) ? 2*pair-1 : 0];
+      attach_down_in[PAIRS-1-pair]     = plan_touched_next[2*pair]
+                                       | (plan_link_next[2*pair] & plan_touched_next[2*pair+1]);
+      attach_down_join[PAIRS-1-pair]   = plan_link_next[2*pair] & plan_link_next[2*pair+1];
     end
   end
 
   roc_segment_scan #(
-    .ROWS  (ROWS),
+    .ROWS  (PAIRS),
     .WIDTH (1)
-  ) u_attach_forward (
+  ) u_attach_up (
     .value_in  ('0),
-    .valid_in  (plan_touched_next),
-    .join_in   (attach_forward_join),
-    .value_out (attach_forward_value),
-    .valid_out (attach_forward)
+    .valid_in  (attach_up_in),
+    .join_in   (attach_up_join),
+    .value_out (attach_up_value),
+    .valid_out (attach_up)
   );
 
   roc_segment_scan #(
-    .ROWS  (ROWS),
+    .ROWS  (PAIRS),
     .WIDTH (1)
-  ) u_attach_backward (
+  ) u_attach_down (
     .value_in  ('0),
-    .valid_in  (attach_backward_in),
-    .join_in   (attach_backward_join),
-    .value_out (attach_backward_value),
-    .valid_out (attach_backward)
+    .valid_in  (attach_down_in),
+    .join_in   (attach_down_join),
+    .value_out (attach_down_value),
+    .valid_out (attach_down)
   );
 
   always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
-      plan_attached_next[row] = plan_occupied_next[row]
-                              && (attach_forward[row] || attach_backward[ROWS-1-row]);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      attach_row[2*pair]   = attach_down[PAIRS-1-pair]
+                           | ((pair > 0) && plan_link_next[(pair > 0) ? 2*pair-1 : 0]
+                              && attach_up[(pair > 0) ? pair-1 : 0]);
+      attach_row[2*pair+1] = attach_up[pair]
+                           | ((pair < PAIRS - 1) && plan_link_next[2*pair+1]
+                              && attach_down[(pair < PAIRS - 1) ? PAIRS-2-pair : 0]);
+      plan_attached_next[pair] = plan_occupied_next[2*pair] ? attach_row[2*pair] : attach_row[2*pair+1];
     end
   end
 
@@ -500,38 +570,50 @@ module roc_column #(
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
-      source_real[row] = touched[row] && (window_code[row] != CODE_DROPPED);
+      source_real[row] = touched[row] && (window_row[row] != CODE_DROPPED);
       run_start[row]   = current_occupied[row]
                        && ((row == 0) || !current_occupied[(row > 0) ? row - 1 : 0]);
     end
   end
 
-  // Inheritance scans, forward and backward along each zone of touching rows
-  logic [ROWS*5-1:0] forward_value_in;
-  logic [ROWS*5-1:0] backward_value_in;
-  logic [ROWS-1:0]   forward_valid_in;
-  logic [ROWS-1:0]   backward_valid_in;
-  logic [ROWS-1:0]   forward_join_in;
-  logic [ROWS-1:0]   backward_join_in;
-  logic [ROWS*5-1:0] forward_value;
-  logic [ROWS*5-1:0] backward_value;
-  logic [ROWS-1:0]   forward_valid;
-  logic [ROWS-1:0]   backward_valid;
+  // Inheritance scans, forward and backward along each zone of touching rows.
+  // Both rows of a pair carry one code, so the scans step over pairs: the
+  // forward scan gives the result at each pair's upper row and the backward
+  // scan at its lower row. Only real labels travel, so the scans carry the
+  // index bits alone.
+  localparam int LABEL_BITS = $clog2(ACC_COUNT);
+  localparam int SCAN_BITS  = PAIRS * LABEL_BITS;
+
+  logic [SCAN_BITS-1:0] forward_value_in;
+  logic [SCAN_BITS-1:0] backward_value_in;
+  logic [PAIRS-1:0]     forward_valid_in;
+  logic [PAIRS-1:0]     backward_valid_in;
+  logic [PAIRS-1:0]     forward_join_in;
+  logic [PAIRS-1:0]     backward_join_in;
+  logic [SCAN_BITS-1:0] forward_value;
+  logic [SCAN_BITS-1:0] backward_value;
+  logic [PAIRS-1:0]     forward_valid;
+  logic [PAIRS-1:0]     backward_valid;
+  logic [PAIRS-1:0]     pair_up_valid;
+  logic [PAIRS-1:0]     pair_down_valid;
 
   always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
-      forward_value_in[row*5 +: 5]             = window_code[row];
-      forward_valid_in[row]                    = source_real[row];
-      forward_join_in[row]                     = (row > 0) ? link[(row > 0) ? row - 1 : 0] : 1'b0;
-      backward_value_in[(ROWS-1-row)*5 +: 5]   = window_code[row];
-      backward_valid_in[ROWS-1-row]            = source_real[row];
-      backward_join_in[ROWS-1-row]             = link[row];
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_up_valid[pair]   = source_real[2*pair+1] | (link[2*pair] & source_real[2*pair]);
+      pair_down_valid[pair] = source_real[2*pair] | (link[2*pair] & source_real[2*pair+1]);
+      forward_value_in[pair*LABEL_BITS +: LABEL_BITS]            = window_code[pair][LABEL_BITS-1:0];
+      forward_valid_in[pair]                                     = pair_up_valid[pair];
+      forward_join_in[pair]                                      = (pair > 0) && link[2*pair]
+                                                                && link[(pair > 0) ? 2*pair-1 : 0];
+      backward_value_in[(PAIRS-1-pair)*LABEL_BITS +: LABEL_BITS] = window_code[pair][LABEL_BITS-1:0];
+      backward_valid_in[PAIRS-1-pair]                            = pair_down_valid[pair];
+      backward_join_in[PAIRS-1-pair]                             = link[2*pair] & link[2*pair+1];
     end
   end
 
   roc_segment_scan #(
-    .ROWS  (ROWS),
-    .WIDTH (5)
+    .ROWS  (PAIRS),
+    .WIDTH (LABEL_BITS)
   ) u_scan_forward (
     .value_in  (forward_value_in),
     .valid_in  (forward_valid_in),
@@ -541,8 +623,8 @@ module roc_column #(
   );
 
   roc_segment_scan #(
-    .ROWS  (ROWS),
-    .WIDTH (5)
+    .ROWS  (PAIRS),
+    .WIDTH (LABEL_BITS)
   ) u_scan_backward (
     .value_in  (backward_value_in),
     .valid_in  (backward_valid_in),
@@ -551,81 +633,120 @@ module roc_column #(
     .valid_out (backward_valid)
   );
 
-  // Zone results per row
-  logic [4:0]      zone_label [ROWS];
-  logic [ROWS-1:0] zone_real;
-  logic [ROWS-1:0] mismatch;
+  // Zone results per row. A row takes its own scan's result, or the other
+  // scan's from the neighbouring pair. Where a zone holds two labels the
+  // results are not used, so either side may win.
+  logic [LABEL_BITS-1:0] up_label   [PAIRS];
+  logic [LABEL_BITS-1:0] down_label [PAIRS];
+  logic [PAIRS-1:0]      up_real;
+  logic [PAIRS-1:0]      down_real;
+  logic [4:0]            zone_label [ROWS];
+  logic [ROWS-1:0]       zone_real;
 
   always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
-      zone_real[row]    = forward_valid[row] | backward_valid[ROWS-1-row];
-      zone_label[row]   = forward_valid[row] ? forward_value[row*5 +: 5]
-                                             : backward_value[(ROWS-1-row)*5 +: 5];
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      up_label[pair]   = forward_value[pair*LABEL_BITS +: LABEL_BITS];
+      up_real[pair]    = forward_valid[pair];
+      down_label[pair] = backward_value[(PAIRS-1-pair)*LABEL_BITS +: LABEL_BITS];
+      down_real[pair]  = backward_valid[PAIRS-1-pair];
     end
-    // Two labels in one zone: a merge is needed before the labels stand
-    for (int row = 0; row < ROWS - 1; row++) begin
-      mismatch[row] = link[row] && forward_valid[row] && source_real[row+1]
-                   && (window_code[row+1] != forward_value[row*5 +: 5]);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (pair == 0) begin
+        zone_real[0]  = down_real[0];
+        zone_label[0] = 5'(down_label[0]);
+      end else begin
+        zone_real[2*pair]  = down_real[pair] | (link[2*pair-1] & up_real[pair-1]);
+        zone_label[2*pair] = 5'(down_real[pair] ? down_label[pair] : up_label[pair-1]);
+      end
+      if (pair == PAIRS - 1) begin
+        zone_real[2*pair+1]  = up_real[pair];
+        zone_label[2*pair+1] = 5'(up_label[pair]);
+      end else begin
+        zone_real[2*pair+1]  = up_real[pair] | (link[2*pair+1] & down_real[pair+1]);
+        zone_label[2*pair+1] = 5'(up_real[pair] ? up_label[pair] : down_label[pair+1]);
+      end
     end
-    mismatch[ROWS-1] = 1'b0;
+  end
+
+  // Two labels in one zone: a merge is needed before the labels stand. The
+  // label reaching the top of pair q from below meets the sources of pair
+  // q+1, so there is one check for each boundary between pairs.
+  logic [PAIRS-2:0] mismatch;
+
+  always_comb begin
+    for (int pair = 0; pair < PAIRS - 1; pair++) begin
+      mismatch[pair] = up_real[pair] && link[2*pair+1] && pair_down_valid[pair+1]
+                    && (up_label[pair] != window_code[pair+1][LABEL_BITS-1:0]);
+    end
   end
 
   // First mismatch and the pair of labels it joins. Merges are rare, so the
-  // rows are registered first and the pair is picked in a cycle of its own.
-  logic [ROWS-1:0] mismatch_held;
-  logic [ROWS-1:0] mismatch_first;
-  logic [4:0]      merge_left;
-  logic [4:0]      merge_right;
+  // checks are registered first and the pair is picked in a cycle of its own.
+  logic [PAIRS-2:0]      mismatch_held;
+  logic [PAIRS-2:0]      mismatch_first;
+  logic [LABEL_BITS-1:0] merge_left;
+  logic [LABEL_BITS-1:0] merge_right;
 
   assign mismatch_first = mismatch_held & (~mismatch_held + 1'b1);
 
   always_comb begin
-    merge_left  = 5'd0;
-    merge_right = 5'd0;
-    for (int row = 0; row < ROWS - 1; row++) begin
-      merge_left  = merge_left  | ({5{mismatch_first[row]}} & forward_value[row*5 +: 5]);
-      merge_right = merge_right | ({5{mismatch_first[row]}} & window_code[row+1]);
+    merge_left  = '0;
+    merge_right = '0;
+    for (int pair = 0; pair < PAIRS - 1; pair++) begin
+      merge_left  = merge_left  | ({LABEL_BITS{mismatch_first[pair]}} & up_label[pair]);
+      merge_right = merge_right | ({LABEL_BITS{mismatch_first[pair]}} & window_code[pair+1][LABEL_BITS-1:0]);
     end
   end
 
   // New runs: zones that touch no pixel of the previous column
   logic [ROWS-1:0] new_rows;
-  logic [ROWS-1:0] new_lowest;
-  logic [ROWS-1:0] new_block;
   logic [ROWS-1:0] dropped_rows;
-  logic [ROWS-1:0] dropped_starts;
-  logic [7:0]      dropped_runs;
+  logic [PAIRS-1:0] dropped_starts;
+  logic [7:0]       dropped_runs;
 
-  assign new_rows     = current_occupied & ~zone_touched;
-  assign new_lowest   = new_rows & (~new_rows + 1'b1);
-  assign new_block    = new_rows & ~(new_rows + new_lowest);
-  assign dropped_rows = current_occupied & zone_touched & ~zone_real;
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      new_rows[row]     = current_occupied[row] & ~zone_touched[row/2];
+      dropped_rows[row] = current_occupied[row] & zone_touched[row/2] & ~zone_real[row];
+    end
+  end
 
-  // Runs inside zones that touch only dropped pixels, counted a cycle later
+  // Runs inside zones that touch only dropped pixels, counted a cycle later.
+  // Two runs never start on neighbouring rows, so starts are kept in pairs.
+  logic [ROWS-1:0] dropped_first;
+
+  assign dropped_first = run_start & dropped_rows;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_starts <= '0;
     end else begin
-      dropped_starts <= step_final ? (run_start & dropped_rows) : '0;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        dropped_starts[pair] <= step_final && (dropped_first[2*pair] || dropped_first[2*pair+1]);
+      end
     end
   end
 
   always_comb begin
     dropped_runs = 8'd0;
-    for (int row = 0; row < ROWS; row++) begin
-      dropped_runs = dropped_runs + {7'd0, dropped_starts[row]};
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      dropped_runs = dropped_runs + {7'd0, dropped_starts[pair]};
     end
   end
 
   // Touched clusters, after the merges of this column
   logic [ACC_COUNT-1:0] touched_labels;
+  logic [PAIRS-1:0]     pair_real;
 
   always_comb begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_real[pair] = source_real[2*pair] | source_real[2*pair+1];
+    end
     touched_labels = '0;
-    for (int row = 0; row < ROWS; row++) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
       for (int index = 0; index < ACC_COUNT; index++) begin
         touched_labels[index] = touched_labels[index]
-                              | (source_real[row] && window_code[row] == 5'(index));
+                              | (pair_real[pair] && window_code[pair][LABEL_BITS-1:0] == LABEL_BITS'(index));
       end
     end
   end
@@ -645,10 +766,12 @@ module roc_column #(
   logic [4:0]           fold_target [ACC_COUNT];
   logic [ACC_COUNT-1:0] close_hold;
   logic                 frame_cluster_flag;
-  logic [ROWS-1:0]      pending_rows;
+  logic [PAIRS-1:0]     pending_rows;
+  logic [PAIRS-1:0]     pending_ends;
   logic [4:0]           merge_low;
   logic [4:0]           merge_high;
   logic [9:0]           drop_backlog;
+  logic                 drop_new;
 
   // Record queue toward the accumulator stream
   localparam int RECORDS = 4;
@@ -675,10 +798,14 @@ module roc_column #(
   logic                 alloc_dropped;
   logic [ACC_COUNT-1:0] close_now;
   logic                 merge_blocked;
-  logic [ROWS-1:0]      block_rows;
-  logic [ROWS-1:0]      pending_lowest;
-  logic [ROWS-1:0]      pending_block;
-  logic [ROWS-1:0]      pending_rest;
+  logic [PAIRS-1:0]     new_pairs;
+  logic [PAIRS-1:0]     new_ends;
+  logic [PAIRS-1:0]     block_source;
+  logic [PAIRS-1:0]     block_ends;
+  logic [PAIRS-1:0]     block_ends_less;
+  logic [PAIRS-1:0]     block_rows;
+  logic [PAIRS-1:0]     block_rest;
+  logic [PAIRS-1:0]     block_rest_ends;
 
   assign step_column = (step_state == STEP_READY) && event_ready && (event_kind == EVENT_COLUMN)
                     && record_space && plan_valid;
@@ -689,10 +816,27 @@ module roc_column #(
   assign free_now = (step_state == STEP_NEW) ? free_mask
                   : (step_gap ? ALL_FREE : ~open_mask);
 
-  assign pending_lowest = pending_rows & (~pending_rows + 1'b1);
-  assign pending_block  = pending_rows & ~(pending_rows + pending_lowest);
-  assign pending_rest   = pending_rows & ~pending_block;
-  assign block_rows     = (step_state == STEP_NEW) ? pending_block : new_block;
+  // New runs take accumulators one block per cycle: the lowest block of
+  // the column's new rows, then of the rows still pending
+  // Pairs of rows hold at most one run each. A run ends in a pair unless
+  // the pair's upper row and the next pair's lower row are both occupied.
+  always_comb begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      new_pairs[pair] = new_rows[2*pair] | new_rows[2*pair+1];
+      if (pair < PAIRS - 1) begin
+        new_ends[pair] = new_pairs[pair] & ~(current_occupied[2*pair+1] & current_occupied[(pair < PAIRS - 1) ? 2*pair+2 : 0]);
+      end else begin
+        new_ends[pair] = new_pairs[pair];
+      end
+    end
+  end
+
+  assign block_source    = (step_state == STEP_NEW) ? pending_rows : new_pairs;
+  assign block_ends      = (step_state == STEP_NEW) ? pending_ends : new_ends;
+  assign block_ends_less = block_ends - 1'b1;
+  assign block_rows      = block_source & (block_ends ^ block_ends_less);
+  assign block_rest      = block_source & ~block_rows;
+  assign block_rest_ends = block_ends & block_ends_less;
 
   always_comb begin
     alloc_dropped = (free_now == '0);
@@ -702,24 +846,31 @@ module roc_column #(
 
   assign close_now     = step_gap ? open_mask : (open_mask & ~touched_labels & ~merged_mask);
   assign merge_blocked = (fold_pending & acc_bit(merge_high)) != '0;
-  assign step_complete = (step_final && ((new_rows & ~new_block) == '0))
-                      || ((step_state == STEP_NEW) && (pending_rest == '0));
+  assign step_complete = (step_final || (step_state == STEP_NEW)) && (block_rest == '0);
 
-  // Labels of the column: inherited, dropped, or the lowest new run's
-  logic [4:0] output_code [ROWS];
+  // Labels of the column: inherited, dropped, or the lowest new run's. A
+  // pair takes its lower row's result if that row is occupied. The code of an
+  // empty pair is never read, and the other new runs are placed later, so
+  // both take whatever is cheapest.
+  logic [4:0] output_code [PAIRS];
 
   always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
-      if (!current_occupied[row]) begin
-        output_code[row] = CODE_EMPTY;
-      end else if (zone_real[row]) begin
-        output_code[row] = zone_label[row];
-      end else if (dropped_rows[row]) begin
-        output_code[row] = CODE_DROPPED;
-      end else if (new_block[row]) begin
-        output_code[row] = alloc_code;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      logic       pair_zone_real;
+      logic [4:0] pair_zone_label;
+      if (current_occupied[2*pair]) begin
+        pair_zone_real    = zone_real[2*pair];
+        pair_zone_label   = zone_label[2*pair];
       end else begin
-        output_code[row] = CODE_OCCUPIED;
+        pair_zone_real    = zone_real[2*pair+1];
+        pair_zone_label   = zone_label[2*pair+1];
+      end
+      if (pair_zone_real) begin
+        output_code[pair] = pair_zone_label;
+      end else if (zone_touched[pair]) begin
+        output_code[pair] = CODE_DROPPED;
+      end else begin
+        output_code[pair] = alloc_code;
       end
     end
   end
@@ -734,6 +885,7 @@ module roc_column #(
       close_hold         <= '0;
       frame_cluster_flag <= 1'b0;
       pending_rows       <= '0;
+      pending_ends       <= '0;
       merge_low          <= 5'd0;
       merge_high         <= 5'd0;
       mismatch_held      <= '0;
@@ -741,6 +893,7 @@ module roc_column #(
       event_read         <= 4'd0;
       record_write       <= 3'd0;
       drop_backlog       <= 10'd0;
+      drop_new           <= 1'b0;
       drop_cluster       <= 1'b0;
     end else begin
       // frame markers
@@ -760,8 +913,8 @@ module roc_column #(
       end
       if (step_state == STEP_PICK) begin
         step_state <= STEP_MERGE;
-        merge_low  <= (merge_left < merge_right) ? merge_left : merge_right;
-        merge_high <= (merge_left < merge_right) ? merge_right : merge_left;
+        merge_low  <= 5'((merge_left < merge_right) ? merge_left : merge_right);
+        merge_high <= 5'((merge_left < merge_right) ? merge_right : merge_left);
       end
       if (step_state == STEP_MERGE && !merge_blocked) begin
         step_state  <= STEP_READY;
@@ -774,7 +927,8 @@ module roc_column #(
         close_hold   <= close_now;
         open_mask    <= (step_gap ? '0 : touched_labels) | alloc_bit;
         free_mask    <= free_now & ~alloc_bit;
-        pending_rows <= new_rows & ~new_block;
+        pending_rows <= block_rest;
+        pending_ends <= block_rest_ends;
         if (!step_complete) begin
           step_state <= STEP_NEW;
         end
@@ -782,7 +936,8 @@ module roc_column #(
       if (step_state == STEP_NEW) begin
         open_mask    <= open_mask | alloc_bit;
         free_mask    <= free_mask & ~alloc_bit;
-        pending_rows <= pending_rest;
+        pending_rows <= block_rest;
+        pending_ends <= block_rest_ends;
         if (step_complete) begin
           step_state <= STEP_READY;
         end
@@ -796,14 +951,14 @@ module roc_column #(
         fold_mask    <= '0;
       end
 
-      // dropped runs, one pulse per cycle
-      if (step_final || step_state == STEP_NEW || dropped_starts != '0) begin
-        frame_cluster_flag <= frame_cluster_flag || (dropped_starts != '0)
-                            || ((step_final || step_state == STEP_NEW) && (block_rows != '0) && alloc_dropped);
+      // dropped runs, counted a cycle later and sent one pulse per cycle
+      drop_new <= (step_final || step_state == STEP_NEW) && (block_rows != '0) && alloc_dropped;
+      if (drop_new || dropped_starts != '0) begin
+        frame_cluster_flag <= 1'b1;
       end
       drop_backlog <= drop_backlog
                     + {2'd0, dropped_runs}
-                    + {9'd0, (step_final || step_state == STEP_NEW) && (block_rows != '0) && alloc_dropped}
+                    + {9'd0, drop_new}
                     - {9'd0, drop_backlog != 10'd0};
       drop_cluster <= (drop_backlog != 10'd0);
     end
@@ -824,40 +979,38 @@ module roc_column #(
     end
   end
 
-  // Previous-column labels: relabel on a merge, the spare copy takes each
-  // step cycle's labels, and new runs are placed once the copies swapped
+  // Previous-column labels: the step's labels, relabelled on a merge, with
+  // new runs placed once the labels stand. The step's label register takes
+  // the same value, so that both hold the column's final labels.
   logic window_relabel;
   logic window_place;
+  logic window_write;
 
   assign window_relabel = (step_state == STEP_MERGE) && !merge_blocked;
   assign window_place   = (step_state == STEP_NEW);
+  assign window_write   = step_final || window_relabel || window_place;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_select <= 1'b0;
-    end else if (step_final) begin
-      window_select <= !window_select;
+  always_comb begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (step_final) begin
+        window_next[pair] = output_code[pair];
+      end else if (window_relabel && window_code[pair] == merge_high) begin
+        window_next[pair] = merge_low;
+      end else if (window_place && block_rows[pair]) begin
+        window_next[pair] = alloc_code;
+      end else begin
+        window_next[pair] = window_code[pair];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int row = 0; row < ROWS; row++) begin
-      if (step_column && window_select) begin
-        window_a[row] <= output_code[row];
-      end else if (!window_select && ((window_relabel && window_a[row] == merge_high)
-                                      || (window_place && pending_block[row]))) begin
-        window_a[row] <= window_relabel ? merge_low : alloc_code;
-      end
-      if (step_column && !window_select) begin
-        window_b[row] <= output_code[row];
-      end else if (window_select && ((window_relabel && window_b[row] == merge_high)
-                                     || (window_place && pending_block[row]))) begin
-        window_b[row] <= window_relabel ? merge_low : alloc_code;
-      end
+    if (window_write) begin
+      window_code <= window_next;
     end
   end
 
-  // Label registers: cleared and filled by the builder, labelled by the step
+  // Label registers: occupancy and column from the builder, codes from the step
   logic [ROWS-1:0] build_row_select;
 
   always_comb begin
@@ -866,17 +1019,19 @@ module roc_column #(
   end
 
   always_ff @(posedge clk) begin
+    for (int index = 0; index < 2; index++) begin
+      if (build_allocate && allocate_count[0] == 1'(index)) begin
+        column_occupied[index] <= build_row_select;
+      end else if (build_set && allocate_count[0] != 1'(index)) begin
+        column_occupied[index] <= column_occupied[index] | build_row_select;
+      end
+    end
     for (int slot = 0; slot < SLOTS; slot++) begin
-      for (int row = 0; row < ROWS; row++) begin
-        if (build_allocate && allocate_count[1:0] == 2'(slot)) begin
-          slot_code[slot][row] <= build_row_select[row] ? CODE_OCCUPIED : CODE_EMPTY;
-        end else if (build_set && build_row_select[row] && (allocate_count[1:0] - 2'd1) == 2'(slot)) begin
-          slot_code[slot][row] <= CODE_OCCUPIED;
-        end else if (step_column && step_slot == 2'(slot) && current_occupied[row]) begin
-          slot_code[slot][row] <= output_code[row];
-        end else if (step_state == STEP_NEW && step_slot == 2'(slot) && pending_block[row]) begin
-          slot_code[slot][row] <= alloc_code;
-        end
+      if (build_allocate && allocate_count[1:0] == 2'(slot)) begin
+        slot_column[slot] <= build_column;
+      end
+      if ((step_final || window_place) && step_slot == 2'(slot)) begin
+        slot_label[slot] <= window_next;
       end
     end
   end
@@ -888,13 +1043,11 @@ module roc_column #(
   // Take stage: one queue item per cycle. Each column's closes and merges
   // are released as its first hit passes, behind the previous column's last
   // hit, and a hit waits while its accumulator has a released operation.
-  logic [15:0] take_entry;
-  logic [25:0] take_payload;
+  logic [34:0] take_entry;
+  logic [1:0]  take_tag;
   logic [1:0]  take_kind;
-  logic [6:0]  take_column;
   logic        take_valid;
   logic        take_in_column;
-  logic [6:0]  take_current;
   logic        take_new_column;
   logic        take_needs_token;
   logic        take_release;
@@ -904,23 +1057,24 @@ module roc_column #(
   logic        token_push;
   logic [27:0] token_info;
 
-  assign take_entry       = queue_position[queue_index(take_pointer)];
-  assign take_payload     = queue_payload[queue_index(take_pointer)];
-  assign take_kind        = take_entry[15:14];
-  assign take_column      = take_entry[13:7];
+  assign take_entry       = {queue_head[queue_index(take_pointer)], queue_data[queue_index(take_pointer)]};
+  assign take_tag         = take_entry[34:33];
+  assign take_kind        = (take_tag != TAG_MARKER) ? KIND_HIT
+                          : (take_entry[32] == MARK_START) ? KIND_START : KIND_END;
   assign take_valid       = (queue_count != build_count);
-  assign take_new_column  = (take_kind == KIND_HIT) && (!take_in_column || take_column != take_current);
+  assign take_new_column  = (take_tag == TAG_NEXT) || (take_tag == TAG_GAP);
   assign take_needs_token = (take_kind != KIND_HIT) || take_new_column;
   assign take_release     = take_in_column && (take_kind == KIND_END || take_new_column);
+  assign take_slot        = release_count[1:0] + {1'b0, take_release};
 
   // Label stage
   logic        label_valid;
   logic [1:0]  label_slot;
   logic [6:0]  label_row;
-  logic [6:0]  label_column;
   logic [15:0] label_charge;
   logic [9:0]  label_time;
   logic [4:0]  label_code;
+  logic [1:0]  take_slot;
   logic        label_go;
   logic        label_busy;
 
@@ -928,7 +1082,6 @@ module roc_column #(
   logic [ACC_COUNT-1:0] busy_mask;
   logic                 busy_all;
 
-  assign label_code = slot_code[label_slot][label_row];
   assign label_busy = (label_code != CODE_DROPPED)
                    && (busy_all || (busy_mask & acc_bit(label_code)) != '0);
   assign label_go   = !label_busy && !op_fold_now;
@@ -940,13 +1093,17 @@ module roc_column #(
 
   assign take_advance = take_ready;
   assign token_push   = take_ready && take_needs_token;
-  assign token_info   = {take_entry[1:0], take_payload};
+  // A close record carries the last column of its clusters, which is the
+  // column that the take stage leaves: every open cluster has hits in it
+  logic [6:0] leave_column;
+
+  assign leave_column = take_in_column ? slot_column[release_count[1:0]] : 7'd0;
+  assign token_info   = (take_kind == KIND_START) ? take_entry[27:0] : {take_entry[27:7], leave_column};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       take_pointer   <= 8'd0;
       take_in_column <= 1'b0;
-      take_current   <= 7'd0;
       release_count  <= 3'd0;
       record_token   <= 3'd0;
       reserve_ok     <= 1'b0;
@@ -967,7 +1124,6 @@ module roc_column #(
       if (take_advance) begin
         if (take_kind == KIND_HIT) begin
           take_in_column <= 1'b1;
-          take_current   <= take_column;
         end else begin
           take_in_column <= 1'b0;
         end
@@ -982,11 +1138,11 @@ module roc_column #(
 
   always_ff @(posedge clk) begin
     if (take_advance) begin
-      label_slot   <= release_count[1:0] + {1'b0, take_release};
-      label_row    <= take_entry[6:0];
-      label_column <= take_column;
-      label_charge <= take_payload[25:10];
-      label_time   <= take_payload[9:0];
+      label_slot   <= take_slot;
+      label_row    <= take_entry[32:26];
+      label_code   <= slot_label[take_slot][take_entry[32:27]];
+      label_charge <= take_entry[25:10];
+      label_time   <= take_entry[9:0];
     end
   end
 
@@ -1002,13 +1158,15 @@ module roc_column #(
   always_ff @(posedge clk) begin
     acc_hit_index  <= label_code;
     acc_hit_row    <= label_row;
-    acc_hit_column <= label_column;
+    acc_hit_column <= slot_column[label_slot];
     acc_hit_charge <= label_charge;
     acc_hit_time   <= label_time;
   end
 
   // Operation port: folds in ascending source order, then closes, then the
-  // marker. A fold uses the hit datapath, so no hit goes in its cycle.
+  // marker. A fold uses the hit datapath, so no hit goes in its cycle. An
+  // operation that makes a record waits a cycle after another, because the
+  // packer's divider takes a record's two sums one after the other.
   logic                 head_released;
   logic [1:0]           head_slot;
   logic [1:0]           head_kind;
@@ -1018,7 +1176,9 @@ module roc_column #(
   logic [4:0]           head_close_index;
   logic [4:0]           head_fold_target;
   logic [3:0]           credit;
+  logic                 credit_ready;
   logic                 credit_take;
+  logic                 record_gap;
   logic                 op_issue;
   logic [1:0]           op_kind;
   logic                 op_pop;
@@ -1043,6 +1203,8 @@ module roc_column #(
   end
   assign head_close_index = lowest_index(head_close);
 
+  assign credit_ready = (credit != 4'd0) && !record_gap;
+
   always_comb begin
     op_issue    = 1'b0;
     op_kind     = OP_CLOSE;
@@ -1051,7 +1213,7 @@ module roc_column #(
     op_fold_now = 1'b0;
     if (head_released) begin
       if (head_kind == KIND_START) begin
-        if (credit != 4'd0) begin
+        if (credit_ready) begin
           op_issue    = 1'b1;
           op_kind     = OP_START;
           op_pop      = 1'b1;
@@ -1062,13 +1224,13 @@ module roc_column #(
         op_kind     = OP_FOLD;
         op_fold_now = 1'b1;
       end else if (head_close != '0) begin
-        if (credit != 4'd0) begin
+        if (credit_ready) begin
           op_issue    = 1'b1;
           op_kind     = OP_CLOSE;
           credit_take = 1'b1;
         end
       end else if (head_kind == KIND_END) begin
-        if (credit != 4'd0) begin
+        if (credit_ready) begin
           op_issue    = 1'b1;
           op_kind     = OP_END;
           op_pop      = 1'b1;
@@ -1102,7 +1264,9 @@ module roc_column #(
       acc_op_info   <= 28'd0;
       record_read   <= 3'd0;
       credit        <= 4'(RECORD_DEPTH);
+      record_gap    <= 1'b0;
     end else begin
+      record_gap    <= credit_take;
       acc_op_valid  <= op_issue;
       acc_op_kind   <= op_kind;
       acc_op_source <= (op_kind == OP_FOLD) ? head_fold_index : head_close_index;
@@ -1124,7 +1288,7 @@ module roc_column #(
         record_close[entry] <= step_marker ? ((event_kind == EVENT_END) ? open_mask : '0)
                                            : (step_final ? close_now : close_hold);
         record_fold[entry]  <= step_marker ? '0 : fold_mask;
-        record_flag[entry]  <= frame_cluster_flag || (dropped_starts != '0);
+        record_flag[entry]  <= frame_cluster_flag || (dropped_starts != '0) || drop_new;
       end else if (op_issue && head_slot == 2'(entry)) begin
         if (op_kind == OP_FOLD) begin
           record_fold[entry] <= record_fold[entry] & ~acc_bit(head_fold_index);

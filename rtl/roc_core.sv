@@ -53,6 +53,7 @@ module roc_core #(
   logic       rst_core_n;
   logic [3:0] rst_link_n;
   logic       rst_spi_n;
+  logic       spi_hold;
 
   // Register and status nets
   logic        drain_start;
@@ -90,6 +91,7 @@ module roc_core #(
     .link_clk     (link_clk),
     .spi_sclk     (spi_sclk),
     .spi_cs_n     (spi_cs_n),
+    .spi_hold     (spi_hold),
     .drain_start  (drain_start),
     .drain_active (drain_active),
     .mem_req      (mem_req),
@@ -740,6 +742,7 @@ module roc_core #(
     .spi_ack             (spi_ack),
     .spi_rdata           (spi_rdata),
     .spi_status          (spi_status),
+    .spi_hold            (spi_hold),
     .drain_start         (drain_start),
     .timeout             (timeout),
     .link_reset          (link_reset),

@@ -34,96 +34,148 @@ module roc_packer #(
   // Centroid division
   // ---------------------------------------------------------------------------
 
-  logic [11:0] charge_field;
-  logic [35:0] divide_payload;
+  // One divider takes a record's row sum and, a cycle later, its column
+  // sum. Records never arrive in consecutive cycles, so the column sum
+  // waits in a register of its own.
+  logic        column_waiting;
+  logic [24:0] column_charge;
+  logic [31:0] column_sum;
+  logic        divide_in_valid;
+  logic [24:0] divide_in_charge;
+  logic [31:0] divide_in_sum;
+  logic        divide_out_valid;
+  logic [9:0]  divide_quotient;
+  logic        divide_inexact;
+  logic        divide_second;
   logic        divide_valid;
-  logic [9:0]  divide_row;
-  logic [9:0]  divide_column;
-  logic [35:0] divide_result;
 
-  assign charge_field = (rec_charge[24:16] != 9'd0) ? 12'hfff : rec_charge[15:4];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_waiting <= 1'b0;
+    end else begin
+      column_waiting <= rec_valid;
+    end
+  end
 
-  // Markers carry their information in place of the cluster fields
-  assign divide_payload = (rec_kind == REC_CLUSTER)
-                        ? {rec_kind, (rec_charge == 25'd0), charge_field, rec_size, rec_last_column, rec_time}
-                        : {rec_kind, 6'd0, rec_info};
+  always_ff @(posedge clk) begin
+    if (rec_valid) begin
+      column_charge <= rec_charge;
+      column_sum    <= rec_column_sum;
+    end
+  end
 
-  roc_centroid_divider #(
-    .PAYLOAD (36)
-  ) u_divider (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .in_valid      (rec_valid),
-    .in_charge     (rec_charge),
-    .in_row_sum    (rec_row_sum),
-    .in_column_sum (rec_column_sum),
-    .in_payload    (divide_payload),
-    .out_valid     (divide_valid),
-    .out_row       (divide_row),
-    .out_column    (divide_column),
-    .out_payload   (divide_result)
+  assign divide_in_valid  = rec_valid || column_waiting;
+  assign divide_in_charge = column_waiting ? column_charge : rec_charge;
+  assign divide_in_sum    = column_waiting ? column_sum : rec_row_sum;
+
+  roc_centroid_divider u_divider (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .in_valid     (divide_in_valid),
+    .in_charge    (divide_in_charge),
+    .in_sum       (divide_in_sum),
+    .out_valid    (divide_out_valid),
+    .out_quotient (divide_quotient),
+    .out_inexact  (divide_inexact)
   );
 
-  // Record fields
-  logic [1:0]  result_kind;
-  logic        result_zero;
-  logic [6:0]  result_last;
-  logic [9:0]  column_scaled;
-  logic [9:0]  column_offset;
-  logic [9:0]  row_field;
-  logic [7:0]  offset_field;
-  logic [52:0] entry_in;
+  // Quotients leave in pairs, the row first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_second <= 1'b0;
+    end else if (divide_out_valid) begin
+      divide_second <= !divide_second;
+    end
+  end
 
-  assign result_kind   = divide_result[35:34];
-  assign result_zero   = divide_result[33];
-  assign result_last   = divide_result[16:10];
-  assign column_scaled = {result_last, 3'b000};
-  assign column_offset = column_scaled - divide_column;
-  assign row_field     = result_zero ? 10'd1023 : divide_row;
-  assign offset_field  = (result_zero || column_offset[9:8] != 2'b00) ? 8'hff : column_offset[7:0];
-
-  // Entry: kind, record without dcol, last column; markers keep their info
-  assign entry_in = (result_kind == REC_CLUSTER)
-                  ? {result_kind, row_field, offset_field, divide_result[32:21], divide_result[20:17],
-                     divide_result[9:0], result_last}
-                  : {result_kind, 23'd0, divide_result[27:0]};
+  assign divide_valid = divide_out_valid && divide_second;
 
   // ---------------------------------------------------------------------------
   // Record queue
   // ---------------------------------------------------------------------------
 
-  // Sized by the column unit's record credits, so it never overflows
-  logic [52:0]      entry_store [RECORD_DEPTH];
+  // Sized by the column unit's record credits, so it never overflows. The
+  // fields that need no division are written as the record arrives, and the
+  // quotients when the divider delivers them, in the same order.
+  logic [11:0] charge_field;
+  logic [35:0] head_in;
+
+  assign charge_field = (rec_charge[24:16] != 9'd0) ? 12'hfff : rec_charge[15:4];
+
+  // Markers carry their information in place of the cluster fields
+  assign head_in = (rec_kind == REC_CLUSTER)
+                 ? {rec_kind, (rec_charge == 25'd0), charge_field, rec_size, rec_last_column, rec_time}
+                 : {rec_kind, 6'd0, rec_info};
+
+  logic [35:0]      head_store     [RECORD_DEPTH];
+  logic [9:0]       row_store      [RECORD_DEPTH];
+  logic [10:0]      column_store   [RECORD_DEPTH];
   logic [POINTER:0] entry_write;
+  logic [POINTER:0] entry_done;
   logic [POINTER:0] entry_read;
   logic             entry_ready;
   logic             entry_pop;
-  logic [52:0]      entry;
 
-  assign entry_ready = (entry_write != entry_read);
-  assign entry       = entry_store[entry_read[POINTER-1:0]];
+  assign entry_ready = (entry_done != entry_read);
 
   always_ff @(posedge clk) begin
+    if (rec_valid) begin
+      head_store[entry_write[POINTER-1:0]] <= head_in;
+    end
+    if (divide_out_valid && !divide_second) begin
+      row_store[entry_done[POINTER-1:0]] <= divide_quotient;
+    end
+    // The column sum comes as charge x distance to the last column, so the
+    // column offset is its quotient rounded up
     if (divide_valid) begin
-      entry_store[entry_write[POINTER-1:0]] <= entry_in;
+      column_store[entry_done[POINTER-1:0]] <= {1'b0, divide_quotient} + {10'd0, divide_inexact};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_write <= '0;
+      entry_done  <= '0;
       entry_read  <= '0;
       record_free <= 1'b0;
     end else begin
       record_free <= entry_pop;
-      if (divide_valid) begin
+      if (rec_valid) begin
         entry_write <= entry_write + 1'b1;
+      end
+      if (divide_valid) begin
+        entry_done <= entry_done + 1'b1;
       end
       if (entry_pop) begin
         entry_read <= entry_read + 1'b1;
       end
     end
   end
+
+  // Record fields
+  logic [35:0] head;
+  logic [9:0]  quotient_row;
+  logic [10:0] column_offset;
+  logic [1:0]  result_kind;
+  logic        result_zero;
+  logic [6:0]  result_last;
+  logic [9:0]  row_field;
+  logic [7:0]  offset_field;
+  logic [52:0] entry;
+
+  assign head            = head_store[entry_read[POINTER-1:0]];
+  assign quotient_row    = row_store[entry_read[POINTER-1:0]];
+  assign column_offset   = column_store[entry_read[POINTER-1:0]];
+  assign result_kind     = head[35:34];
+  assign result_zero     = head[33];
+  assign result_last     = head[16:10];
+  assign row_field       = result_zero ? 10'd1023 : quotient_row;
+  assign offset_field    = (result_zero || column_offset[10:8] != 3'b000) ? 8'hff : column_offset[7:0];
+
+  // Entry: kind, record without dcol, last column; markers keep their info
+  assign entry = (result_kind == REC_CLUSTER)
+               ? {result_kind, row_field, offset_field, head[32:21], head[20:17], head[9:0], result_last}
+               : {result_kind, 23'd0, head[27:0]};
 
   // ---------------------------------------------------------------------------
   // Word sequencer
@@ -212,25 +264,19 @@ module roc_packer #(
     end
   end
 
-  roc_crc16 u_crc (
-    .crc_in  (crc),
-    .data    (word_data),
-    .crc_out (crc_next)
-  );
-
-  logic [15:0] crc_header;
-
-  roc_crc16 u_crc_header (
-    .crc_in  (16'hffff),
-    .data    (word_data),
-    .crc_out (crc_header)
-  );
-
   logic header_now;
   logic trailer_now;
 
   assign header_now  = !low_pending && !crc_pending && !trailer_pending && entry_ready
                     && (entry_kind == REC_HEADER);
+
+  // A header starts the frame's CRC afresh
+  roc_crc16 u_crc (
+    .crc_in  (header_now ? 16'hffff : crc),
+    .data    (word_data),
+    .crc_out (crc_next)
+  );
+
   assign trailer_now = !low_pending && !crc_pending && !trailer_pending && entry_ready
                     && (entry_kind == REC_TRAILER);
 
@@ -293,9 +339,6 @@ module roc_packer #(
       // CRC over every word but the CRC word itself
       if (word_valid && !word_last) begin
         crc <= crc_next;
-      end
-      if (header_now) begin
-        crc <= crc_header;
       end
     end
   end

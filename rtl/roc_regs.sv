@@ -13,6 +13,7 @@ module roc_regs (
   output logic        spi_ack,
   output logic [15:0] spi_rdata,
   output logic [7:0]  spi_status,
+  output logic        spi_hold,
 
   output logic        drain_start,
   output logic [15:0] timeout,
@@ -101,6 +102,23 @@ module roc_regs (
   );
 
   assign access_now = req_synced & ~spi_ack;
+
+  // SPI port hold after reset
+  // The port stays in reset for 512 cycles after the core reset ends, longer
+  // than a whole 48-bit access at 10 MHz, so the rest of an access that was
+  // under way when rst_n rose is ignored. Chip select is not sampled here:
+  // its 50 ns SPI input budget does not fit a 10 ns crossing bound.
+  logic [8:0] hold_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_count <= '0;
+      spi_hold   <= 1'b1;
+    end else if (spi_hold) begin
+      hold_count <= hold_count + 9'd1;
+      spi_hold   <= hold_count != 9'd511;
+    end
+  end
   assign write_now  = access_now & spi_write;
 
   // ---------------------------------------------------------------------------

@@ -14,18 +14,18 @@ module roc_segment_scan #(
 
   // Each row carries the last valid value of its segment seen so far. A row
   // continues the segment of the row before it where join_in is set. Rows are
-  // handled in blocks of four, with a log-depth scan across the blocks.
-  localparam int BLOCK  = 4;
+  // handled in blocks of eight, with a Brent-Kung scan across the blocks.
+  localparam int BLOCK  = 8;
   localparam int BLOCKS = ROWS / BLOCK;
   localparam int LEVELS = $clog2(BLOCKS);
 
-  logic [WIDTH-1:0] row_value  [ROWS];
-  logic             row_valid  [ROWS];
-  logic             row_join   [ROWS];
+  logic [WIDTH-1:0] row_value   [ROWS];
+  logic             row_valid   [ROWS];
+  logic             row_join    [ROWS];
 
-  logic [WIDTH-1:0] level_value [LEVELS+1][BLOCKS];
-  logic             level_valid [LEVELS+1][BLOCKS];
-  logic             level_join  [LEVELS+1][BLOCKS];
+  logic [WIDTH-1:0] block_value [BLOCKS];
+  logic             block_valid [BLOCKS];
+  logic             block_join  [BLOCKS];
 
   // Prefix inside each block
   always_comb begin
@@ -42,26 +42,25 @@ module roc_segment_scan #(
     end
   end
 
-  // Scan of block totals
+  // Scan of block totals: up the tree, then back down
   always_comb begin
     for (int block = 0; block < BLOCKS; block++) begin
-      level_value[0][block] = row_value[block*BLOCK + BLOCK - 1];
-      level_valid[0][block] = row_valid[block*BLOCK + BLOCK - 1];
-      level_join[0][block]  = row_join[block*BLOCK + BLOCK - 1];
+      block_value[block] = row_value[block*BLOCK + BLOCK - 1];
+      block_valid[block] = row_valid[block*BLOCK + BLOCK - 1];
+      block_join[block]  = row_join[block*BLOCK + BLOCK - 1];
     end
     for (int level = 0; level < LEVELS; level++) begin
-      for (int block = 0; block < BLOCKS; block++) begin
-        if (block >= (1 << level)) begin
-          level_value[level+1][block] = level_valid[level][block] ? level_value[level][block]
-                                                                  : level_value[level][block - (1 << level)];
-          level_valid[level+1][block] = level_valid[level][block]
-                                      | (level_join[level][block] & level_valid[level][block - (1 << level)]);
-          level_join[level+1][block]  = level_join[level][block] & level_join[level][block - (1 << level)];
-        end else begin
-          level_value[level+1][block] = level_value[level][block];
-          level_valid[level+1][block] = level_valid[level][block];
-          level_join[level+1][block]  = level_join[level][block];
-        end
+      for (int block = (2 << level) - 1; block < BLOCKS; block += (2 << level)) begin
+        block_value[block] = block_valid[block] ? block_value[block] : block_value[block - (1 << level)];
+        block_valid[block] = block_valid[block] | (block_join[block] & block_valid[block - (1 << level)]);
+        block_join[block]  = block_join[block] & block_join[block - (1 << level)];
+      end
+    end
+    for (int level = LEVELS - 2; level >= 0; level--) begin
+      for (int block = (3 << level) - 1; block < BLOCKS; block += (2 << level)) begin
+        block_value[block] = block_valid[block] ? block_value[block] : block_value[block - (1 << level)];
+        block_valid[block] = block_valid[block] | (block_join[block] & block_valid[block - (1 << level)]);
+        block_join[block]  = block_join[block] & block_join[block - (1 << level)];
       end
     end
   end
@@ -72,10 +71,12 @@ module roc_segment_scan #(
       if (row < BLOCK) begin
         value_out[row*WIDTH +: WIDTH] = row_value[row];
         valid_out[row]                = row_valid[row];
+      end else if (row % BLOCK == BLOCK - 1) begin
+        value_out[row*WIDTH +: WIDTH] = block_value[row/BLOCK];
+        valid_out[row]                = block_valid[row/BLOCK];
       end else begin
-        value_out[row*WIDTH +: WIDTH] = row_valid[row] ? row_value[row]
-                                                       : level_value[LEVELS][row/BLOCK - 1];
-        valid_out[row] = row_valid[row] | (row_join[row] & level_valid[LEVELS][row/BLOCK - 1]);
+        value_out[row*WIDTH +: WIDTH] = row_valid[row] ? row_value[row] : block_value[row/BLOCK - 1];
+        valid_out[row] = row_valid[row] | (row_join[row] & block_valid[row/BLOCK - 1]);
       end
     end
   end

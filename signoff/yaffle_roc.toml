@@ -104,10 +104,10 @@ reason = "train timing pins, asynchronous to every clock, into u_pulse_ctrl.u_sy
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "spi_cs_n"]
+from   = ["rst_n", "spi_cs_n", "u_core.u_regs.spi_hold"]
 to     = ["u_core.u_spi_slave.*"]
 modes  = ["func", "mbist"]
-reason = "SPI port reset, asserted at once by rst_n or chip select and released by chip select without a synchroniser, because spi_sclk runs only during an access; the arming flop keeps it in reset after rst_n until chip select has been high; the release is timed as recovery against spi_sclk"
+reason = "SPI port reset, asserted at once by rst_n or chip select and released by chip select without a synchroniser, because spi_sclk runs only during an access; the core's spi_hold keeps it in reset for 512 core cycles after the core reset; the release is timed as recovery against spi_sclk"
 
 [[crossing]]
 scheme = "reset"
