@@ -1,0 +1,206 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build flow of the Yaffle-ROC die
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+BLOCK       ?= yaffle_roc
+THREADS     ?= 4
+BUILD       ?= build
+OUT         := $(BUILD)/$(BLOCK)
+MODES       := func mbist shift
+
+RTL_FILES       ?= $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS_DIR ?= constraints
+SDC_FILES       := $(foreach mode,$(MODES),$(CONSTRAINTS_DIR)/$(BLOCK)_$(mode).sdc)
+SDC_FUNC        := $(CONSTRAINTS_DIR)/$(BLOCK)_func.sdc
+
+include tools/tools.mk
+
+VIEW := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+export BLOCK THREADS CONSTRAINTS_DIR
+export BUILD_DIR := $(abspath $(OUT))
+export RTL_FILES
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+# A stage runs again only when the content of one of its inputs changes:
+# inputs.sha is rewritten only then, and the stage depends on its time
+FLOW_FILES := flow/lib/flow.tcl flow/$(BLOCK)/setup.tcl $(TOOL_FILES)
+
+floorplan_inputs := $(OUT)/synth/$(BLOCK).v flow/lib/macro.tcl \
+                    flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pad.tcl
+scan_inputs      := $(OUT)/floorplan/$(BLOCK).odb flow/lib/scan.tcl flow/$(BLOCK)/scan.tcl
+pdn_inputs       := $(OUT)/scan/$(BLOCK).odb flow/$(BLOCK)/pdn.tcl
+gplace_inputs    := $(OUT)/pdn/$(BLOCK).odb flow/lib/place.tcl flow/$(BLOCK)/place.tcl $(SDC_FUNC)
+stitch_inputs    := $(OUT)/gplace/$(BLOCK).odb flow/lib/scan.tcl flow/$(BLOCK)/stitch.tcl
+dplace_inputs    := $(OUT)/stitch/$(BLOCK).odb flow/$(BLOCK)/detail.tcl $(SDC_FUNC)
+cts_inputs       := $(OUT)/dplace/$(BLOCK).odb flow/$(BLOCK)/clock.tcl $(SDC_FILES)
+route_inputs     := $(OUT)/cts/$(BLOCK).odb flow/$(BLOCK)/route.tcl $(SDC_FILES)
+eco_inputs       := $(OUT)/route/$(BLOCK).odb flow/$(BLOCK)/eco.tcl $(SDC_FILES)
+final_inputs     := $(OUT)/eco/$(BLOCK).odb flow/$(BLOCK)/finish.tcl
+
+# Pictures of the floorplan and the placement
+IMAGE_STAGES := floorplan dplace
+
+# stage previous
+PNR_STAGES := floorplan:synth scan:floorplan pdn:scan gplace:pdn stitch:gplace \
+              dplace:stitch cts:dplace route:cts eco:route final:eco
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+all: place
+
+synth:     $(OUT)/synth/done
+floorplan: $(OUT)/floorplan/done
+place:     $(OUT)/dplace/done $(OUT)/timing/dplace.done
+cts:       $(OUT)/cts/done
+route:     $(OUT)/route/done
+gds:       $(OUT)/final/gds.done
+views:     $(OUT)/views/done
+
+# CI: the flow through global placement and its chains, its checks and the
+# equivalence of its last netlist
+ci-flow: $(OUT)/stitch/done $(OUT)/check/floorplan.done $(OUT)/check/constraints.done \
+         $(OUT)/check/eqcheck.done
+
+early: $(OUT)/stitch/done
+	signoff run signoff/$(BLOCK).toml --early $(OUT)/stitch/$(BLOCK).def --out $(OUT)/early
+
+signoff:
+	rm -rf $(OUT)
+	$(MAKE) gds views ci-flow
+	signoff run signoff/$(BLOCK).toml
+	$(MAKE) check-final
+
+clean:
+	rm -rf $(OUT)
+
+.PHONY: all synth floorplan place cts route gds views ci-flow early signoff clean check-final FORCE
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(OUT)/synth/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(RTL_FILES) $(SDC_FUNC) $(FLOW_FILES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(OUT)/synth/done: $(OUT)/synth/inputs.sha
+	@echo "== synth"
+	@rm -rf $(@D)/stages
+	@start=$$(date +%s); \
+	 STAGE_DIR=$(@D) SDC_FILE=$(SDC_FUNC) $(SYNTH) > $(@D)/synth.log 2>&1 \
+	   || { tail -30 $(@D)/synth.log; exit 1; }; \
+	 echo "synth $$(( $$(date +%s) - start )) s" > $(@D)/time.txt
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+define pnr_stage
+$(OUT)/$(1)/inputs.sha: $(OUT)/$(2)/done FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(FLOW_FILES) flow/stages/$(1).tcl $$($(1)_inputs) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(OUT)/$(1)/done: $(OUT)/$(1)/inputs.sha
+	@echo "== $(1)"
+	@rm -f $$(@D)/figures.txt
+	@start=$$$$(date +%s); \
+	 STAGE_DIR=$$(@D) $$(PNR) flow/stages/$(1).tcl > $$(@D)/$(1).log 2>&1 \
+	   || { tail -30 $$(@D)/$(1).log; exit 1; }; \
+	 echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $$(@D)/time.txt
+	$(if $(filter $(1),$(IMAGE_STAGES)),@STAGE=$(1) $$(VIEW) flow/stages/image.tcl > $$(@D)/image.log 2>&1 \
+	  || { tail -10 $$(@D)/image.log; exit 1; })
+	@touch $$@
+endef
+
+$(foreach pair,$(PNR_STAGES),$(eval $(call pnr_stage,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
+# Timing of a stage, each mode alone at the slow corner
+$(OUT)/timing/%.done: $(OUT)/%/done
+	@mkdir -p $(@D)
+	@for mode in $(MODES); do \
+	   STAGE=$* MODE=$$mode STAGE_DIR=$(@D) $(PNR) flow/stages/timing.tcl \
+	     > $(@D)/$*_$$mode.log 2>&1 || { tail -20 $(@D)/$*_$$mode.log; exit 1; }; \
+	   grep '^FIGURE' $(@D)/$*_$$mode.log; \
+	 done
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Floorplan and scan targets on the placed design
+$(OUT)/check/floorplan.done: $(OUT)/stitch/done flow/check/floorplan_check.tcl
+	@mkdir -p $(@D)
+	STAGE=stitch STAGE_DIR=$(@D) $(PNR) flow/check/floorplan_check.tcl 2>&1 | tee $(@D)/floorplan.log
+	@touch $@
+
+# Constraints of every mode: no unconstrained endpoint, no query that
+# matches nothing
+$(OUT)/check/constraints.done: $(OUT)/stitch/done flow/check/constraints_check.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	@failed=0; for mode in $(MODES); do \
+	   STAGE=stitch MODE=$$mode STAGE_DIR=$(@D) $(PNR) flow/check/constraints_check.tcl \
+	     > $(@D)/constraints_$$mode.log 2>&1 || failed=1; \
+	   grep -E '^(CHECK|unmatched|unconstrained|unclocked)' $(@D)/constraints_$$mode.log \
+	     || { tail -20 $(@D)/constraints_$$mode.log; failed=1; }; \
+	 done; exit $$failed
+	@touch $@
+
+# Last netlist of the CI flow against the RTL, scan enable held low
+$(OUT)/check/eqcheck.done: $(OUT)/stitch/done $(OUT)/synth/done
+	@mkdir -p $(OUT)/eqcheck
+	@CHECK_DIR=$(OUT)/eqcheck $(REFERENCE) > $(OUT)/eqcheck/reference.log 2>&1 \
+	  || { tail -20 $(OUT)/eqcheck/reference.log; exit 1; }
+	$(EQUIVALENCE) $(OUT)/stitch/$(BLOCK).v $(OUT)/synth/stages $(OUT)/eqcheck 2>&1 \
+	  | tail -20
+	@mkdir -p $(@D)
+	@touch $@
+
+check-final: $(OUT)/check/floorplan.done
+
+# ----------------------------------------------------------------------------
+# GDS and hand-off views
+# ----------------------------------------------------------------------------
+
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SEAL_RING   := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz \
+               -r $(KIT_KLAYOUT)/tech/scripts/sealring.py
+
+# Stream with the cells' layouts, then the seal ring at the die edge
+$(OUT)/final/gds.done: $(OUT)/final/done flow/gds/merge.py
+	@echo "== gds"
+	@stream=$(OUT)/final/stream.txt; \
+	 klayout -zz -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	   -rd def_file=$(OUT)/final/$(BLOCK).def \
+	   -rd lefs=$$(sed -n 's/^lefs=//p' $$stream) -rd gds=$$(sed -n 's/^gds=//p' $$stream) \
+	   -rd out=$(OUT)/final/merged.gds -r flow/gds/merge.py > $(OUT)/final/gds.log 2>&1 \
+	   || { tail -20 $(OUT)/final/gds.log; exit 1; }; \
+	 die=$$(sed -n 's/^die=//p' $$stream); \
+	 $(SEAL_RING) -rd width=$$die -rd height=$$die -rd input=$(OUT)/final/merged.gds \
+	   -rd output=$(OUT)/final/$(BLOCK).gds >> $(OUT)/final/gds.log 2>&1 \
+	   || { tail -20 $(OUT)/final/gds.log; exit 1; }
+	@rm -f $(OUT)/final/merged.gds
+	@touch $@
+
+# LEF, Liberty and SPEF of each corner, netlist, constraints and GDS
+$(OUT)/views/done: $(OUT)/final/done $(OUT)/final/gds.done flow/stages/views.tcl
+	@echo "== views"
+	@mkdir -p $(@D)
+	@for corner in slow typ fast; do \
+	   CORNER=$$corner STAGE_DIR=$(@D) $(PNR) flow/stages/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+	     || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	 done
+	@cp $(OUT)/final/$(BLOCK).gds $(@D)/
+	@touch $@

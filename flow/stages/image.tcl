@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------------
+# image.tcl  Picture of a saved stage
+# ----------------------------------------------------------------------------
+
+source flow/lib/flow.tcl
+source flow/$::env(BLOCK)/setup.tcl
+
+read_physical_views
+read_def [stage_file $::env(STAGE) def]
+
+# Cells and macros, without the grid and the signal wires
+set die [[ord::get_db_block] getDieArea]
+save_image -resolution [expr {[um [$die dx]] / 1600.0}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  [file join [stage_dir $::env(STAGE)] $::env(STAGE).png]
