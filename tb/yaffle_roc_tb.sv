@@ -1,0 +1,1500 @@
+// ----------------------------------------------------------------------------
+// yaffle_roc_tb.sv  Self-checking top-level testbench of Yaffle-ROC
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module yaffle_roc_tb;
+
+  import roc_model::*;
+  import roc_tb_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [6:0] REG_ID            = 7'h00;
+  localparam logic [6:0] REG_CONTROL       = 7'h01;
+  localparam logic [6:0] REG_STATUS        = 7'h02;
+  localparam logic [6:0] REG_TIMEOUT       = 7'h03;
+  localparam logic [6:0] REG_DRAIN_CYCLES  = 7'h04;
+  localparam logic [6:0] REG_DRAIN_COUNT   = 7'h05;
+  localparam logic [6:0] REG_DROP_OVERFLOW = 7'h06;
+  localparam logic [6:0] REG_DROP_ORDER    = 7'h07;
+  localparam logic [6:0] REG_DROP_CLUSTER  = 7'h08;
+  localparam logic [6:0] REG_FE_CONTROL    = 7'h09;
+  localparam logic [6:0] REG_MEM_ADDR      = 7'h10;
+  localparam logic [6:0] REG_MEM_DATA0     = 7'h11;
+  localparam logic [6:0] REG_MEM_COMMAND   = 7'h15;
+  localparam logic [6:0] REG_BIST_CONTROL  = 7'h18;
+  localparam logic [6:0] REG_BIST_STATUS   = 7'h19;
+  localparam logic [6:0] REG_BIST_CYCLES   = 7'h1A;
+
+  localparam logic [7:0] DONE     = 8'hA1;
+  localparam logic [7:0] REFUSED  = 8'hA2;
+  localparam logic [7:0] ERROR    = 8'hA4;
+  localparam logic [7:0] IN_RESET = 8'h00;
+
+  localparam int unsigned ANALOG     = 0;
+  localparam int unsigned DIGITAL    = 1;
+  localparam int unsigned SHUTTER    = 2;
+  localparam int unsigned TIME_RESET = 3;
+  localparam int unsigned DRAIN      = 4;
+  localparam int unsigned FE_INJECT  = 5;
+
+  // Calibration patterns: even rows class 10 and odd rows class 5 by the
+  // fill, classes 3 and 12 in the words written one by one.
+  localparam logic [63:0] CLASS_FILL  = 64'h5A5A_5A5A_5A5A_5A5A;
+  localparam logic [63:0] CLASS_WORD  = 64'h3CC3_3CC3_3CC3_3CC3;
+  localparam logic [63:0] CHARGE_FILL = {16'd1111, 16'd777, 16'd555, 16'd333};
+
+  // ==========================================================================
+  // Die and its surroundings
+  // ==========================================================================
+
+  logic       clk         = 1'b0;
+  logic       rst_n       = 1'b1;
+  logic       train_pre   = 1'b0;
+  logic       train_start = 1'b0;
+  logic       train_end   = 1'b0;
+  logic       spi_sclk;
+  logic       spi_cs_n;
+  logic       spi_mosi;
+  logic       spi_miso;
+  logic       test_mode   = 1'b0;
+  logic       scan_en     = 1'b0;
+  logic [3:0] scan_in     = 4'h0;
+  logic [3:0] scan_out;
+  logic       link0_clk;
+  logic       link0_frame;
+  logic [3:0] link0_data;
+  logic       link1_clk;
+  logic       link1_frame;
+  logic [3:0] link1_data;
+  logic       link2_clk;
+  logic       link2_frame;
+  logic [3:0] link2_data;
+  logic       link3_clk;
+  logic       link3_frame;
+  logic [3:0] link3_data;
+  logic       olink_clk;
+  logic       olink_frame;
+  logic [7:0] olink_data;
+  logic       fe_pwr_analog;
+  logic       fe_pwr_digital;
+  logic       fe_shutter;
+  logic       fe_time_reset;
+  logic       fe_drain;
+  logic       fe_inject;
+
+  yaffle_roc dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .train_pre      (train_pre),
+    .train_start    (train_start),
+    .train_end      (train_end),
+    .spi_sclk       (spi_sclk),
+    .spi_cs_n       (spi_cs_n),
+    .spi_mosi       (spi_mosi),
+    .spi_miso       (spi_miso),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .link0_clk      (link0_clk),
+    .link0_frame    (link0_frame),
+    .link0_data     (link0_data),
+    .link1_clk      (link1_clk),
+    .link1_frame    (link1_frame),
+    .link1_data     (link1_data),
+    .link2_clk      (link2_clk),
+    .link2_frame    (link2_frame),
+    .link2_data     (link2_data),
+    .link3_clk      (link3_clk),
+    .link3_frame    (link3_frame),
+    .link3_data     (link3_data),
+    .olink_clk      (olink_clk),
+    .olink_frame    (olink_frame),
+    .olink_data     (olink_data),
+    .fe_pwr_analog  (fe_pwr_analog),
+    .fe_pwr_digital (fe_pwr_digital),
+    .fe_shutter     (fe_shutter),
+    .fe_time_reset  (fe_time_reset),
+    .fe_drain       (fe_drain),
+    .fe_inject      (fe_inject)
+  );
+
+  roc_tb_link u_link0 (.link_clk(link0_clk), .link_frame(link0_frame), .link_data(link0_data));
+  roc_tb_link u_link1 (.link_clk(link1_clk), .link_frame(link1_frame), .link_data(link1_data));
+  roc_tb_link u_link2 (.link_clk(link2_clk), .link_frame(link2_frame), .link_data(link2_data));
+  roc_tb_link u_link3 (.link_clk(link3_clk), .link_frame(link3_frame), .link_data(link3_data));
+
+  roc_tb_spi u_spi (
+    .spi_sclk (spi_sclk),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso)
+  );
+
+  roc_tb_olink u_olink (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .olink_clk   (olink_clk),
+    .olink_frame (olink_frame),
+    .olink_data  (olink_data)
+  );
+
+  roc_tb_fe_monitor u_fe (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .launch   (scan_out[2]),
+    .controls ({fe_inject, fe_drain, fe_time_reset, fe_shutter, fe_pwr_digital, fe_pwr_analog})
+  );
+
+  // ==========================================================================
+  // Run settings and bench state
+  // ==========================================================================
+
+  real             period      = 10.0;
+  bit              clock_on    = 0;
+  string           test_name   = "workload";
+  int unsigned     seed        = 1;
+  real             watchdog_us = 2000.0;
+  roc_tb_random    random;
+  roc_memories     memories;
+
+  // Shadows of the die's registers
+  int unsigned     drains_done;
+  logic [3:0]      link_reset;
+  logic [15:0]     timeout_value;
+  logic [15:0]     mem_address;
+  logic [15:0]     mem_data [4];
+  int unsigned     expected_drop_order;
+  int unsigned     expected_drop_overflow;
+  bit              cluster_drops;
+
+  // Drain timing
+  realtime         drain_start_time;
+  realtime         drain_end_time;
+  real             drain_limit_ns = 200000.0;
+
+  // ==========================================================================
+  // Clocks and static checks
+  // ==========================================================================
+
+  always begin
+    wait (clock_on);
+    #(period / 2.0);
+    clk = ~clk;
+  end
+
+  bit checks_on = 0;
+
+  always @(posedge clk)
+    if (checks_on && rst_n && scan_out[3] !== 1'b0)
+      fail($sformatf("scan_out[3] is %b in functional mode", scan_out[3]));
+
+  // ==========================================================================
+  // Link helpers
+  // ==========================================================================
+
+  task automatic link_send(int unsigned lane, logic [31:0] words [$], int stall_at = -1,
+                           realtime stall_until = 0, int stray = 0);
+    case (lane)
+      0: u_link0.send(words, stall_at, stall_until, stray);
+      1: u_link1.send(words, stall_at, stall_until, stray);
+      2: u_link2.send(words, stall_at, stall_until, stray);
+      default: u_link3.send(words, stall_at, stall_until, stray);
+    endcase
+  endtask
+
+  function automatic bit links_busy();
+    return u_link0.busy || u_link1.busy || u_link2.busy || u_link3.busy;
+  endfunction
+
+  function automatic realtime link_frame_end(int unsigned lane);
+    case (lane)
+      0: return u_link0.frame_end;
+      1: return u_link1.frame_end;
+      2: return u_link2.frame_end;
+      default: return u_link3.frame_end;
+    endcase
+  endfunction
+
+  function automatic void link_clocks(bit run);
+    u_link0.running = run;
+    u_link1.running = run;
+    u_link2.running = run;
+    u_link3.running = run;
+  endfunction
+
+  function automatic void link_abort();
+    u_link0.stop_frame();
+    u_link1.stop_frame();
+    u_link2.stop_frame();
+    u_link3.stop_frame();
+  endfunction
+
+  // Each source has a phase and a frequency error of its own
+  function automatic void link_setup();
+    u_link0.half_period = 10.0;
+    u_link1.half_period = 9.999;
+    u_link2.half_period = 10.0015;
+    u_link3.half_period = 10.0005;
+    u_link0.phase = 0.1 * random.below(200);
+    u_link1.phase = 0.1 * random.below(200);
+    u_link2.phase = 0.1 * random.below(200);
+    u_link3.phase = 0.1 * random.below(200);
+  endfunction
+
+  // ==========================================================================
+  // SPI and registers
+  // ==========================================================================
+
+  task automatic spi_transfer(bit write, logic [6:0] address, logic [15:0] data,
+                              int unsigned bits, output logic [15:0] read_data,
+                              output logic [7:0] status, output logic [47:0] sampled);
+    u_spi.access({write, address, data, 24'h000000}, bits, sampled);
+    if (rst_n && sampled[47:24] !== 24'h000000)
+      fail($sformatf("spi_miso high in bits 0 to 23 of an access to %02h: %06h", address,
+                     sampled[47:24]));
+    read_data = sampled[23:8];
+    status    = sampled[7:0];
+  endtask
+
+  function automatic void shadow_write(logic [6:0] address, logic [15:0] data);
+    case (address)
+      REG_CONTROL:       link_reset             = data[3:0];
+      REG_TIMEOUT:       timeout_value          = data;
+      REG_FE_CONTROL:    u_fe.power_pulsing     = data[0];
+      REG_MEM_ADDR:      mem_address            = data & 16'h1FFF;
+      REG_DROP_ORDER:    expected_drop_order    = 0;
+      REG_DROP_OVERFLOW: expected_drop_overflow = 0;
+      REG_DROP_CLUSTER:  cluster_drops          = 0;
+      default:
+        if (address >= REG_MEM_DATA0 && address < REG_MEM_DATA0 + 4)
+          mem_data[address - REG_MEM_DATA0] = data;
+    endcase
+  endfunction
+
+  task automatic reg_write(logic [6:0] address, logic [15:0] data,
+                           logic [7:0] expected_status = DONE);
+    logic [15:0] read_data;
+    logic [7:0]  status;
+    logic [47:0] sampled;
+    spi_transfer(1, address, data, 48, read_data, status, sampled);
+    if (status !== expected_status)
+      fail($sformatf("write %04h to %02h: status %02h, expected %02h", data, address, status,
+                     expected_status));
+    if (read_data !== 16'h0000)
+      fail($sformatf("write to %02h returned read data %04h", address, read_data));
+    if (status === DONE)
+      shadow_write(address, data);
+  endtask
+
+  task automatic reg_read(logic [6:0] address, output logic [15:0] data,
+                          input logic [7:0] expected_status = DONE);
+    logic [7:0]  status;
+    logic [47:0] sampled;
+    spi_transfer(0, address, 16'h0000, 48, data, status, sampled);
+    if (status !== expected_status)
+      fail($sformatf("read of %02h: status %02h, expected %02h", address, status,
+                     expected_status));
+  endtask
+
+  task automatic reg_expect(logic [6:0] address, logic [15:0] value, logic [15:0] mask = 16'hFFFF,
+                            string name = "");
+    logic [15:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register %02h %s reads %04h, expected %04h under mask %04h", address, name,
+                     data, value, mask));
+  endtask
+
+  task automatic control_write(logic [3:0] lanes, bit drain_start = 0, bit inject = 0,
+                               logic [7:0] expected_status = DONE);
+    reg_write(REG_CONTROL, {6'b0, inject, drain_start, 4'b0, lanes}, expected_status);
+  endtask
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  function automatic void reset_shadows();
+    drains_done            = 0;
+    link_reset             = 4'h0;
+    timeout_value          = 16'h0800;
+    mem_address            = 16'h0000;
+    expected_drop_order    = 0;
+    expected_drop_overflow = 0;
+    cluster_drops          = 0;
+    u_fe.power_pulsing     = 1;
+    foreach (mem_data[i])
+      mem_data[i] = 16'h0000;
+  endfunction
+
+  task automatic assert_reset();
+    rst_n = 1'b0;
+    link_abort();
+    u_olink.clear_expected();
+    u_fe.clear();
+    reset_shadows();
+  endtask
+
+  // The first access starts 6 us after the rise of rst_n, the earliest time
+  // that the interface allows.
+  task automatic release_reset(bit first_access = 1);
+    #(0.01 * random.below(100 * int'(period)));
+    rst_n = 1'b1;
+    #(6000.0);
+    if (first_access)
+      reg_expect(REG_ID, 16'h59A1, 16'hFFFF, "ID");
+  endtask
+
+  // rst_n falls just after time 0: the reset is asynchronous, and an RTL
+  // simulation only sees it act on the falling edge where the clock of a
+  // register is gated off during reset.
+  task automatic power_on();
+    #(1.0);
+    rst_n = 1'b0;
+    reset_shadows();
+    u_olink.period = period;
+    u_fe.period    = period;
+    link_setup();
+    link_clocks(1);
+    #(30 * period);
+    // Gate-level runs start from random state: judge nothing before here
+    checks_on     = 1;
+    u_spi.check   = 1;
+    u_olink.check = 1;
+    u_fe.check    = 1;
+    #(20 * period);
+    release_reset();
+    fe_expect_all_low();
+  endtask
+
+  task automatic fe_expect_all_low();
+    if ({fe_inject, fe_drain, fe_time_reset, fe_shutter, fe_pwr_digital, fe_pwr_analog} !== 6'b0)
+      fail($sformatf("front-end controls %b after reset",
+                     {fe_inject, fe_drain, fe_time_reset, fe_shutter, fe_pwr_digital,
+                      fe_pwr_analog}));
+  endtask
+
+  // ==========================================================================
+  // Memories
+  // ==========================================================================
+
+  function automatic logic [63:0] charge_word(int unsigned pixel_class, int unsigned tot);
+    logic [63:0] value;
+    for (int f = 0; f < 4; f++)
+      value[16 * f +: 16] = 16'(60 + 40 * tot + 23 * pixel_class + 150 * f);
+    return value;
+  endfunction
+
+  task automatic mem_select(int unsigned select, int unsigned word);
+    logic [15:0] value;
+    value = {3'b000, 3'(select), 10'(word)};
+    if (value != mem_address)
+      reg_write(REG_MEM_ADDR, value);
+  endtask
+
+  task automatic mem_load_data(logic [63:0] value);
+    for (int i = 0; i < 4; i++)
+      if (value[16 * i +: 16] != mem_data[i])
+        reg_write(REG_MEM_DATA0 + 7'(i), value[16 * i +: 16]);
+  endtask
+
+  task automatic mem_write(int unsigned select, int unsigned word, logic [63:0] value);
+    mem_select(select, word);
+    mem_load_data(value);
+    reg_write(REG_MEM_COMMAND, 16'd1);
+    memories.write(select, word, value);
+    mem_address[9:0] = mem_address[9:0] + 10'd1;
+  endtask
+
+  // A fill runs for 1,024 core cycles (256 for the charge table) from the
+  // command. The next access waits for its end, because the effect of a
+  // register write during a fill is not specified.
+  task automatic mem_fill(int unsigned select, logic [63:0] value);
+    realtime fill_end;
+    mem_select(select, select == 4 && mem_address[9:0] > 255 ? 0 : mem_address[9:0]);
+    mem_load_data(value);
+    reg_write(REG_MEM_COMMAND, 16'd3);
+    fill_end = u_spi.bit23_time + (select == 4 ? 256 : 1024) * period + 40 * period;
+    memories.fill(select, value);
+    if ($realtime < fill_end)
+      #(fill_end - $realtime);
+  endtask
+
+  task automatic mem_read_check(int unsigned select, int unsigned word);
+    logic [63:0] value;
+    mem_select(select, word);
+    reg_write(REG_MEM_COMMAND, 16'd2);
+    mem_address[9:0] = mem_address[9:0] + 10'd1;
+    value = memories.read(select, word);
+    for (int i = 0; i < 4; i++) begin
+      reg_expect(REG_MEM_DATA0 + 7'(i), value[16 * i +: 16], 16'hFFFF,
+                 $sformatf("memory %0d word %0d", select, word));
+      mem_data[i] = value[16 * i +: 16];
+    end
+  endtask
+
+  task automatic load_memories(int unsigned charge_words, logic [9:0] class_addresses [$]);
+    for (int f = 0; f < 4; f++)
+      mem_fill(f, CLASS_FILL);
+    mem_fill(4, CHARGE_FILL);
+    foreach (class_addresses[i])
+      mem_write(i % 4, class_addresses[i], CLASS_WORD);
+    // Class 5 first, then class 3
+    for (int i = 0; i < int'(charge_words); i++)
+      mem_write(4, {i < 16 ? 4'd5 : 4'd3, 4'(i % 16)}, charge_word(i < 16 ? 5 : 3, i % 16));
+  endtask
+
+  task automatic load_memories_light();
+    logic [9:0] addresses [$];
+    addresses = '{{7'd10, 3'd0}, {7'd20, 3'd5}, {7'd60, 3'd0}, {7'd5, 3'd7}};
+    load_memories(6, addresses);
+  endtask
+
+  // ==========================================================================
+  // Drains and expected frames
+  // ==========================================================================
+
+  // Frames whose run of the model drops clusters are compared against every
+  // allowed accumulator count, because the bench does not know the die's.
+  function automatic void expect_frame(int unsigned lane, roc_link_frame frame, string name,
+                                       bit lane_reset = 0);
+    roc_tb_expect    item;
+    roc_frame_result result;
+    item            = new();
+    item.name       = name;
+    item.lane_reset = lane_reset;
+    frame.lane      = lane;
+    result          = model_frame(frame, drains_done, memories, 12);
+    if (result.drop_cluster == 0) begin
+      item.alternatives.push_back(result);
+    end else begin
+      for (int unsigned acc = 12; acc <= 24; acc++)
+        item.alternatives.push_back(model_frame(frame, drains_done, memories, acc));
+      cluster_drops = 1;
+    end
+    if (!lane_reset) begin
+      expected_drop_order    += result.drop_order;
+      expected_drop_overflow += result.drop_overflow;
+      if (expected_drop_overflow > 65535)
+        expected_drop_overflow = 65535;
+    end
+    u_olink.push(lane, item);
+  endfunction
+
+  function automatic roc_link_frame link_frame(int unsigned lane, logic [31:0] words [$],
+                                               int timeout_words = -1);
+    roc_link_frame frame;
+    frame               = new(lane);
+    frame.words         = words;
+    frame.timeout_words = timeout_words;
+    return frame;
+  endfunction
+
+  // fe_drain must rise within the window of the access or train input
+  task automatic drain_started(real within_ns);
+    realtime limit;
+    limit = $realtime + within_ns;
+    while (fe_drain !== 1'b1 && $realtime < limit)
+      @(posedge clk);
+    if (fe_drain !== 1'b1)
+      fail("fe_drain did not rise for the drain");
+    drain_start_time = u_fe.last_rise[DRAIN];
+    u_fe.expect_level(DRAIN, 0, drain_limit_ns);
+  endtask
+
+  task automatic start_drain_spi();
+    u_fe.expect_level(DRAIN, 1, 6000.0);
+    control_write(link_reset, 1);
+    drain_started(20 * period);
+  endtask
+
+  task automatic wait_drain_end(real limit_ns = 0);
+    realtime limit;
+    limit = $realtime + (limit_ns > 0 ? limit_ns : drain_limit_ns);
+    while (fe_drain !== 1'b0 && $realtime < limit)
+      @(posedge clk);
+    if (fe_drain !== 1'b0) begin
+      fail("fe_drain did not fall: the drain did not end");
+      return;
+    end
+    drain_end_time = u_fe.last_fall[DRAIN];
+    drains_done++;
+  endtask
+
+  // The drain ends once the last frame is in the output FIFO, which the
+  // link empties in at most 512 x 4 core cycles.
+  task automatic wait_output(real limit_ns = 0);
+    realtime limit;
+    limit = $realtime + (limit_ns > 0 ? limit_ns : 2200 * period);
+    while (u_olink.pending() != 0 && $realtime < limit)
+      @(posedge clk);
+    if (u_olink.pending() != 0)
+      for (int f = 0; f < 4; f++)
+        foreach (u_olink.expected[f][i])
+          fail($sformatf("output frame %s of front end %0d never arrived",
+                         u_olink.expected[f][i].name, f));
+    u_olink.clear_expected();
+    #(10 * period);
+    if (u_olink.in_frame)
+      fail("output frame left unfinished");
+  endtask
+
+  task automatic wait_links_idle(real limit_ns = 100000.0);
+    realtime limit;
+    limit = $realtime + limit_ns;
+    while (links_busy() && $realtime < limit)
+      #(100.0);
+    if (links_busy())
+      fail("link driver still busy");
+  endtask
+
+  task automatic check_counters();
+    reg_expect(REG_DRAIN_COUNT, 16'(drains_done), 16'hFFFF, "DRAIN_COUNT");
+    reg_expect(REG_DROP_ORDER, 16'(expected_drop_order), 16'hFFFF, "DROP_ORDER");
+    reg_expect(REG_DROP_OVERFLOW, 16'(expected_drop_overflow), 16'hFFFF, "DROP_OVERFLOW");
+    if (!cluster_drops)
+      reg_expect(REG_DROP_CLUSTER, 16'h0000, 16'hFFFF, "DROP_CLUSTER");
+  endtask
+
+  // With every frame complete before the drain and too few records to fill
+  // the output FIFO, the reader takes one word per cycle, with a few cycles
+  // at each change of lane.
+  task automatic print_drain_cycles(string name, int unsigned words_read, bit full_rate = 0);
+    logic [15:0] cycles;
+    reg_read(REG_DRAIN_CYCLES, cycles);
+    note($sformatf("drain %s: DRAIN_CYCLES %0d for %0d words", name, cycles, words_read));
+    if (cycles + 1 < words_read)
+      fail($sformatf("DRAIN_CYCLES %0d is below %0d words read less one", cycles, words_read));
+    if (full_rate && cycles > words_read + 16)
+      fail($sformatf("DRAIN_CYCLES %0d for %0d words read at full rate", cycles, words_read));
+  endtask
+
+  // ==========================================================================
+  // Train inputs
+  // ==========================================================================
+
+  real     train_latency   = 0;
+  realtime train_rise_time = 0;
+
+  task automatic train_pulse(int unsigned which);
+    #(0.01 * random.below(1000));
+    train_rise_time = $realtime;
+    case (which)
+      0: train_pre = 1'b1;
+      1: train_start = 1'b1;
+      default: train_end = 1'b1;
+    endcase
+    #(100.0);
+    train_pre   = 1'b0;
+    train_start = 1'b0;
+    train_end   = 1'b0;
+  endtask
+
+  // No latency is specified for the train inputs. The bench allows 20 core
+  // cycles: synchroniser, edge detect and the fe_clk phase.
+  task automatic train_pre_event();
+    train_latency = 20 * period;
+    if (!fe_pwr_analog)
+      u_fe.expect_level(ANALOG, 1, train_latency + 100.0 + 10.0);
+    if (!fe_pwr_digital)
+      u_fe.expect_level(DIGITAL, 1, train_latency + 100.0 + 10.0);
+    train_pulse(0);
+  endtask
+
+  task automatic train_start_event();
+    train_latency = 20 * period;
+    u_fe.expect_level(SHUTTER, 1, train_latency + 110.0);
+    u_fe.expect_pulse(TIME_RESET, train_latency + 110.0);
+    train_pulse(1);
+  endtask
+
+  task automatic train_end_event(bit drain_expected = 1);
+    train_latency = 20 * period;
+    if (fe_shutter)
+      u_fe.expect_level(SHUTTER, 0, train_latency + 110.0);
+    if (drain_expected) begin
+      u_fe.expect_level(DRAIN, 1, train_latency + 110.0);
+      if (u_fe.power_pulsing && fe_pwr_analog)
+        u_fe.expect_level(ANALOG, 0, train_latency + 110.0);
+    end
+    train_pulse(2);
+    if (drain_expected)
+      drain_started(train_latency);
+  endtask
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  logic [31:0] case_words [0:8191];
+
+  task automatic read_cases(string file, output roc_tb_case_frame frames [$],
+                            output int unsigned drains);
+    int unsigned index;
+    int unsigned drain;
+    foreach (case_words[i])
+      case_words[i] = 32'hEEEE_EEEE;
+    $readmemh(file, case_words);
+    frames.delete();
+    index = 0;
+    drain = 0;
+    while (index < $size(case_words) && case_words[index] != 32'hEEEE_EEEE) begin
+      if (case_words[index] == 32'hDDDD_DDDD) begin
+        drain++;
+        index++;
+      end else if (case_words[index][31:26] == 6'b110100) begin
+        roc_tb_case_frame frame;
+        int unsigned      count;
+        frame         = new();
+        frame.drain   = drain;
+        frame.lane    = case_words[index][25:24];
+        frame.mode    = case_words[index][23:16];
+        count         = case_words[index][15:0];
+        frame.stall   = case_words[index + 1][15:0];
+        frame.nibbles = case_words[index + 1][19:16];
+        for (int i = 0; i < int'(count); i++)
+          frame.words.push_back(case_words[index + 2 + i]);
+        frames.push_back(frame);
+        index += 2 + count;
+      end else begin
+        fail($sformatf("%s: word %08h at %0d is no descriptor", file, case_words[index], index));
+        break;
+      end
+    end
+    drains = drain + 1;
+    if (frames.size() == 0)
+      fail($sformatf("%s holds no frames", file));
+    note($sformatf("%s: %0d frames in %0d drains", file, frames.size(), drains));
+  endtask
+
+  // Runs one drain of a case file. Frames that follow a late or stalled
+  // frame are kept in stored[] and read by the next drain.
+  task automatic case_drain(string file, roc_tb_case_frame frames [$], int unsigned drain,
+                            inout roc_link_frame stored [4], output int unsigned words_read,
+                            output bit stored_before, output int unsigned output_words);
+    roc_link_frame reading [4];
+    real           timeout_ns;
+    realtime       late_time;
+
+    timeout_ns    = real'(timeout_value) * 16.0 * period;
+    words_read    = 0;
+    output_words  = 0;
+    stored_before = 1;
+    foreach (reading[f]) begin
+      reading[f] = stored[f];
+      stored[f]  = null;
+      if (reading[f] == null)
+        foreach (frames[i])
+          if (frames[i].drain == drain && frames[i].lane == f && frames[i].mode != MODE_FOLLOW &&
+              reading[f] == null)
+            reading[f] = link_frame(f, frames[i].words,
+                                    frames[i].mode == MODE_LATE  ? 0 :
+                                    frames[i].mode == MODE_STALL ? int'(frames[i].stall) : -1);
+      if (reading[f] != null && !link_reset[f]) begin
+        logic [31:0] stored_words [$];
+        bit          complete;
+        expect_frame(f, reading[f], $sformatf("%s drain %0d lane %0d", file, drain, f));
+        receive(reading[f], stored_words, complete);
+        words_read   += stored_words.size();
+        output_words += u_olink.expected[f][u_olink.expected[f].size() - 1].alternatives[0].words.size();
+      end
+    end
+
+    // Frames that wait in their buffers for the drain
+    foreach (frames[i])
+      if (frames[i].drain == drain && frames[i].mode == MODE_EARLY)
+        fork
+          automatic int unsigned lane = frames[i].lane;
+          automatic int unsigned index = i;
+          link_send(lane, frames[index].words);
+        join_none
+    #(1.0);
+    wait_links_idle();
+    foreach (frames[i])
+      if (frames[i].drain == drain && frames[i].mode inside {MODE_NORMAL, MODE_LATE, MODE_STALL})
+        stored_before = 0;
+
+    start_drain_spi();
+    late_time = drain_start_time + timeout_ns + 3000.0;
+    foreach (frames[i])
+      if (frames[i].drain == drain && frames[i].mode == MODE_FOLLOW)
+        stored[frames[i].lane] = link_frame(frames[i].lane, frames[i].words);
+
+    for (int f = 0; f < 4; f++)
+      fork
+        automatic int unsigned lane = f;
+        begin
+          foreach (frames[i])
+            if (frames[i].drain == drain && frames[i].lane == lane &&
+                frames[i].mode != MODE_EARLY) begin
+              case (frames[i].mode)
+                MODE_LATE: begin
+                  if ($realtime < late_time)
+                    #(late_time - $realtime);
+                  link_send(lane, frames[i].words);
+                end
+                MODE_STALL:
+                  link_send(lane, frames[i].words, frames[i].stall, late_time, frames[i].nibbles);
+                default: begin
+                  #(0.1 * random.below(1000));
+                  link_send(lane, frames[i].words, -1, 0, frames[i].nibbles);
+                end
+              endcase
+            end
+        end
+      join_none
+
+    wait_drain_end();
+    wait_output();
+    wait_links_idle(timeout_ns + 200000.0);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Workload: one whole train cycle with four full frames
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    roc_tb_frame_shape shape;
+    logic [31:0]       words [3][4][$];
+    roc_link_frame     frames [4];
+    logic [9:0]        addresses [$];
+    realtime           idle_start [3];
+    realtime           idle_end [3];
+    realtime           sent [3];
+    realtime           drained [3];
+    logic [15:0]       cycles;
+    int unsigned       largest;
+
+    power_on();
+
+    // Frames first, so that the class words written one by one are hit
+    shape = new(510);
+    for (int t = 0; t < 3; t++)
+      for (int f = 0; f < 4; f++) begin
+        roc_frame_result result;
+        for (int attempt = 0; attempt < 10; attempt++) begin
+          cluster_frame(random, shape, 16'(16'h1000 + 16 * t + f), words[t][f]);
+          result = model_frame(link_frame(f, words[t][f]), 0, memories, 12);
+          if (result.max_open <= 12 && result.hit_count == 510)
+            break;
+        end
+        if (result.max_open > 12 || result.hit_count != 510)
+          fail($sformatf("workload frame %0d: %0d hits, %0d clusters open at once", f,
+                         result.hit_count, result.max_open));
+        note($sformatf("workload train %0d frame %0d: %0d records, at most %0d clusters open",
+                       t, f, result.records.size(), result.max_open));
+      end
+    for (int k = 0; k < 2; k++)
+      for (int f = 0; f < 4; f++) begin
+        logic [31:0] hit;
+        hit = words[0][f][1 + 200 * k];
+        addresses.push_back({hit[27:21], hit[20:18]});
+      end
+    load_memories(32, addresses);
+    mem_read_check(4, {4'd5, 4'd7});
+    mem_read_check(1, addresses[1]);
+    fe_expect_all_low();
+
+    largest = 0;
+    for (int t = 0; t < 3; t++) begin
+      // Train: the front ends stop their link clocks inside it
+      train_pre_event();
+      #(1000.0);
+      link_clocks(0);
+      train_start_event();
+      idle_start[t] = train_rise_time;
+      #(5000.0);
+      for (int f = 0; f < 4; f++) begin
+        frames[f] = link_frame(f, words[t][f]);
+        expect_frame(f, frames[f], $sformatf("workload train %0d lane %0d", t, f));
+      end
+      fork
+        train_end_event();
+        begin
+          wait (train_end === 1'b1);
+          link_clocks(1);
+        end
+      join
+      idle_end[t] = train_rise_time;
+
+      // Every front end sends once it sees fe_drain
+      for (int f = 0; f < 4; f++)
+        fork
+          automatic int unsigned lane = f;
+          begin
+            #(0.1 * random.below(500));
+            link_send(lane, words[t][lane]);
+          end
+        join_none
+      #(100.0);
+      wait_links_idle();
+      sent[t] = 0;
+      for (int f = 0; f < 4; f++)
+        if (link_frame_end(f) > sent[t])
+          sent[t] = link_frame_end(f);
+      wait_drain_end();
+      drained[t] = drain_end_time;
+      wait_output();
+
+      reg_read(REG_DRAIN_CYCLES, cycles);
+      note($sformatf("train %0d: DRAIN_CYCLES %0d", t, cycles));
+      if (cycles < 2047)
+        fail($sformatf("DRAIN_CYCLES %0d below the 2,048 words read", cycles));
+      if (cycles >= 2600)
+        fail($sformatf("DRAIN_CYCLES %0d: four full frames must be read in under 2,600 cycles",
+                       cycles));
+      if (cycles > largest)
+        largest = cycles;
+      check_counters();
+      reg_expect(REG_STATUS, 16'h004F, 16'h00FF, "STATUS after the drain");
+    end
+
+    // Windows of the second train for the power figures
+    $display("FIGURE drain_cycles %0d", largest);
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start[1]));
+    $display("FIGURE idle_end_ns %0d", longint'(idle_end[1]));
+    $display("FIGURE drain_start_ns %0d", longint'(sent[1]));
+    $display("FIGURE drain_end_ns %0d", longint'(drained[1]));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Memory BIST
+  // --------------------------------------------------------------------------
+
+  task automatic small_frames(int unsigned hits, int unsigned ident, output roc_link_frame frames [4]);
+    roc_tb_frame_shape shape;
+    logic [31:0]       words [$];
+    shape = new(hits);
+    for (int f = 0; f < 4; f++) begin
+      cluster_frame(random, shape, 16'(ident + f), words);
+      frames[f] = link_frame(f, words);
+    end
+  endtask
+
+  task automatic send_frames(roc_link_frame frames [4]);
+    for (int f = 0; f < 4; f++)
+      if (frames[f] != null)
+        fork
+          automatic int unsigned lane = f;
+          begin
+            #(0.1 * random.below(1000));
+            link_send(lane, frames[lane].words);
+          end
+        join_none
+  endtask
+
+  task automatic test_mbist();
+    roc_link_frame frames [4];
+    realtime       start_time;
+    realtime       done_time;
+    logic [15:0]   cycles;
+    realtime       limit;
+
+    power_on();
+    control_write(4'hF);
+    #(500.0);
+    reg_expect(REG_STATUS, 16'h0040, 16'h00FF, "STATUS with every lane in reset");
+    reg_expect(REG_BIST_STATUS, 16'h0000, 16'hFFFF, "BIST_STATUS after reset");
+
+    // Complete run
+    reg_write(REG_BIST_CONTROL, 16'h0001);
+    start_time = u_spi.bit23_time;
+    reg_expect(REG_BIST_STATUS, 16'h0001, 16'h000F, "BIST_STATUS while busy");
+    reg_expect(REG_STATUS, 16'h0080, 16'h0080, "STATUS.BIST_BUSY");
+    reg_write(REG_MEM_COMMAND, 16'd2, REFUSED);
+    limit = $realtime + 600000.0;
+    while (scan_out[0] !== 1'b1 && $realtime < limit)
+      @(posedge clk);
+    done_time = $realtime;
+    if (scan_out[0] !== 1'b1)
+      fail("BIST done never showed on scan_out[0]");
+    if (scan_out[1] !== 1'b0)
+      fail("BIST fail shows on scan_out[1]");
+    reg_expect(REG_BIST_STATUS, 16'h0002, 16'hFFFF, "BIST_STATUS after the run");
+    reg_read(REG_BIST_CYCLES, cycles);
+    $display("FIGURE mbist_cycles %0d", cycles);
+    if (cycles == 0 || real'(cycles) > (done_time - start_time) / period + 2)
+      fail($sformatf("BIST_CYCLES %0d against %.0f cycles from start to done", cycles,
+                     (done_time - start_time) / period));
+    reg_expect(REG_STATUS, 16'h0040, 16'h00C0, "STATUS: output FIFO empty after BIST");
+
+    // Refused with a lane out of reset
+    control_write(4'hE);
+    reg_write(REG_BIST_CONTROL, 16'h0001, ERROR);
+    reg_expect(REG_BIST_STATUS, 16'h0008, 16'h0009, "BIST_STATUS.REFUSED");
+
+    // Memories loaded again, then a drain with a refused start inside
+    control_write(4'h0);
+    load_memories_light();
+    small_frames(120, 16'h2000, frames);
+    foreach (frames[f])
+      expect_frame(f, frames[f], $sformatf("after BIST lane %0d", f));
+    start_drain_spi();
+    send_frames(frames);
+    reg_write(REG_BIST_CONTROL, 16'h0001, ERROR);
+    reg_expect(REG_BIST_STATUS, 16'h0008, 16'h0009, "BIST_STATUS.REFUSED in a drain");
+    wait_drain_end();
+    wait_output();
+    wait_links_idle();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Die reset and SPI port reset
+  // --------------------------------------------------------------------------
+
+  task automatic test_resets();
+    roc_link_frame frames [4];
+    logic [15:0]   read_data;
+    logic [7:0]    status;
+    logic [47:0]   sampled;
+
+    power_on();
+    load_memories_light();
+
+    // rst_n in the middle of a drain, then an access straight after
+    small_frames(200, 16'h3000, frames);
+    foreach (frames[f])
+      expect_frame(f, frames[f], "cut by reset");
+    start_drain_spi();
+    send_frames(frames);
+    #(8000.0);
+    assert_reset();
+    #(300.0);
+    fe_expect_all_low();
+    release_reset();
+    reg_expect(REG_DRAIN_COUNT, 16'h0000, 16'hFFFF, "DRAIN_COUNT after reset");
+    reg_expect(REG_CONTROL, 16'h0000, 16'hFFFF, "CONTROL after reset");
+    reg_expect(REG_TIMEOUT, 16'h0800, 16'hFFFF, "TIMEOUT after reset");
+    reg_expect(REG_STATUS, 16'h004F, 16'h00FF, "STATUS after reset");
+    fe_expect_all_low();
+    wait_links_idle();
+
+    // An access under way while rst_n rises is ignored up to its end
+    assert_reset();
+    #(200.0);
+    fork
+      spi_transfer(1, REG_TIMEOUT, 16'h1234, 48, read_data, status, sampled);
+      begin
+        #(1000.0);
+        rst_n = 1'b1;
+      end
+    join
+    if (sampled !== 48'h0)
+      fail($sformatf("access across the rise of rst_n returned %012h", sampled));
+    #(2500.0);
+    reg_expect(REG_TIMEOUT, 16'h0800, 16'hFFFF, "TIMEOUT after an ignored write");
+
+    // An access while rst_n is low
+    assert_reset();
+    #(200.0);
+    spi_transfer(0, REG_ID, 16'h0000, 48, read_data, status, sampled);
+    if (sampled !== 48'h0 || status !== IN_RESET)
+      fail($sformatf("access during reset returned %012h, status %02h", sampled, status));
+    release_reset();
+
+    // Frames start on every link as soon as LANE_READY shows on MISO. They
+    // wait in the hit buffers for the drain below.
+    small_frames(60, 16'h3100, frames);
+    begin
+      bit ready;
+      ready = 0;
+      fork
+        begin
+          wait (u_spi.bits_sampled == 40);
+          ready = u_spi.miso_bits[11:8] == 4'hF;
+          if (ready)
+            for (int f = 0; f < 4; f++)
+              fork
+                automatic int unsigned lane = f;
+                link_send(lane, frames[lane].words);
+              join_none
+        end
+        reg_read(REG_STATUS, read_data);
+      join
+      if (!ready) begin
+        fail($sformatf("STATUS %04h after reset: lanes not ready", read_data));
+        send_frames(frames);
+      end
+    end
+
+    // Accesses cut short, each followed at once by a full access
+    spi_transfer(1, REG_TIMEOUT, 16'h0123, 23, read_data, status, sampled);
+    reg_expect(REG_TIMEOUT, 16'h0800, 16'hFFFF, "TIMEOUT after a write cut before bit 23");
+    spi_transfer(1, REG_TIMEOUT, 16'h0456, 24, read_data, status, sampled);
+    shadow_write(REG_TIMEOUT, 16'h0456);
+    reg_expect(REG_TIMEOUT, 16'h0456, 16'hFFFF, "TIMEOUT after a write cut after bit 23");
+    spi_transfer(1, REG_TIMEOUT, 16'h0789, 30, read_data, status, sampled);
+    shadow_write(REG_TIMEOUT, 16'h0789);
+    reg_expect(REG_TIMEOUT, 16'h0789, 16'hFFFF, "TIMEOUT after a write cut at bit 30");
+    spi_transfer(0, REG_DRAIN_COUNT, 16'h0000, 30, read_data, status, sampled);
+    reg_expect(REG_ID, 16'h59A1, 16'hFFFF, "ID after a read cut at bit 30");
+    spi_transfer(1, REG_TIMEOUT, 16'h0ABC, 4, read_data, status, sampled);
+    reg_expect(REG_TIMEOUT, 16'h0789, 16'hFFFF, "TIMEOUT after an access cut at bit 4");
+    reg_write(REG_TIMEOUT, 16'h0800);
+
+    // The die works after all that
+    load_memories_light();
+    wait_links_idle();
+    foreach (frames[f])
+      expect_frame(f, frames[f], $sformatf("after resets lane %0d", f));
+    start_drain_spi();
+    wait_drain_end();
+    wait_output();
+    wait_links_idle();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lane resets
+  // --------------------------------------------------------------------------
+
+  task automatic test_lane_resets();
+    roc_link_frame     stored [4];
+    roc_link_frame     frames [4];
+    roc_tb_frame_shape shape;
+    logic [31:0]       words [$];
+    logic [15:0]       status_value;
+
+    power_on();
+    load_memories_light();
+    shape = new(510);
+
+    for (int f = 0; f <= 4; f++) begin
+      roc_link_frame sending [4];
+      small_frames(40, 16'h4000 + 16 * f, frames);
+      foreach (frames[l]) begin
+        sending[l] = null;
+        if (stored[l] != null) begin
+          frames[l] = stored[l];
+          stored[l] = null;
+        end else begin
+          if (l == f)
+            for (int attempt = 0; attempt < 10; attempt++) begin
+              cluster_frame(random, shape, 16'(16'h4800 + f), words);
+              frames[l] = link_frame(l, words);
+              if (model_frame(frames[l], 0, memories, 12).drop_cluster == 0)
+                break;
+            end
+          sending[l] = frames[l];
+        end
+        expect_frame(l, frames[l], $sformatf("lane reset %0d, lane %0d", f, l), l == f);
+      end
+      start_drain_spi();
+      for (int l = 0; l < 4; l++)
+        if (l != f && sending[l] != null)
+          fork
+            automatic int unsigned lane = l;
+            begin
+              #(0.1 * random.below(1000));
+              link_send(lane, sending[lane].words);
+            end
+          join_none
+
+      if (f < 4) begin
+        // The long frame completes last and is read for about 5 us; the
+        // reset lands in the middle of that.
+        link_send(f, sending[f].words);
+        #(150.0);
+        control_write(4'(1 << f));
+        wait_drain_end();
+        wait_output();
+        reg_expect(REG_STATUS, 16'h0000, 16'(1 << f), "LANE_READY in lane reset");
+
+        // Release; a frame starts as soon as LANE_READY shows on MISO
+        control_write(4'h0);
+        cluster_frame(random, shape, 16'(16'h4900 + f), words);
+        words = words[0:40];
+        words.push_back(trailer_word(random));
+        stored[f] = link_frame(f, words);
+        begin
+          bit ready;
+          ready = 0;
+          for (int attempt = 0; attempt < 4 && !ready; attempt++)
+            fork
+              begin
+                wait (u_spi.bits_sampled == 40 - f);
+                ready = u_spi.miso_bits[8 + f];
+                if (ready)
+                  fork
+                    link_send(f, words);
+                  join_none
+              end
+              reg_read(REG_STATUS, status_value);
+            join
+          if (!ready)
+            fail($sformatf("LANE_READY %0d did not rise", f));
+        end
+        wait_links_idle();
+      end else begin
+        wait_drain_end();
+        wait_output();
+      end
+    end
+    wait_links_idle();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Directed cases from a file
+  // --------------------------------------------------------------------------
+
+  task automatic test_cases(string file);
+    roc_tb_case_frame frames [$];
+    int unsigned      drains;
+    roc_link_frame    stored [4];
+    int unsigned      words_read;
+    bit               stored_before;
+    int unsigned      output_words;
+    logic [15:0]      value;
+
+    power_on();
+    load_memories_light();
+    read_cases(file, frames, drains);
+    for (int d = 0; d < int'(drains); d++) begin
+      case_drain(file, frames, d, stored, words_read, stored_before, output_words);
+      print_drain_cycles($sformatf("%s %0d", file, d), words_read,
+                         stored_before && output_words <= 400);
+      check_counters();
+    end
+    if (cluster_drops) begin
+      reg_read(REG_DROP_CLUSTER, value);
+      note($sformatf("DROP_CLUSTER %0d", value));
+      if (value == 0)
+        fail("DROP_CLUSTER is 0 after a frame with more clusters than accumulators");
+      reg_write(REG_DROP_CLUSTER, 16'h5555);
+      reg_expect(REG_DROP_CLUSTER, 16'h0000, 16'hFFFF, "DROP_CLUSTER after a write");
+    end
+    if (expected_drop_order != 0) begin
+      reg_write(REG_DROP_ORDER, 16'h0001);
+      reg_expect(REG_DROP_ORDER, 16'h0000, 16'hFFFF, "DROP_ORDER after a write");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Overflow, silent and stalled front ends
+  // --------------------------------------------------------------------------
+
+  task automatic test_overflow();
+    roc_tb_case_frame frames [$];
+    int unsigned      drains;
+    roc_link_frame    stored [4];
+    int unsigned      words_read;
+    bit               stored_before;
+    int unsigned      output_words;
+    real              timeout_ns;
+
+    power_on();
+    load_memories_light();
+    read_cases("tests/cases/overflow.hex", frames, drains);
+
+    // A time-out long enough for 522 words on a link, 42 us
+    reg_write(REG_TIMEOUT, 16'h0140);
+    timeout_ns = 16'h0140 * 16 * period;
+    case_drain("overflow", frames, 0, stored, words_read, stored_before, output_words);
+    note($sformatf("drain with time-out: %.0f ns from fe_drain rise to fall",
+                   drain_end_time - drain_start_time));
+    if (drain_end_time - drain_start_time < timeout_ns - 4 * period)
+      fail("the drain ended before the time-out closed the silent front end");
+    // Closed frames may wait behind a full output FIFO
+    if (drain_end_time - drain_start_time > timeout_ns + (4 * u_olink.words_total + 300) * period)
+      fail("the drain went on long after the time-out");
+    check_counters();
+
+    reg_write(REG_TIMEOUT, 16'h0800);
+    for (int d = 1; d < int'(drains); d++) begin
+      case_drain("overflow", frames, d, stored, words_read, stored_before, output_words);
+      check_counters();
+    end
+    reg_write(REG_DROP_OVERFLOW, 16'h0000);
+    reg_expect(REG_DROP_OVERFLOW, 16'h0000, 16'hFFFF, "DROP_OVERFLOW after a write");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Registers, memory commands and the pulse controller
+  // --------------------------------------------------------------------------
+
+  task automatic test_memory();
+    roc_tb_case_frame frames [$];
+    int unsigned      drains;
+    roc_link_frame    reading [4];
+    realtime          fill_start;
+    logic [15:0]      value;
+    logic [7:0]       status;
+    logic [47:0]      sampled;
+
+    power_on();
+
+    // Reset values
+    reg_expect(REG_CONTROL, 16'h0000, 16'hFFFF, "CONTROL");
+    reg_expect(REG_STATUS, 16'h004F, 16'hFFFF, "STATUS");
+    reg_expect(REG_TIMEOUT, 16'h0800, 16'hFFFF, "TIMEOUT");
+    reg_expect(REG_DRAIN_CYCLES, 16'h0000, 16'hFFFF, "DRAIN_CYCLES");
+    reg_expect(REG_DRAIN_COUNT, 16'h0000, 16'hFFFF, "DRAIN_COUNT");
+    reg_expect(REG_DROP_OVERFLOW, 16'h0000, 16'hFFFF, "DROP_OVERFLOW");
+    reg_expect(REG_DROP_ORDER, 16'h0000, 16'hFFFF, "DROP_ORDER");
+    reg_expect(REG_DROP_CLUSTER, 16'h0000, 16'hFFFF, "DROP_CLUSTER");
+    reg_expect(REG_FE_CONTROL, 16'h0001, 16'hFFFF, "FE_CONTROL");
+    reg_expect(REG_MEM_ADDR, 16'h0000, 16'hFFFF, "MEM_ADDR");
+    for (int i = 0; i < 4; i++)
+      reg_expect(REG_MEM_DATA0 + 7'(i), 16'h0000, 16'hFFFF, "MEM_DATA");
+    reg_expect(REG_BIST_STATUS, 16'h0000, 16'hFFFF, "BIST_STATUS");
+    reg_expect(REG_BIST_CYCLES, 16'h0000, 16'hFFFF, "BIST_CYCLES");
+
+    // Errors and unused bits
+    reg_read(7'h0A, value, ERROR);
+    reg_read(7'h7F, value, ERROR);
+    reg_write(REG_ID, 16'h1234, ERROR);
+    reg_write(REG_STATUS, 16'h0001, ERROR);
+    reg_write(REG_DRAIN_COUNT, 16'h0001, ERROR);
+    reg_write(REG_BIST_CYCLES, 16'h0001, ERROR);
+    reg_expect(REG_ID, 16'h59A1, 16'hFFFF, "ID after a refused write");
+    reg_write(REG_FE_CONTROL, 16'hFFFF);
+    reg_expect(REG_FE_CONTROL, 16'h0001, 16'hFFFF, "FE_CONTROL unused bits");
+    reg_write(REG_MEM_ADDR, 16'hFFFF);
+    reg_expect(REG_MEM_ADDR, 16'h1FFF, 16'hFFFF, "MEM_ADDR unused bits");
+    reg_write(REG_CONTROL, 16'hFC0F);
+    reg_expect(REG_CONTROL, 16'h000F, 16'hFFFF, "CONTROL unused bits");
+    control_write(4'h0);
+    #(500.0);
+
+    // Memory commands
+    load_memories_light();
+    mem_read_check(4, {4'd5, 4'd2});
+    mem_read_check(4, {4'd5, 4'd3});
+    mem_read_check(0, {7'd10, 3'd0});
+    mem_read_check(2, {7'd60, 3'd0});
+    mem_read_check(3, 10'd999);
+    reg_expect(REG_MEM_ADDR, {3'b000, 3'd3, 10'd1000}, 16'hFFFF, "MEM_ADDR after a read");
+    mem_select(5, 0);
+    reg_write(REG_MEM_COMMAND, 16'd1, ERROR);
+    mem_select(4, 300);
+    reg_write(REG_MEM_COMMAND, 16'd2, ERROR);
+    reg_expect(REG_MEM_ADDR, {3'b000, 3'd4, 10'd300}, 16'hFFFF, "MEM_ADDR after an error");
+
+    // A memory write whose spi_cs_n rises 100 ns after bit 23
+    mem_select(2, 77);
+    mem_load_data(64'h0123_4567_89AB_CDEF);
+    spi_transfer(1, REG_MEM_COMMAND, 16'd1, 24, value, status, sampled);
+    memories.write(2, 77, 64'h0123_4567_89AB_CDEF);
+    mem_address[9:0] = mem_address[9:0] + 10'd1;
+    mem_read_check(2, 77);
+
+    read_cases("tests/cases/memory.hex", frames, drains);
+
+    // Drain 0 from the train inputs, with requests that must be refused or
+    // ignored while it runs
+    for (int f = 0; f < 4; f++) begin
+      reading[f] = link_frame(f, frames[f].words);
+      expect_frame(f, reading[f], $sformatf("memory drain 0 lane %0d", f));
+    end
+    mem_select(0, {7'd10, 3'd0});
+    mem_load_data(64'h1111_2222_3333_4444);
+    train_pre_event();
+    train_start_event();
+    reg_expect(REG_STATUS, 16'h0060, 16'h0070, "STATUS.SHUTTER in the train");
+    train_end_event();
+    // Front end 3 sends only after the requests, to keep the drain open
+    for (int f = 0; f < 3; f++)
+      fork
+        automatic int unsigned lane = f;
+        link_send(lane, reading[lane].words);
+      join_none
+    reg_write(REG_MEM_COMMAND, 16'd1, REFUSED);
+    reg_write(REG_MEM_COMMAND, 16'd2, REFUSED);
+    reg_write(REG_MEM_COMMAND, 16'd3, REFUSED);
+    reg_expect(REG_STATUS, 16'h0010, 16'h0010, "STATUS.DRAIN_ACTIVE");
+    train_pulse(2);
+    control_write(link_reset, 1);
+    link_send(3, reading[3].words);
+    wait_drain_end();
+    wait_output();
+    wait_links_idle();
+    reg_expect(REG_MEM_ADDR, {3'b000, 3'd0, 7'd10, 3'd0}, 16'hFFFF,
+               "MEM_ADDR after a refused command");
+    mem_read_check(0, {7'd10, 3'd0});
+    check_counters();
+
+    // Drain 1 from train_end, held off by a fill that runs
+    for (int f = 0; f < 4; f++)
+      reading[f] = link_frame(f, frames[4 + f].words);
+    mem_select(0, 0);
+    mem_load_data(64'hC3C3_C3C3_3C3C_3C3C);
+    memories.fill(0, 64'hC3C3_C3C3_3C3C_3C3C);
+    for (int f = 0; f < 4; f++)
+      expect_frame(f, reading[f], $sformatf("memory drain 1 lane %0d", f));
+    reg_write(REG_MEM_COMMAND, 16'd3);
+    fill_start = u_spi.bit23_time;
+    u_fe.expect_level(DRAIN, 1, 1100 * period + 1000.0);
+    train_pulse(2);
+    drain_started(1100 * period);
+    if (drain_start_time < fill_start + 1024 * period)
+      fail($sformatf("fe_drain rose %.0f ns after the fill command, before the fill ended",
+                     drain_start_time - fill_start));
+    send_frames(reading);
+    wait_drain_end();
+    wait_output();
+    wait_links_idle();
+    check_counters();
+
+    // Drain 2 without power pulsing, then an injection pulse
+    reg_write(REG_FE_CONTROL, 16'h0000);
+    for (int f = 0; f < 4; f++) begin
+      reading[f] = link_frame(f, frames[8 + f].words);
+      expect_frame(f, reading[f], $sformatf("memory drain 2 lane %0d", f));
+    end
+    train_pre_event();
+    train_start_event();
+    #(300.0);
+    train_end_event();
+    send_frames(reading);
+    wait_drain_end();
+    wait_output();
+    wait_links_idle();
+    #(500.0);
+    if (fe_pwr_analog !== 1'b1 || fe_pwr_digital !== 1'b1)
+      fail("power enables fell with POWER_PULSING at 0");
+    train_pre_event();
+    #(500.0);
+    u_fe.expect_pulse(FE_INJECT, 6000.0);
+    control_write(link_reset, 0, 1);
+    #(500.0);
+    if (u_fe.pulses[FE_INJECT] != 1)
+      fail($sformatf("%0d fe_inject pulses for one INJECT", u_fe.pulses[FE_INJECT]));
+    if (u_fe.pulses[TIME_RESET] != 2)
+      fail($sformatf("%0d fe_time_reset pulses for two train starts", u_fe.pulses[TIME_RESET]));
+    reg_expect(REG_CONTROL, 16'h0000, 16'hFFFF, "CONTROL pulse bits");
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Random frames
+  // --------------------------------------------------------------------------
+
+  task automatic test_random();
+    roc_tb_frame_shape shape;
+    logic [31:0]       words [$];
+    roc_link_frame     frames [4];
+    bit                early [4];
+    int unsigned       words_read;
+
+    power_on();
+    load_memories_light();
+    shape                = new(0);
+    shape.largest        = 9;
+    shape.span           = 3;
+    shape.separate       = 0;
+    shape.repeat_percent = 4;
+
+    for (int d = 0; d < 3; d++) begin
+      words_read = 0;
+      for (int f = 0; f < 4; f++) begin
+        shape.hits = random.range(0, 300);
+        cluster_frame(random, shape, 16'(random.below(65536)), words);
+        frames[f] = link_frame(f, words);
+        early[f]  = random.below(3) == 0;
+        words_read += words.size();
+        expect_frame(f, frames[f], $sformatf("random drain %0d lane %0d", d, f));
+      end
+      // Frames that complete before the drain wait in their buffers
+      for (int f = 0; f < 4; f++)
+        if (early[f])
+          fork
+            automatic int unsigned lane = f;
+            link_send(lane, frames[lane].words);
+          join_none
+      wait_links_idle();
+      if (d == 1) begin
+        train_pre_event();
+        train_start_event();
+        #(200.0);
+        train_end_event();
+      end else begin
+        start_drain_spi();
+      end
+      for (int f = 0; f < 4; f++)
+        if (!early[f])
+          fork
+            automatic int unsigned lane = f;
+            begin
+              #(0.1 * random.below(2000));
+              link_send(lane, frames[lane].words);
+            end
+          join_none
+      wait_drain_end();
+      wait_output();
+      wait_links_idle();
+      print_drain_cycles($sformatf("random %0d", d), words_read);
+      check_counters();
+    end
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  task automatic finish_run();
+    #(20 * period);
+    if (u_olink.pending() != 0)
+      fail($sformatf("%0d expected output frames never arrived", u_olink.pending()));
+    if (u_olink.in_frame)
+      fail("output frame left unfinished at the end of the run");
+    for (int i = 0; i < 6; i++)
+      if (!u_fe.idle(i) && i != DRAIN)
+        fail($sformatf("front-end control %0d still awaits a change", i));
+    note($sformatf("%0d output frames, %0d records, %0d words checked", u_olink.frames_total,
+                   u_olink.records_total, u_olink.words_total));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", error_count);
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period) == 0)
+      period = 10.0;
+    random   = new(seed);
+    memories = new();
+    case (test_name)
+      "workload":    watchdog_us = 3000.0;
+      "mbist":       watchdog_us = 2000.0;
+      default:       watchdog_us = 2000.0;
+    endcase
+    note($sformatf("test %s, seed %0d, clk period %.3f ns", test_name, seed, period));
+    clock_on = 1;
+    case (test_name)
+      "workload":    test_workload();
+      "mbist":       test_mbist();
+      "resets":      test_resets();
+      "lane_resets": test_lane_resets();
+      "columns":     test_cases("tests/cases/columns.hex");
+      "overflow":    test_overflow();
+      "memory":      test_memory();
+      "random":      test_random();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    wait (clock_on);
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %.0f us", test_name, watchdog_us));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
