@@ -6,8 +6,8 @@ source flow/$::env(BLOCK)/setup.tcl
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
 
-# Standard cells first, since the first library sets the units; pads, then
-# the macros last
+# Standard cells first, since the first library sets the units, then pads
+# and the macros last
 foreach lib $lib_files(slow) {
   read_liberty $lib
 }
