@@ -68,7 +68,7 @@ views:     $(OUT)/views/done
 # CI: the flow through global placement and its chains, its checks and the
 # equivalence of its last netlist
 ci-flow: $(OUT)/stitch/done $(OUT)/check/floorplan.done $(OUT)/check/constraints.done \
-         $(OUT)/check/eqcheck.done
+         $(OUT)/check/equivalence.done
 
 early: $(OUT)/stitch/done
 	signoff run signoff/$(BLOCK).toml --early $(OUT)/stitch/$(BLOCK).def --out $(OUT)/early
@@ -127,7 +127,7 @@ endef
 $(foreach pair,$(PNR_STAGES),$(eval $(call pnr_stage,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
 # Timing of a stage, each mode alone at the slow corner
-$(OUT)/timing/%.done: $(OUT)/%/done
+$(OUT)/timing/%.done: $(OUT)/%/done flow/stages/timing.tcl
 	@mkdir -p $(@D)
 	@for mode in $(MODES); do \
 	   STAGE=$* MODE=$$mode STAGE_DIR=$(@D) $(PNR) flow/stages/timing.tcl \
@@ -159,11 +159,11 @@ $(OUT)/check/constraints.done: $(OUT)/stitch/done flow/check/constraints_check.t
 	@touch $@
 
 # Last netlist of the CI flow against the RTL, scan enable held low
-$(OUT)/check/eqcheck.done: $(OUT)/stitch/done $(OUT)/synth/done
-	@mkdir -p $(OUT)/eqcheck
-	@CHECK_DIR=$(OUT)/eqcheck $(REFERENCE) > $(OUT)/eqcheck/reference.log 2>&1 \
-	  || { tail -20 $(OUT)/eqcheck/reference.log; exit 1; }
-	$(EQUIVALENCE) $(OUT)/stitch/$(BLOCK).v $(OUT)/synth/stages $(OUT)/eqcheck 2>&1 \
+$(OUT)/check/equivalence.done: $(OUT)/stitch/done $(OUT)/synth/done
+	@mkdir -p $(OUT)/equivalence
+	@CHECK_DIR=$(OUT)/equivalence $(REFERENCE) > $(OUT)/equivalence/reference.log 2>&1 \
+	  || { tail -20 $(OUT)/equivalence/reference.log; exit 1; }
+	$(EQUIVALENCE) $(OUT)/stitch/$(BLOCK).v $(OUT)/synth/stages $(OUT)/equivalence 2>&1 \
 	  | tail -20
 	@mkdir -p $(@D)
 	@touch $@

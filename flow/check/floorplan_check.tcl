@@ -16,7 +16,8 @@ if {[info exists ::env(CHECK_DEF)]} {
 read_def $def_file
 set block [ord::get_db_block]
 
-# Boxes as {x0 y0 x1 y1} in database units; touching edges do not overlap
+# Boxes as {x0 y0 x1 y1} in database units, where touching edges do not
+# overlap
 proc box_of {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -281,7 +282,7 @@ foreach net {VDD VSS} {
   judge "grid_connected $net" $connected $connected "every shape and pin"
 }
 
-# Signals stay on Metal1 to Metal5; supply wires only on the grid's layers
+# Signals on Metal1 to Metal5, supply wires on the grid's layers alone
 set high_signals 0
 set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {

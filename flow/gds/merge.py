@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------------
 # merge.py  Final DEF streamed with the kit's cell layouts
 # ----------------------------------------------------------------------------
-# Run by KLayout in batch mode with -rd tech, def_file, lefs, gds and out;
-# lists are separated by commas.
 
 import os
 import pya

@@ -16,7 +16,7 @@ proc pad_net {pad} {
 }
 
 # Replaces an instance by one of another master under the same name, place
-# and connections; swapMaster refuses masters with other pins
+# and connections, because swapMaster refuses masters with other pins
 proc replace_master {inst master} {
   set block [ord::get_db_block]
   set name [$inst getName]
@@ -37,8 +37,8 @@ proc replace_master {inst master} {
   return $new
 }
 
-# Every flop with a scan twin becomes that twin; scan data and enable stay
-# open until the chains are stitched
+# Every flop with a scan twin becomes that twin. Scan data and enable stay
+# open until the chains are stitched.
 proc swap_scan_flops {twins} {
   array set twin $twins
   set count 0
@@ -109,9 +109,9 @@ proc compare_keys {a b} {
   return 0
 }
 
-# Orders the flops domain by domain, each along the serpentine; the first
+# Orders the flops domain by domain, each along the serpentine. The first
 # stage of a synchroniser is followed by its own second stage, so that no
-# chain ends on it and it feeds nothing but the next flop
+# chain ends on it and it feeds nothing but the next flop.
 proc scan_order {flops band} {
   set top [[[ord::get_db_block] getCoreArea] yMax]
   set band [dbu $band]

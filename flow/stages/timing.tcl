@@ -8,7 +8,14 @@ source flow/$::env(BLOCK)/setup.tcl
 # One mode and the slow corner, as sign-off times them one at a time
 set corners {slow}
 load_stage $::env(STAGE)
+set built [expr {$::env(STAGE) in {cts route eco final}}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_mode $::env(MODE)
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
 
 if {$::env(STAGE) in {route eco final}} {
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules

@@ -5,8 +5,6 @@
 set_routing_layers -signal $min_route-$max_route
 set_dont_use $dont_use
 
-# New scan cells stand at their neighbours' centres until legalised
-detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 

@@ -6,8 +6,8 @@ set_routing_layers -signal $min_route-$max_route -clock $min_route-$max_route
 set_dont_use $dont_use
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 
-# Only misses on extracted wires start a round: the cells changed by the
-# repair are rerouted incrementally, the rest of the wiring stays
+# Only misses on extracted wires start a round. The cells changed by the
+# repair are rerouted incrementally, and the rest of the wiring stays.
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 report_figure routed_setup_wns_ns [format %.3f $setup_slack]
@@ -16,7 +16,8 @@ report_figure routed_hold_wns_ns [format %.3f $hold_slack]
 if {$setup_slack < 0 || $hold_slack < 0} {
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -hold_margin 0.05
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin 0.1
   repair_timing -setup
   detailed_placement
   global_route -end_incremental

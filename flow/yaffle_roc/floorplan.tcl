@@ -78,8 +78,8 @@ place_lane 2 0 0
 place_lane 1 0 $lane_pitch
 place_lane 0 0 [expr {2 * $lane_pitch}]
 
-# Lane 3 stands on the south edge east of the stack; the gap between them
-# holds the link 2 receiver and the wires up from the south pads
+# Lane 3 stands on the south edge east of the stack. The gap between them
+# holds the link 2 receiver and the wires up from the south pads.
 set stack_gap [expr {2 * $side_halo + 60.0}]
 set lane3_x [expr {$class_width + $stack_gap}]
 place_lane 3 $lane3_x 0

@@ -5,9 +5,9 @@
 set_routing_layers -signal $min_route-$max_route
 set_dont_use $dont_use
 
-# Root gates of the core clock beside the clock pad, so that the gated
-# branches start where the clock enters; link and SPI test multiplexers
-# beside their own clock pads keep those trees small
+# Root gates of the core clock stand beside the clock pad, so that the
+# gated branches start where the clock enters. The link and SPI test
+# multiplexers stand beside their own clock pads to keep those trees small.
 set root_cells {}
 set step 0
 foreach gate {drain bist fe} {

@@ -5,8 +5,8 @@
 set_routing_layers -signal $min_route-$max_route -clock $min_route-$max_route
 set_dont_use $dont_use
 
-# Capacity held back on the crowded lower layers, which halves detailed
-# routing time on this kit
+# Capacity held back on the crowded lower layers, which shortens detailed
+# routing on this kit
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15

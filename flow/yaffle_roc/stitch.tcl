@@ -34,5 +34,5 @@ report_figure scan_en_levels $levels
 
 global_connect
 
-# Latches, ties and buffers stand at their neighbours' centres until here
+# Latches, ties and buffers move from their neighbours' centres to rows
 detailed_placement
