@@ -66,11 +66,14 @@ module roc_clk_rst (
   assign drain_hold_next = drain_busy ? MARGIN : (drain_hold == 4'd0 ? 4'd0 : drain_hold - 4'd1);
   assign drain_enable    = drain_wake | drain_open;
 
+  // The gate is open in reset, so that the branch registers also take their
+  // reset state on clock edges. A reset that is low from power-up has no
+  // falling edge, and a simulation would leave them in their initial state.
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       link_reset_seen <= '0;
       drain_hold      <= '0;
-      drain_open      <= 1'b0;
+      drain_open      <= 1'b1;
     end else begin
       link_reset_seen <= link_reset;
       drain_hold      <= drain_hold_next;
@@ -99,7 +102,7 @@ module roc_clk_rst (
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       bist_hold <= '0;
-      bist_open <= 1'b0;
+      bist_open <= 1'b1;
     end else begin
       bist_hold <= bist_hold_next;
       bist_open <= bist_hold_next != 4'd0;

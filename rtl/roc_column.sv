@@ -256,34 +256,38 @@ module roc_column #(
   // Label registers
   // ===========================================================================
 
-  // Four column registers rotate between the builder, the step and the
-  // accumulators. The builder sets a column's number; the step writes the
-  // codes: dropped or the accumulator index. Two occupied neighbouring rows
-  // lie in one run and share a label, so a code is kept for each pair of
-  // rows and holds the label of its occupied rows.
+  // Four label slots rotate between the step and the accumulators. The step
+  // writes a column's number and codes: dropped or the accumulator index.
+  // Two occupied neighbouring rows lie in one run and share a label, so a
+  // code is kept for each pair of rows and holds the label of its occupied
+  // rows.
   logic [4:0]      slot_label    [SLOTS][PAIRS];
   logic [6:0]      slot_column   [SLOTS];
 
-  // Occupancy is needed only until the column's plan is loaded, so two
-  // registers alternate: the one being built and one that waits
-  logic [ROWS-1:0] column_occupied [2];
+  // Four occupancy registers rotate between the builder and the plan, each
+  // with its column's number and gap flag. A column holds one from its
+  // first hit to its plan, and its label slot from its step to its last
+  // hit taken, so one-hit columns pass at one per cycle.
+  logic [ROWS-1:0] column_occupied [SLOTS];
+  logic [6:0]      column_number   [SLOTS];
 
   logic [2:0] allocate_count;
   logic [2:0] complete_count;
   logic [2:0] step_count;
   logic [2:0] release_count;
   logic [SLOTS-1:0] slot_gap;
+  logic             plan_valid;
 
   // ===========================================================================
   // Occupancy builder
   // ===========================================================================
 
   // The builder reads the queue through its own pointer, ahead of the
-  // accumulators. With four registers, a busy column followed by sparse
-  // columns can want a fifth while the accumulators still label the busy
-  // column; the builder then waits for a free register. Free entries are
-  // counted from the accumulators' pointer, so the reader's credit already
-  // covers the entries that the builder holds back.
+  // accumulators. It waits for an occupancy register, and the step waits
+  // for a label slot: a busy column followed by sparse columns can want a
+  // fifth slot while the accumulators still label the busy column. Free
+  // entries are counted from the accumulators' pointer, so the reader's
+  // credit already covers the entries that the builder holds back.
   localparam logic [1:0] EVENT_START  = 2'd1;
   localparam logic [1:0] EVENT_COLUMN = 2'd2;
   localparam logic [1:0] EVENT_END    = 2'd3;
@@ -297,9 +301,9 @@ module roc_column #(
 
   logic        build_in_column;
   logic [6:0]  build_current;
+  logic        occupancy_free;
   logic        slot_free;
   logic [2:0]  slots_used;
-  logic        occupancy_free;
 
   logic [1:0]  event_store [8];
   logic [3:0]  event_write;
@@ -324,9 +328,11 @@ module roc_column #(
   assign column_pop   = build_allocate && (build_tag == TAG_GAP);
   assign build_valid  = (build_count != 8'd0);
 
-  assign slots_used  = allocate_count - release_count;
-  assign slot_free   = (slots_used != 3'd4);
-  assign occupancy_free = ((allocate_count - step_count - {2'd0, plan_valid}) != 3'd2);
+  // Three columns at most wait for their plan, so that the step can still
+  // read the number of the column in the plan
+  assign occupancy_free = ((allocate_count - step_count - {2'd0, plan_valid}) != 3'd3);
+  assign slots_used     = step_count - release_count;
+  assign slot_free      = (slots_used != 3'd4);
   assign event_space = ((event_write - event_read) != 4'd8);
 
   always_comb begin
@@ -363,7 +369,7 @@ module roc_column #(
           if (build_tag == TAG_HIT) begin
             build_set     = 1'b1;
             build_advance = 1'b1;
-          end else if (slot_free && occupancy_free && (!build_in_column || event_space)) begin
+          end else if (occupancy_free && (!build_in_column || event_space)) begin
             event_push     = build_in_column;
             build_allocate = 1'b1;
             build_gap      = (build_tag == TAG_GAP);
@@ -442,7 +448,6 @@ module roc_column #(
   logic [ROWS-1:0] plan_link_next;
   logic [PAIRS-1:0] plan_attached_next;
 
-  logic            plan_valid;
   logic            step_final;
   logic            step_gap;
   logic [ROWS-1:0] current_occupied;
@@ -465,7 +470,7 @@ module roc_column #(
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
-      plan_occupied_next[row] = column_occupied[plan_index[0]][row];
+      plan_occupied_next[row] = column_occupied[plan_slot][row];
       plan_previous_next[row] = current_occupied[row] && !plan_gap_next;
     end
     for (int row = 0; row < ROWS; row++) begin
@@ -808,7 +813,7 @@ module roc_column #(
   logic [PAIRS-1:0]     block_rest_ends;
 
   assign step_column = (step_state == STEP_READY) && event_ready && (event_kind == EVENT_COLUMN)
-                    && record_space && plan_valid;
+                    && record_space && plan_valid && slot_free;
   assign step_merge  = step_column && (|mismatch);
   assign step_final  = step_column && !(|mismatch);
   assign step_marker = (step_state == STEP_READY) && event_ready && (event_kind != EVENT_COLUMN) && record_space;
@@ -1010,7 +1015,7 @@ module roc_column #(
     end
   end
 
-  // Label registers: occupancy and column from the builder, codes from the step
+  // Occupancy and column number from the builder, labels from the step
   logic [ROWS-1:0] build_row_select;
 
   always_comb begin
@@ -1019,16 +1024,15 @@ module roc_column #(
   end
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 2; index++) begin
-      if (build_allocate && allocate_count[0] == 1'(index)) begin
-        column_occupied[index] <= build_row_select;
-      end else if (build_set && allocate_count[0] != 1'(index)) begin
-        column_occupied[index] <= column_occupied[index] | build_row_select;
-      end
-    end
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (build_allocate && allocate_count[1:0] == 2'(slot)) begin
-        slot_column[slot] <= build_column;
+        column_occupied[slot] <= build_row_select;
+        column_number[slot]   <= build_column;
+      end else if (build_set && allocate_count[1:0] - 2'd1 == 2'(slot)) begin
+        column_occupied[slot] <= column_occupied[slot] | build_row_select;
+      end
+      if (step_final && step_slot == 2'(slot)) begin
+        slot_column[slot] <= column_number[slot];
       end
       if ((step_final || window_place) && step_slot == 2'(slot)) begin
         slot_label[slot] <= window_next;
@@ -1056,6 +1060,7 @@ module roc_column #(
   logic [1:0]  frames_open;
   logic        token_push;
   logic [27:0] token_info;
+  logic [1:0]  take_slot;
 
   assign take_entry       = {queue_head[queue_index(take_pointer)], queue_data[queue_index(take_pointer)]};
   assign take_tag         = take_entry[34:33];
@@ -1074,7 +1079,6 @@ module roc_column #(
   logic [15:0] label_charge;
   logic [9:0]  label_time;
   logic [4:0]  label_code;
-  logic [1:0]  take_slot;
   logic        label_go;
   logic        label_busy;
 

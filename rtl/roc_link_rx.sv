@@ -166,11 +166,15 @@ module roc_link_rx (
   // ---------------------------------------------------------------------------
   // Discard handshake
   // ---------------------------------------------------------------------------
-  // While the request is seen, nothing is written: an open frame and every
-  // frame that starts are discarded to their end. The acknowledge follows
-  // three cycles later, after the write pointer has settled.
+  // While the request is seen, the open frame, or else the next one to
+  // start, is discarded to its end. The acknowledge follows three cycles
+  // later, after the write pointer has settled. Frames after the discarded
+  // one are stored, but the published pointers are held while the
+  // acknowledge stands, because the reader skips every word up to them when
+  // the drain ends.
   logic       discard_seen;
   logic [2:0] discard_delay;
+  logic       discard_done;
 
   roc_sync #(
     .WIDTH (1)
@@ -203,6 +207,7 @@ module roc_link_rx (
   logic [31:0] store_data;
   logic        drop_hit;
   logic        write_now;
+  logic        discard_end;
 
   always_comb begin
     state_next    = state;
@@ -210,11 +215,13 @@ module roc_link_rx (
     store_trailer = 1'b0;
     store_data    = word;
     drop_hit      = 1'b0;
+    discard_end   = 1'b0;
 
     case (state)
       STATE_IDLE: begin
-        if (frame_start && discard_seen) begin
-          state_next = frame_end ? STATE_IDLE : STATE_DISCARD;
+        if (frame_start && discard_seen && !discard_done) begin
+          state_next  = frame_end ? STATE_IDLE : STATE_DISCARD;
+          discard_end = frame_end;
         end else if (frame_start && frame_end) begin
           store_trailer = 1'b1;
           store_data    = {TYPE_TRAILER, 2'b01, 28'd0};
@@ -224,8 +231,9 @@ module roc_link_rx (
       end
 
       STATE_ACTIVE: begin
-        if (discard_seen) begin
-          state_next = frame_end ? STATE_IDLE : STATE_DISCARD;
+        if (discard_seen && !discard_done) begin
+          state_next  = frame_end ? STATE_IDLE : STATE_DISCARD;
+          discard_end = frame_end;
         end else if (frame_end) begin
           state_next    = STATE_IDLE;
           store_trailer = 1'b1;
@@ -249,7 +257,8 @@ module roc_link_rx (
 
       default: begin
         if (frame_end) begin
-          state_next = STATE_IDLE;
+          state_next  = STATE_IDLE;
+          discard_end = 1'b1;
         end
       end
     endcase
@@ -264,9 +273,17 @@ module roc_link_rx (
       drop_count    <= '0;
       write_pointer <= '0;
       hitbuf_men    <= 1'b0;
+      discard_done  <= 1'b0;
     end else begin
       state      <= state_next;
       hitbuf_men <= write_now;
+
+      // One frame per request
+      if (!discard_seen) begin
+        discard_done <= 1'b0;
+      end else if (discard_end) begin
+        discard_done <= 1'b1;
+      end
 
       if (frame_start) begin
         overflow   <= 1'b0;
@@ -310,10 +327,12 @@ module roc_link_rx (
       if (store_trailer && room_for_trailer) begin
         frames <= frames + 4'd1;
       end
-      frames_delayed <= frames;
-      frames_gray    <= frames_delayed ^ (frames_delayed >> 1);
-      wptr_gray      <= write_pointer ^ (write_pointer >> 1);
-      link_ready     <= 1'b1;
+      if (!discard_ack) begin
+        frames_delayed <= frames;
+        frames_gray    <= frames_delayed ^ (frames_delayed >> 1);
+        wptr_gray      <= write_pointer ^ (write_pointer >> 1);
+      end
+      link_ready <= 1'b1;
     end
   end
 
