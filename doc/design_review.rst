@@ -32,7 +32,7 @@ runs of the testbench described in the Yaffle-ROC test plan.
      - Hits go into a hit queue of 144 entries, occupancy and label rows
        rotate through four slots, and each hit's label is looked up as it
        leaves the queue.
-     - ``drain_cycles`` in ``workload`` and ``column_load`` (one hit per
+     - ``drain_cycles`` in ``workload`` and ``columns`` (one hit per
        column, four hits per column, a full 128-hit column)
    * - R2
      - A read decided at edge t sees only hits read at t-2 or earlier. With no
@@ -50,7 +50,7 @@ runs of the testbench described in the Yaffle-ROC test plan.
      - serious
      - Closes and merges enter the accumulator stream behind the last hit of
        the previous column, through a port of their own.
-     - ``late_close``
+     - ``columns``
    * - R4
      - A reader that starts front end 0 at its first word follows the link at
        one word in 8 cycles, and four full buffers take at least 5,632 cycles
@@ -117,7 +117,7 @@ runs of the testbench described in the Yaffle-ROC test plan.
        needs a column delta of -63.
      - minor
      - A hit below the current column is dropped and counted.
-     - ``column_order``
+     - ``columns``
    * - R12
      - The pad's fall delay puts the link clock 0.6 ns behind its data and
        the test clock mux adds 0.2 ns, which leaves almost nothing of the
@@ -146,16 +146,17 @@ runs of the testbench described in the Yaffle-ROC test plan.
        while the accumulators are still on the busy column, and the fifth
        column overwrites a label slot that is still in use.
      - serious
-     - The occupancy builder reads the hit queue through its own pointer and
-       stalls when no label slot is free.
-     - ``label_slots``
+     - The occupancy builder reads the hit queue through its own pointer into
+       four occupancy registers, and the step waits while none of the four
+       label slots is free.
+     - ``columns`` (full columns each followed by one-hit columns)
    * - R16
      - A front end pauses past the time-out and then resumes. The rest of its
        frame is stored and read as a new frame without a header.
      - serious
      - The receiver discards the rest of a timed-out frame and the reader
        skips its words already stored.
-     - ``timeout_rest``
+     - ``overflow``
    * - R17
      - ``rst_n`` rises while ``spi_cs_n`` is low in mid-access. The SPI port
        leaves reset at once and decodes from a bit in the middle of the
@@ -174,7 +175,7 @@ runs of the testbench described in the Yaffle-ROC test plan.
      - Memory commands during a drain are refused with the busy status
        ``A2``. An accepted request is copied into the core domain before
        ``spi_cs_n`` can reset it.
-     - ``memory_busy``
+     - ``memory``
    * - R19
      - ``fe_clk`` is divided inside the die, and its phase is not visible at
        any pin. The module cannot tell which ``clk`` edge launches the
@@ -182,4 +183,4 @@ runs of the testbench described in the Yaffle-ROC test plan.
      - minor
      - The ``fe_clk`` phase is output on ``scan_out[2]`` while ``test_mode``
        is low.
-     - ``fe_phase`` and the front-end port timing at sign-off
+     - ``memory`` and the front-end port timing at sign-off

@@ -20,35 +20,35 @@ Outputs drive the module flex, taken as 10 pF.
 
 .. table:: Signal ports
 
-   ==================== ====== ===== ============ ===================================================
-   Port                 Dir    Side  Clock        Function
-   ==================== ====== ===== ============ ===================================================
-   ``clk``              in     N     own          core clock, 100 MHz
-   ``rst_n``            in     N     async        die reset, active low
-   ``train_pre``        in     N     async        bunch train announced (rising edge)
-   ``train_start``      in     N     async        bunch train starts (rising edge)
-   ``train_end``        in     N     async        bunch train ends (rising edge)
-   ``spi_sclk``         in     N     own          SPI clock, 10 MHz, runs only during an access
-   ``spi_cs_n``         in     N     spi_sclk     SPI chip select, active low
-   ``spi_mosi``         in     N     spi_sclk     SPI data in
-   ``spi_miso``         out    N     spi_sclk     SPI data out
-   ``test_mode``        in     N     static       scan test mode
-   ``scan_en``          in     N     clk          scan shift enable
-   ``scan_in[3:0]``     in     N     clk          scan chain inputs
-   ``scan_out[3:0]``    out    N     clk          scan chain outputs; status when ``test_mode`` is low
-   ``link<f>_clk``      in     W/S   own          forwarded clock of front end f, 50 MHz
-   ``link<f>_frame``    in     W/S   link<f>_clk  frame strobe, DDR
-   ``link<f>_data[3:0]`` in    W/S   link<f>_clk  hit data, DDR, most significant nibble first
-   ``olink_clk``        out    E     clk          forwarded clock of the output link, 100 MHz
-   ``olink_frame``      out    E     olink_clk    word marker
-   ``olink_data[7:0]``  out    E     olink_clk    output bytes, most significant byte of a word first
-   ``fe_pwr_analog``    out    E     fe_clk       front-end analog power enable
-   ``fe_pwr_digital``   out    E     fe_clk       front-end digital power enable
-   ``fe_shutter``       out    E     fe_clk       front-end shutter
-   ``fe_time_reset``    out    E     fe_clk       front-end time counter reset, one 20 ns pulse
-   ``fe_drain``         out    E     fe_clk       front ends drain their stored hits
-   ``fe_inject``        out    E     fe_clk       charge injection strobe, one 20 ns pulse
-   ==================== ====== ===== ============ ===================================================
+   ===================== ====== ===== ============ ===================================================
+   Port                  Dir    Side  Clock        Function
+   ===================== ====== ===== ============ ===================================================
+   ``clk``               in     N     own          core clock, 100 MHz
+   ``rst_n``             in     N     async        die reset, active low
+   ``train_pre``         in     N     async        bunch train announced (rising edge)
+   ``train_start``       in     N     async        bunch train starts (rising edge)
+   ``train_end``         in     N     async        bunch train ends (rising edge)
+   ``spi_sclk``          in     N     own          SPI clock, 10 MHz, runs only during an access
+   ``spi_cs_n``          in     N     spi_sclk     SPI chip select, active low
+   ``spi_mosi``          in     N     spi_sclk     SPI data in
+   ``spi_miso``          out    N     spi_sclk     SPI data out
+   ``test_mode``         in     N     static       scan test mode
+   ``scan_en``           in     N     clk          scan shift enable
+   ``scan_in[3:0]``      in     N     clk          scan chain inputs
+   ``scan_out[3:0]``     out    N     clk          scan chain outputs; status when ``test_mode`` is low
+   ``link<f>_clk``       in     W/S   own          forwarded clock of front end f, 50 MHz
+   ``link<f>_frame``     in     W/S   link<f>_clk  frame strobe, DDR
+   ``link<f>_data[3:0]`` in     W/S   link<f>_clk  hit data, DDR, most significant nibble first
+   ``olink_clk``         out    E     clk          forwarded clock of the output link, 100 MHz
+   ``olink_frame``       out    E     olink_clk    word marker
+   ``olink_data[7:0]``   out    E     olink_clk    output bytes, most significant byte of a word first
+   ``fe_pwr_analog``     out    E     fe_clk       front-end analog power enable
+   ``fe_pwr_digital``    out    E     fe_clk       front-end digital power enable
+   ``fe_shutter``        out    E     fe_clk       front-end shutter
+   ``fe_time_reset``     out    E     fe_clk       front-end time counter reset, one 20 ns pulse
+   ``fe_drain``          out    E     fe_clk       front ends drain their stored hits
+   ``fe_inject``         out    E     fe_clk       charge injection strobe, one 20 ns pulse
+   ===================== ====== ===== ============ ===================================================
 
 Links 0 and 1 are on the west side and links 2 and 3 on the south side.
 
@@ -416,37 +416,37 @@ Write-one bits marked "pulse" read 0.
 
 .. table:: Register map
 
-   ======= ================ ====== ========= =====================================================
-   Addr    Name             Access Reset     Fields
-   ======= ================ ====== ========= =====================================================
-   0x00    ``ID``           R      0x59A1    die identifier
-   0x01    ``CONTROL``      RW     0x0000    [3:0] ``LINK_RESET``: lane f held in reset;
-                                             [8] ``DRAIN_START`` (pulse); [9] ``INJECT`` (pulse)
-   0x02    ``STATUS``       R      0x0040    [3:0] ``LANE_READY``; [4] ``DRAIN_ACTIVE``;
-                                             [5] ``SHUTTER``; [6] ``FIFO_EMPTY``;
-                                             [7] ``BIST_BUSY``
-   0x03    ``TIMEOUT``      RW     0x0800    frame time-out in units of 16 core cycles; 0 disables
-   0x04    ``DRAIN_CYCLES`` R      0x0000    cycles from the first to the last hit-buffer read of
-                                             the last drain, saturating
-   0x05    ``DRAIN_COUNT``  R      0x0000    drains completed since reset, wrapping
-   0x06    ``DROP_OVERFLOW`` RW    0x0000    hits dropped by receivers, from stored trailers;
-                                             saturating; a write clears it
-   0x07    ``DROP_ORDER``   RW     0x0000    hits dropped for column order; a write clears it
-   0x08    ``DROP_CLUSTER`` RW     0x0000    runs dropped for lack of an accumulator; a write
-                                             clears it
-   0x09    ``FE_CONTROL``   RW     0x0001    [0] ``POWER_PULSING``
-   0x10    ``MEM_ADDR``     RW     0x0000    [12:10] ``MEM_SELECT`` (0 to 3 class memory f,
-                                             4 charge table); [9:0] ``WORD``
-   0x11    ``MEM_DATA0``    RW     0x0000    memory word bits [15:0]
-   0x12    ``MEM_DATA1``    RW     0x0000    memory word bits [31:16]
-   0x13    ``MEM_DATA2``    RW     0x0000    memory word bits [47:32]
-   0x14    ``MEM_DATA3``    RW     0x0000    memory word bits [63:48]
-   0x15    ``MEM_COMMAND``  W      n/a       1 write, 2 read, 3 fill
-   0x18    ``BIST_CONTROL`` W      n/a       [0] ``START`` (pulse)
-   0x19    ``BIST_STATUS``  R      0x0000    [0] ``BUSY``; [1] ``DONE``; [2] ``FAIL``;
-                                             [3] ``REFUSED``; [13:4] ``FAIL_MASK``
-   0x1A    ``BIST_CYCLES``  R      0x0000    cycles of the last BIST run
-   ======= ================ ====== ========= =====================================================
+   ======= ================= ====== ========= =====================================================
+   Addr    Name              Access Reset     Fields
+   ======= ================= ====== ========= =====================================================
+   0x00    ``ID``            R      0x59A1    die identifier
+   0x01    ``CONTROL``       RW     0x0000    [3:0] ``LINK_RESET``: lane f held in reset;
+                                              [8] ``DRAIN_START`` (pulse); [9] ``INJECT`` (pulse)
+   0x02    ``STATUS``        R      0x0040    [3:0] ``LANE_READY``; [4] ``DRAIN_ACTIVE``;
+                                              [5] ``SHUTTER``; [6] ``FIFO_EMPTY``;
+                                              [7] ``BIST_BUSY``
+   0x03    ``TIMEOUT``       RW     0x0800    frame time-out in units of 16 core cycles; 0 disables
+   0x04    ``DRAIN_CYCLES``  R      0x0000    cycles from the first to the last hit-buffer read of
+                                              the last drain, saturating
+   0x05    ``DRAIN_COUNT``   R      0x0000    drains completed since reset, wrapping
+   0x06    ``DROP_OVERFLOW`` RW     0x0000    hits dropped by receivers, from stored trailers;
+                                              saturating; a write clears it
+   0x07    ``DROP_ORDER``    RW     0x0000    hits dropped for column order; a write clears it
+   0x08    ``DROP_CLUSTER``  RW     0x0000    runs dropped for lack of an accumulator; a write
+                                              clears it
+   0x09    ``FE_CONTROL``    RW     0x0001    [0] ``POWER_PULSING``
+   0x10    ``MEM_ADDR``      RW     0x0000    [12:10] ``MEM_SELECT`` (0 to 3 class memory f,
+                                              4 charge table); [9:0] ``WORD``
+   0x11    ``MEM_DATA0``     RW     0x0000    memory word bits [15:0]
+   0x12    ``MEM_DATA1``     RW     0x0000    memory word bits [31:16]
+   0x13    ``MEM_DATA2``     RW     0x0000    memory word bits [47:32]
+   0x14    ``MEM_DATA3``     RW     0x0000    memory word bits [63:48]
+   0x15    ``MEM_COMMAND``   W      n/a       1 write, 2 read, 3 fill
+   0x18    ``BIST_CONTROL``  W      n/a       [0] ``START`` (pulse)
+   0x19    ``BIST_STATUS``   R      0x0000    [0] ``BUSY``; [1] ``DONE``; [2] ``FAIL``;
+                                              [3] ``REFUSED``; [13:4] ``FAIL_MASK``
+   0x1A    ``BIST_CYCLES``   R      0x0000    cycles of the last BIST run
+   ======= ================= ====== ========= =====================================================
 
 5.1 Memory access
 -----------------

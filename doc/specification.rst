@@ -352,34 +352,45 @@ flight, and its credit does not depend on column boundaries (R2).
 ----------------
 
 Hits of one front end arrive in ascending column order. Each hit enters a hit
-queue of 144 entries (row, charge, time), which holds a full 128-row column
-with room behind it for the hits in flight. The occupancy builder reads the
-queue through its own pointer and sets each hit's row in its column's 128-bit
-occupancy register. A column is complete when the next column's first hit or
-the end of the frame reaches the builder. Its occupancy then enters the column
-step, which labels all 128 rows against the previous column's label row in one
-cycle. Runs and their three-neighbour touch masks are computed a cycle ahead,
-so only inheritance and merge remain in the one-cycle loop.
+queue of 144 entries, which holds a full 128-row column with room behind it
+for the hits in flight. A queue word holds the row, the charge, the time and
+a 2-bit column tag (first hit of the next column, first hit after a gap, or a
+frame marker) in place of the column itself. Columns that follow a gap are
+kept in a 32-entry store beside the queue, and the credit that the hit reader
+sees is the smaller of the free queue entries and the free entries of that
+store.
 
-Occupancy and label rows share four slots, which rotate so that the step can
-run ahead of the accumulators (R1). A slot is free again once the accumulators
-have taken the last hit of its column and the next column's step has read its
-labels. The builder stalls when no slot is free, so sparse columns after a busy
-one wait and do not overwrite labels that are still in use (R15).
+The occupancy builder reads the queue through its own pointer and sets each
+hit's row in its column's 128-bit occupancy register. A column is complete
+when the next column's first hit or the end of the frame reaches the builder.
+Four occupancy registers hold columns from the builder until their plan is
+loaded: runs and their three-neighbour touch masks are computed a cycle ahead
+of the step, so only inheritance and merge remain in the step's loop. The step
+labels the column against the previous column's labels, which are kept as one
+code for each pair of rows, because two occupied neighbouring rows always
+belong to one run.
+
+Four label slots hold a labelled column from the step until the accumulators
+have taken its last hit (R1). The step waits while no label slot is free, so
+sparse columns after a busy one wait and do not overwrite labels that are
+still in use (R15). A column without a merge and with at most one new run
+takes one step cycle. A merge takes three more, and each further new run one
+more: the step is therefore not a single cycle in every column, which departs
+from the plan's one-cycle step. The queue absorbs these cycles, and the drain
+figure of section 6 is met with them.
 
 The accumulators take one hit per cycle from the queue through a second
-pointer and look up its label in its column's label row. A queue entry is
+pointer and look up its label in its column's label slot. A queue entry is
 freed when the accumulators take it. The closes and merges of a step enter the
 accumulator stream behind the last hit of the previous column, through a port
 of their own (R3). No cluster closes or folds before all its hits are in, and
 a close costs no hit cycle. Membership, allocation, merge order and the record
 fields follow the Yaffle-ROC interface specification, sections 3.3 and 3.4.
 
-The queue is read only while the output FIFO keeps a reserve of 64 words for
-records that may close. At most 24 records of 1.5 words (36 words), eight skip
-records for a column jump of 127 (12 words) and the trailer and CRC words come
-to 50 words, within the reserve. A full FIFO therefore stalls the drain and
-drops nothing.
+The queue is read only while the output FIFO keeps a reserve for records that
+may close. The reserve is 1.5 words for each accumulator and each record
+credit plus 16 skip and framing words, 72 words at ``ACC_COUNT`` = 16. A full
+FIFO therefore stalls the drain and drops nothing.
 
 5.4 Frame ends and errors
 -------------------------
@@ -787,9 +798,9 @@ design review record.
      - Records average no more than 50 bits, after 12 words of frame overhead
        and a FIFO reserve of 64 words.
    * - R15
-     - The occupancy builder reads the hit queue through its own pointer and
-       stalls when no label slot is free, so sparse columns after a busy one
-       never overwrite labels.
+     - The occupancy builder reads the hit queue through its own pointer, and
+       the step waits while no label slot is free, so sparse columns after a
+       busy one never overwrite labels.
    * - R16
      - After a time-out the rest of the frame is discarded by the receiver and
        skipped by the reader.

@@ -13,9 +13,10 @@ testbench hands its stimulus to the model and compares the die's output words,
 status bytes and register values with the model's, word for word. Each run has
 a watchdog and ends with ``BENCH PASS`` only when all comparisons have matched.
 
-The testbench has eleven runs, within the twelve that sign-off allows. All of
-them together must finish within 40 seconds, because the gate-level runs and
-the mutants repeat them many times. Nothing has been run yet.
+The testbench has eight runs, within the twelve that sign-off allows, and
+all of them together take about 12 seconds in an optimised build. All eight
+passed in the sign-off's bench check on commit b0860dc (seed 1), and with
+seeds 2 and 3 in a separate Verilator build.
 
 1.1 Runs
 --------
@@ -33,89 +34,73 @@ the first column.
      - Checked against the reference model
      - Status
    * - ``workload`` (R2, R4, R14)
-     - The class memories and the charge table are loaded over SPI. Three
-       trains follow, each with a drain of four complete 512-word frames (a
+     - The class memories are filled and the charge-table words in use are
+       loaded over SPI. Three trains follow, each with an in-train idle window
+       with the links stopped and a drain of four complete 512-word frames (a
        header, 510 hits and a trailer) whose clusters average three pixels.
-     - All output words with their ``olink_frame`` markers and CRC words,
-       the frame order of each lane, ``DRAIN_COUNT``, ``DRAIN_CYCLES``, the
-       drop counters and the front-end control sequence of each train.
-     - planned
-   * - ``mbist`` (R8)
-     - All links are held in reset and the output FIFO is empty when BIST
-       starts. A second start is made during a drain. After the run the
-       memories are loaded again and a drain follows.
-     - ``BIST_STATUS`` and ``BIST_CYCLES``, ``scan_out[0]`` and
-       ``scan_out[1]``, the start during a drain refused with ``REFUSED`` set
-       and that drain's output intact, and the output of the drain after the
-       run.
-     - planned
+     - All output words with their ``olink_frame`` markers and CRC words, the
+       frame order of each lane, ``DRAIN_COUNT``, ``DRAIN_CYCLES`` under
+       2,600, the counters, ``STATUS`` and the front-end control sequence.
+     - passes
+   * - ``mbist`` (R8, R10)
+     - BIST with all links in reset, a memory command during BIST, starts
+       with a lane out of reset and during a drain, then the memories loaded
+       again and a drain.
+     - ``BIST_STATUS``, ``BIST_CYCLES``, ``scan_out[0]`` and ``scan_out[1]``,
+       status ``A2`` and ``A4``, ``REFUSED``, and the drain after the run.
+     - passes
    * - ``resets`` (R5, R6, R17)
-     - ``rst_n`` is asserted in mid-drain, each lane is reset alone in
-       mid-frame and ``rst_n`` is released during an SPI access. After each
-       reset an access is made at the first moment allowed, that is an SPI
-       access 60 ns after ``rst_n`` rises, a frame at the first link edge after
-       ``LANE_READY`` reads high, and an access whose first ``spi_sclk`` edge
-       follows chip select by the minimum 50 ns.
-     - Frames closed with the lane-reset flag, ``LANE_READY``, the output of
-       the other lanes, status ``00`` and a low ``spi_miso`` during reset, the
-       interrupted access ignored, the access after it served, and an idle
-       output link during reset.
-     - planned
-   * - ``column_load`` (R1)
-     - Drains with one hit per column, with four hits per column and with a
-       full 128-hit column.
-     - Output words, and ``DRAIN_CYCLES`` within 16 cycles of the number of
-       words read, which allows a few cycles at each change of lane.
-     - planned
-   * - ``late_close`` (R3)
-     - A tall cluster followed by a distant hit in the next column, and a
-       merge of two clusters while hits of the merged one are still queued.
-     - Size, charge, weighted position and time of each record.
-     - planned
-   * - ``overflow`` (R7)
-     - A front end sends 520 hits while front end 0 is read, and another stays
-       silent in the same drain with a short ``TIMEOUT``.
-     - The overflow flag and a count of 10 in the output trailer,
-       ``DROP_OVERFLOW``, the silent lane's empty frame with the time-out flag,
-       and the drain ending with ``fe_drain`` low.
-     - planned
-   * - ``column_order`` (R11)
-     - A frame with one hit whose column 100 is sent as 36.
-     - The hit dropped, ``DROP_ORDER`` at 1, the order flag, and the records
-       of the other clusters.
-     - planned
-   * - ``label_slots`` (R15)
-     - Full 128-hit columns, each followed by eight columns of one hit.
-     - All records of the frame.
-     - planned
-   * - ``timeout_rest`` (R16)
-     - A front end pauses in mid-frame past the time-out, then finishes the
-       frame, and sends a normal frame in the next drain.
-     - The timed-out frame's output with the time-out flag and only the words
-       sent before the pause, no output from the rest of that frame, and the
-       next frame received normally.
-     - planned
-   * - ``memory_busy`` (R18)
-     - A memory write and a memory read during a drain, a fill started just
-       before ``train_end``, and a memory write whose ``spi_cs_n`` rises 100 ns
-       after bit 23.
-     - Status ``A2`` and unchanged memories during the drain, the drain
-       waiting for the fill, and the cut-short write completed as a read-back
-       shows.
-     - planned
-   * - ``fe_phase`` (R19)
-     - Trains with ``POWER_PULSING`` set and clear, and writes of
-       ``CONTROL.INJECT``.
-     - ``scan_out[2]`` high in the core period in which each front-end control
-       changes, the control sequence, and pulses of one ``fe_clk`` period.
-     - planned
+     - ``rst_n`` in mid-drain, an SPI access across the rise of ``rst_n``, an
+       access during reset, frames started as soon as ``LANE_READY`` reads
+       high, and accesses cut after 4, 23, 24 and 30 bits each followed at
+       once by a full one.
+     - The interrupted access ignored, status ``00`` and a low ``spi_miso``
+       in reset, the first access 6 us after ``rst_n`` served, cut writes
+       taking effect only from bit 23, and a drain after the resets.
+     - passes
+   * - ``lane_resets`` (R5)
+     - Each ``LINK_RESET`` bit set while its lane's frame is read, then
+       cleared, and a frame started as ``LANE_READY`` shows.
+     - The lane-reset flag, the other lanes' frames and ``LANE_READY``.
+     - passes
+   * - ``columns`` (R1, R3, R11, R15)
+     - One, four and 128 hits per column, a tall cluster then a distant hit,
+       merges with hits still queued (transitive ones too), an out-of-order
+       column, full columns each followed by eight one-hit columns, at least
+       25 open clusters, and a drain of stored frames at full rate.
+     - All records; ``DROP_ORDER``; the cluster flag and a non-zero
+       ``DROP_CLUSTER`` for any ``ACC_COUNT`` from 12 to 24; ``DRAIN_CYCLES``
+       within 16 cycles of the words read.
+     - passes
+   * - ``overflow`` (R7, R16)
+     - A 520-hit front end, a silent front end, a front end that pauses past
+       the time-out in mid-frame, a frame without a trailer, and the frames
+       that follow in the next drain.
+     - The overflow flag and a count of 10, ``DROP_OVERFLOW``, the empty
+       time-out frame, the rest of the timed-out frame discarded, the next
+       frame received, and ``fe_drain`` falling.
+     - passes
+   * - ``memory`` (R18, R19)
+     - Reset values, error cases, memory read-back, commands during a drain,
+       ``train_end`` and ``DRAIN_START`` during a drain, a fill that holds off
+       a drain, ``POWER_PULSING`` at 0, and ``CONTROL.INJECT``.
+     - Status ``A1``, ``A2`` and ``A4``, memory contents, ``scan_out[2]`` in
+       the launch period of each control change, and one ``fe_clk`` period
+       for each pulse.
+     - passes
+   * - ``random``
+     - Three drains of random frames with clusters of up to nine pixels,
+       merges and repeated pixels, some frames stored before the drain.
+     - All output frames.
+     - passes
 
 1.2 Figures
 -----------
 
 The testbench prints the figures below as ``FIGURE NAME N`` lines. The first
 two are held by the specification's limits, and the window bounds give the
-idle power script its two windows.
+idle power script its two windows. On commit b0860dc the workload printed
+``drain_cycles`` 2,126 and the mbist run ``mbist_cycles`` 10,251.
 
 .. list-table:: Printed figures
    :header-rows: 1
