@@ -25,5 +25,6 @@ tool-versions:
 	@$(GATESYN) --version
 	@$(LAYPNR) --version
 	@$(EQCHECK) --version
+	@poppy --version
 
 .PHONY: tool-versions
