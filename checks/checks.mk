@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Project checks of targets outside the sign-off command
+# ----------------------------------------------------------------------------
+
+CHECK_DIR     ?= $(BUILD)/$(BLOCK)/checks
+CHECK_PYTHON  ?= python3
+CHECK_TIMEOUT ?= 1800
+XPROP         ?= tools/xprop.sh
+XPROP_SEED    ?= 1
+
+# Layout inputs: the latest stage that has been built
+CHECK_NETLIST = $(firstword $(wildcard $(OUT)/final/$(BLOCK).v $(OUT)/stitch/$(BLOCK).v))
+CHECK_ODB     = $(firstword $(wildcard $(OUT)/final/$(BLOCK).odb $(OUT)/eco/$(BLOCK).odb \
+                  $(OUT)/route/$(BLOCK).odb))
+CHECK_DEF     = $(firstword $(wildcard $(OUT)/final/$(BLOCK).def $(OUT)/floorplan/$(BLOCK).def))
+CHECK_PLACED  = $(firstword $(wildcard $(OUT)/final/$(BLOCK).odb $(OUT)/dplace/$(BLOCK).odb))
+
+# Limits of the specification
+INSERTION_LIMIT_NS := 3.5
+INSERTION_CORNERS  := slow typ fast
+IDLE_LIMIT_PCT     := 15
+
+# Kit models of the cells and macros that the RTL instantiates
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+XPROP_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
+               $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+               $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+OWN_CHECKS := check-scan check-xprop check-insertion check-idle-power check-padlist
+
+.PHONY: check-own $(OWN_CHECKS) padlist
+
+# Every check runs, and the summary names those that failed
+check-own:
+	@failed=""; \
+	 for check in $(OWN_CHECKS); do \
+	   $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	 done; \
+	 if [ -n "$$failed" ]; then echo "CHECK own FAIL:$$failed"; exit 1; fi; \
+	 echo "CHECK own PASS"
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+check-scan:
+	@echo "== check-scan"
+	@test -n "$(CHECK_NETLIST)" || { echo "CHECK scan ERROR no final or stitched netlist"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/scan
+	$(CHECK_PYTHON) checks/scan_shift.py --netlist $(CHECK_NETLIST) \
+	  --report $(OUT)/stitch/chains.txt --setup flow/$(BLOCK)/setup.tcl --corner typ \
+	  --work $(CHECK_DIR)/scan --threads $(THREADS) --timeout $(CHECK_TIMEOUT)
+
+# ----------------------------------------------------------------------------
+# Control outputs known after reset, four-state RTL simulation
+# ----------------------------------------------------------------------------
+
+check-xprop:
+	@echo "== check-xprop"
+	@mkdir -p $(CHECK_DIR)/xprop
+	@for file in $(XPROP_MODELS); do \
+	   test -f $$file || { echo "CHECK xprop ERROR missing model $$file"; exit 1; }; \
+	 done
+	@printf '%s\n' $(RTL_FILES) $(XPROP_MODELS) checks/xprop_tb.sv -nospecify \
+	  > $(CHECK_DIR)/xprop/files.f
+	@$(XPROP) $(CHECK_DIR)/xprop/files.f xprop_tb $(XPROP_SEED) $(CHECK_TIMEOUT) \
+	  > $(CHECK_DIR)/xprop/xprop.log 2>&1; status=$$?; \
+	 grep -E '^(XPROP|ERROR)' $(CHECK_DIR)/xprop/xprop.log | head -30; \
+	 if [ $$status -ne 0 ] || ! grep -q '^XPROP PASS' $(CHECK_DIR)/xprop/xprop.log; then \
+	   echo "CHECK xprop FAIL: see $(CHECK_DIR)/xprop/xprop.log"; exit 1; fi; \
+	 echo "CHECK xprop PASS"
+
+# ----------------------------------------------------------------------------
+# Core clock insertion at every corner
+# ----------------------------------------------------------------------------
+
+check-insertion:
+	@echo "== check-insertion"
+	@test -n "$(CHECK_ODB)" || { echo "CHECK insertion ERROR no routed database"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/insertion
+	@failed=0; for corner in $(INSERTION_CORNERS); do \
+	   log=$(CHECK_DIR)/insertion/insertion_$$corner.log; \
+	   CORNER=$$corner LAYOUT_ODB=$(CHECK_ODB) CHECK_DIR=$(CHECK_DIR)/insertion \
+	   INSERTION_LIMIT_NS=$(INSERTION_LIMIT_NS) timeout $(CHECK_TIMEOUT) \
+	     $(PNR) checks/insertion.tcl > $$log 2>&1 || failed=1; \
+	   grep -E '^(FIGURE|FAULT|CHECK)' $$log || { tail -5 $$log; failed=1; }; \
+	   grep -q "^CHECK insertion $$corner PASS" $$log || failed=1; \
+	 done; \
+	 if [ $$failed -ne 0 ]; then echo "CHECK insertion FAIL"; exit 1; fi; \
+	 echo "CHECK insertion PASS"
+
+# ----------------------------------------------------------------------------
+# Standard-cell idle power against the drain
+# ----------------------------------------------------------------------------
+
+check-idle-power:
+	@echo "== check-idle-power"
+	@test -n "$(CHECK_PLACED)" || { echo "CHECK idle-power ERROR no placed database"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/power
+	$(CHECK_PYTHON) checks/idle_power.py --odb $(CHECK_PLACED) --setup flow/$(BLOCK)/setup.tcl \
+	  --pnr "$(PNR)" --sdc $(SDC_FUNC) --limit-pct $(IDLE_LIMIT_PCT) \
+	  --work $(CHECK_DIR)/power --threads $(THREADS) --timeout $(CHECK_TIMEOUT)
+
+# ----------------------------------------------------------------------------
+# Pad list by group and pad sides
+# ----------------------------------------------------------------------------
+
+PADLIST_ARGS = --rtl rtl/$(BLOCK).sv --interface doc/interface.rst \
+               --specification doc/specification.rst \
+               --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef
+
+check-padlist:
+	@echo "== check-padlist"
+	@test -n "$(CHECK_DEF)" || { echo "CHECK padlist ERROR no final or floorplan DEF"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_PYTHON) checks/padlist.py --def $(CHECK_DEF) $(PADLIST_ARGS) \
+	  --rst $(CHECK_DIR)/padlist.rst --compare doc/padlist.rst
+
+# Writes the document; the check then holds it to the layout
+padlist:
+	@test -n "$(CHECK_DEF)" || { echo "no final or floorplan DEF"; exit 1; }
+	$(CHECK_PYTHON) checks/padlist.py --def $(CHECK_DEF) $(PADLIST_ARGS) --rst doc/padlist.rst
