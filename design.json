@@ -90,7 +90,9 @@
       "+test=columns",
       "+test=overflow",
       "+test=memory",
-      "+test=random"
+      "+test=random",
+      "+test=shapes",
+      "+test=timeouts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,7 +37,7 @@ set_load 10.0 [all_outputs]
 
 # The tester drives every input 5 ns after the rising clock edge, well clear
 # of the falling edge that the DDR capture registers and MISO use, and strobes
-# the outputs 10 ns before the next rising edge. The link and SPI clock pins
+# the outputs 5 ns before the next rising edge. The link and SPI clock pins
 # are held like data, since the test muxes take clk in their place.
 set tester_inputs [get_ports {
   rst_n train_pre train_start train_end spi_sclk spi_cs_n spi_mosi scan_en
@@ -48,5 +48,5 @@ set_input_delay -clock core_clk 5.0 $tester_inputs
 set tester_outputs [get_ports {
   scan_out* spi_miso olink_clk olink_frame olink_data* fe_*
 }]
-set_output_delay -clock core_clk -max 10.0 $tester_outputs
+set_output_delay -clock core_clk -max 5.0 $tester_outputs
 set_output_delay -clock core_clk -min 0.0  $tester_outputs

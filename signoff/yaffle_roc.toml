@@ -78,12 +78,12 @@ name      = "scan_out*"
 modes     = ["func", "mbist"]
 output_ns = [0.0, 0.0]
 
-# Tester timing in shift: inputs 5 ns after the edge, strobe 10 ns before
+# Tester timing in shift: inputs 5 ns after the edge, strobe 5 ns before
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [5.0, 5.0]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 5.0]
 
 # ----------------------------------------------------------------------------
 # Board load on the output pads

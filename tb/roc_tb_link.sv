@@ -105,6 +105,12 @@ module roc_tb_link (
     busy = 0;
   endtask
 
+  // Drives the stopped clock by hand, one edge at a time
+  function automatic void clock_level(bit level);
+    if (!running)
+      link_clk = level;
+  endfunction
+
   // Ends a frame at once, as a front end does when the die is reset
   function automatic void stop_frame();
     if (busy)

@@ -25,6 +25,11 @@ module roc_tb_olink (
   int unsigned  words_total = 0;
   realtime      last_frame_time = 0;
 
+  // Range of DROP_CLUSTER over the accumulator counts that the frames allow
+  int unsigned  cluster_low     = 0;
+  int unsigned  cluster_high    = 0;
+  bit           cluster_unknown = 0;
+
   // Receiver state
   int unsigned  cycle = 0;
   logic [31:0]  word;
@@ -81,6 +86,35 @@ module roc_tb_olink (
     expected[lane].push_back(item);
   endfunction
 
+  function automatic void clear_cluster_count();
+    cluster_low     = 0;
+    cluster_high    = 0;
+    cluster_unknown = 0;
+  endfunction
+
+  // Every alternative from the first match on that also matches widens the
+  // range. A frame cut by a lane reset drops an unknown part of its runs.
+  function automatic void count_clusters(roc_tb_expect item, int unsigned first);
+    int unsigned low;
+    int unsigned high;
+    if (item.lane_reset) begin
+      if (item.alternatives[first].drop_cluster != 0)
+        cluster_unknown = 1;
+      return;
+    end
+    low  = item.alternatives[first].drop_cluster;
+    high = low;
+    for (int b = int'(first) + 1; b < item.alternatives.size(); b++)
+      if (compare_frame(item.alternatives[b], frame_words, 0) == "") begin
+        if (item.alternatives[b].drop_cluster < low)
+          low = item.alternatives[b].drop_cluster;
+        if (item.alternatives[b].drop_cluster > high)
+          high = item.alternatives[b].drop_cluster;
+      end
+    cluster_low  += low;
+    cluster_high += high;
+  endfunction
+
   function automatic void check_frame();
     int unsigned  lane;
     roc_tb_expect item;
@@ -102,6 +136,7 @@ module roc_tb_olink (
       message = compare_frame(item.alternatives[a], frame_words, item.lane_reset);
       if (message == "") begin
         frames_checked[lane]++;
+        count_clusters(item, a);
         message = unpack_frame(frame_words, records);
         records_total += records.size();
         note($sformatf("frame %s: front end %0d, %0d words, %0d records, trailer %08h%s",

@@ -203,6 +203,59 @@ package roc_tb_pkg;
   endfunction
 
   // ==========================================================================
+  // Frames drawn pixel by pixel
+  // ==========================================================================
+
+  class roc_tb_pixel_frame;
+    bit          pixels [128][128];
+    int unsigned hits;
+    int unsigned next_column;
+
+    function new();
+      foreach (pixels[c, r])
+        pixels[c][r] = 0;
+      hits        = 0;
+      next_column = 0;
+    endfunction
+
+    // Rows low to high of one column, clipped to the matrix
+    function void run(int column, int low, int high);
+      if (column < 0 || column > 127)
+        return;
+      for (int r = (low < 0 ? 0 : low); r <= (high > 127 ? 127 : high); r++)
+        if (!pixels[column][r]) begin
+          pixels[column][r] = 1;
+          hits++;
+        end
+    endfunction
+
+    // Header, hits in ascending columns with rows of a column shuffled, and
+    // a trailer
+    function void link_words(roc_tb_random random, logic [15:0] ident,
+                             output logic [31:0] words [$]);
+      words.delete();
+      words.push_back(header_word(random, ident));
+      for (int c = 0; c < 128; c++) begin
+        int unsigned rows [$];
+        for (int r = 0; r < 128; r++)
+          if (pixels[c][r])
+            rows.push_back(r);
+        for (int i = rows.size() - 1; i > 0; i--) begin
+          int          j;
+          int unsigned swap;
+          j       = random.below(i + 1);
+          swap    = rows[i];
+          rows[i] = rows[j];
+          rows[j] = swap;
+        end
+        foreach (rows[i])
+          words.push_back(hit_word(random, c, rows[i]));
+      end
+      words.push_back(trailer_word(random));
+    endfunction
+  endclass
+
+  // ==========================================================================
   // Expected output frame
   // ==========================================================================
 

@@ -70,6 +70,22 @@ module roc_tb_spi (
       fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
   end
 
+  // Host timing that the MISO register's reset relies on: SCLK is low when
+  // chip select falls, and its first falling edge comes 100 ns or more after
+  // that. The timing constraints give that reset release two SCLK periods.
+  realtime cs_fall_time = 0;
+
+  always @(negedge spi_cs_n) begin
+    cs_fall_time = $realtime;
+    if (spi_sclk !== 1'b0)
+      fail("spi_sclk was high when spi_cs_n fell");
+  end
+
+  always @(negedge spi_sclk) begin
+    if (!spi_cs_n && $realtime - cs_fall_time < 99.999)
+      fail($sformatf("spi_sclk fell %0.3f ns after spi_cs_n fell", $realtime - cs_fall_time));
+  end
+
   always @(posedge spi_cs_n) begin
     #(1.0);
     if (check && spi_cs_n && spi_miso !== 1'b0)

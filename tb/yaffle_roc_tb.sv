@@ -221,6 +221,24 @@ module yaffle_roc_tb;
     endcase
   endfunction
 
+  function automatic realtime link_frame_start(int unsigned lane);
+    case (lane)
+      0: return u_link0.frame_start;
+      1: return u_link1.frame_start;
+      2: return u_link2.frame_start;
+      default: return u_link3.frame_start;
+    endcase
+  endfunction
+
+  function automatic void link_clock(int unsigned lane, bit run);
+    case (lane)
+      0: u_link0.running = run;
+      1: u_link1.running = run;
+      2: u_link2.running = run;
+      default: u_link3.running = run;
+    endcase
+  endfunction
+
   function automatic void link_clocks(bit run);
     u_link0.running = run;
     u_link1.running = run;
@@ -258,6 +276,9 @@ module yaffle_roc_tb;
     if (rst_n && sampled[47:24] !== 24'h000000)
       fail($sformatf("spi_miso high in bits 0 to 23 of an access to %02h: %06h", address,
                      sampled[47:24]));
+    if (rst_n && write && sampled[23:8] !== 16'h0000)
+      fail($sformatf("spi_miso high in bits 24 to 39 of a write to %02h: %04h", address,
+                     sampled[23:8]));
     read_data = sampled[23:8];
     status    = sampled[7:0];
   endtask
@@ -270,7 +291,10 @@ module yaffle_roc_tb;
       REG_MEM_ADDR:      mem_address            = data & 16'h1FFF;
       REG_DROP_ORDER:    expected_drop_order    = 0;
       REG_DROP_OVERFLOW: expected_drop_overflow = 0;
-      REG_DROP_CLUSTER:  cluster_drops          = 0;
+      REG_DROP_CLUSTER: begin
+        cluster_drops = 0;
+        u_olink.clear_cluster_count();
+      end
       default:
         if (address >= REG_MEM_DATA0 && address < REG_MEM_DATA0 + 4)
           mem_data[address - REG_MEM_DATA0] = data;
@@ -329,6 +353,7 @@ module yaffle_roc_tb;
     expected_drop_overflow = 0;
     cluster_drops          = 0;
     u_fe.power_pulsing     = 1;
+    u_olink.clear_cluster_count();
     foreach (mem_data[i])
       mem_data[i] = 16'h0000;
   endfunction
@@ -558,8 +583,15 @@ module yaffle_roc_tb;
     reg_expect(REG_DRAIN_COUNT, 16'(drains_done), 16'hFFFF, "DRAIN_COUNT");
     reg_expect(REG_DROP_ORDER, 16'(expected_drop_order), 16'hFFFF, "DROP_ORDER");
     reg_expect(REG_DROP_OVERFLOW, 16'(expected_drop_overflow), 16'hFFFF, "DROP_OVERFLOW");
-    if (!cluster_drops)
+    if (!cluster_drops) begin
       reg_expect(REG_DROP_CLUSTER, 16'h0000, 16'hFFFF, "DROP_CLUSTER");
+    end else if (!u_olink.cluster_unknown) begin
+      logic [15:0] value;
+      reg_read(REG_DROP_CLUSTER, value);
+      if (value < u_olink.cluster_low || value > u_olink.cluster_high)
+        fail($sformatf("DROP_CLUSTER %0d, expected %0d to %0d from the frames' records", value,
+                       u_olink.cluster_low, u_olink.cluster_high));
+    end
   endtask
 
   // With every frame complete before the drain and too few records to fill
@@ -1143,6 +1175,34 @@ module yaffle_roc_tb;
     end
     wait_links_idle();
     check_counters();
+
+    // Release with the link clock stopped: one rising edge is not enough
+    // for the link side to leave reset
+    for (int f = 0; f < 4; f++) begin
+      control_write(4'(1 << f));
+      link_clock(f, 0);
+      #(100.0);
+      control_write(4'h0);
+      #(300.0);
+      reg_expect(REG_STATUS, 16'h0000, 16'(1 << f), "LANE_READY with the link clock stopped");
+      case (f)
+        0: u_link0.clock_level(1);
+        1: u_link1.clock_level(1);
+        2: u_link2.clock_level(1);
+        default: u_link3.clock_level(1);
+      endcase
+      #(300.0);
+      reg_expect(REG_STATUS, 16'h0000, 16'(1 << f), "LANE_READY after one link clock edge");
+      case (f)
+        0: u_link0.clock_level(0);
+        1: u_link1.clock_level(0);
+        2: u_link2.clock_level(0);
+        default: u_link3.clock_level(0);
+      endcase
+      link_clock(f, 1);
+      #(500.0);
+      reg_expect(REG_STATUS, 16'(1 << f), 16'(1 << f), "LANE_READY with the link clock running");
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1439,6 +1499,266 @@ module yaffle_roc_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Tall, split, comb and dropped runs over all rows
+  // --------------------------------------------------------------------------
+
+  // Each shape takes two columns, sources then runs, and an empty column
+  // after them, so that its clusters close before the next shape.
+  task automatic shape_place(inout roc_tb_pixel_frame frame, inout roc_tb_pixel_frame frames [$],
+                             input int unsigned hits, output int unsigned column);
+    if (frame.next_column + 2 > 127 || frame.hits + hits > 500) begin
+      frames.push_back(frame);
+      frame = new();
+    end
+    column            = frame.next_column;
+    frame.next_column = frame.next_column + 3;
+  endtask
+
+  task automatic shape_drains(roc_tb_pixel_frame frames [$], string name);
+    roc_link_frame     drain_frames [4];
+    roc_tb_pixel_frame empty;
+    logic [31:0]       words [$];
+    empty = new();
+    // Every lane sends, with no hits where the shapes have run out
+    for (int first = 0; first < frames.size(); first += 4) begin
+      for (int f = 0; f < 4; f++) begin
+        if (first + f < frames.size())
+          frames[first + f].link_words(random, 16'(16'h6000 + first + f), words);
+        else
+          empty.link_words(random, 16'(16'h6000 + first + f), words);
+        drain_frames[f] = link_frame(f, words);
+        expect_frame(f, drain_frames[f], $sformatf("%s %0d", name, first + f));
+      end
+      start_drain_spi();
+      send_frames(drain_frames);
+      wait_drain_end();
+      wait_output();
+      wait_links_idle();
+      check_counters();
+    end
+  endtask
+
+  task automatic test_shapes();
+    roc_tb_pixel_frame frames [$];
+    roc_tb_pixel_frame frame;
+    int unsigned       column;
+    int                lengths [4] = '{24, 40, 72, 128};
+    int                steps [4]   = '{5, 7, 9, 1};
+
+    power_on();
+    load_memories_light();
+    frame = new();
+
+    // Two runs split by one to three empty rows, at every row. The lower
+    // run's source is at its bottom and the upper run's at its top, so
+    // that both labels travel the whole run.
+    for (int gap = 1; gap <= 3; gap++)
+      for (int top = 0; top + gap + 1 <= 127; top++) begin
+        int lower_bottom;
+        int upper_bottom;
+        int upper_top;
+        lower_bottom = top - 15 < 0 ? 0 : top - 15;
+        upper_bottom = top + gap + 1;
+        upper_top    = upper_bottom + 15 > 127 ? 127 : upper_bottom + 15;
+        shape_place(frame, frames, top - lower_bottom + upper_top - upper_bottom + 4, column);
+        frame.run(column, lower_bottom, lower_bottom);
+        frame.run(column, upper_top, upper_top);
+        frame.run(column + 1, lower_bottom, top);
+        frame.run(column + 1, upper_bottom, upper_top);
+      end
+
+    // Tall runs with one source at either end
+    foreach (lengths[k])
+      for (int bottom = 0; bottom + lengths[k] <= 128; bottom += steps[k])
+        for (int end_row = 0; end_row < 2; end_row++) begin
+          int source;
+          source = end_row == 0 ? bottom : bottom + lengths[k] - 1;
+          shape_place(frame, frames, lengths[k] + 1, column);
+          frame.run(column, source, source);
+          frame.run(column + 1, bottom, bottom + lengths[k] - 1);
+        end
+
+    // Combs: up to eleven sources merged by one run, and U shapes whose
+    // arms close into one run
+    for (int spacing = 3; spacing <= 15; spacing += 2) begin
+      int bottom;
+      bottom = int'(random.below(128 - 10 * spacing > 0 ? 128 - 10 * spacing : 1));
+      shape_place(frame, frames, 11 + 10 * spacing + 1, column);
+      for (int k = 0; k <= 10; k++)
+        frame.run(column, bottom + k * spacing, bottom + k * spacing);
+      frame.run(column + 1, bottom, bottom + 10 * spacing);
+    end
+    for (int k = 0; k < 24; k++) begin
+      int low;
+      int high;
+      low  = int'(random.below(100));
+      high = low + 3 + int'(random.below(128 - low - 3));
+      shape_place(frame, frames, 2 * (high - low + 1) + 4, column);
+      frame.run(column, low, low + 1);
+      frame.run(column, high - 1, high);
+      frame.run(column + 1, low, high);
+    end
+
+    // Dense random columns: runs of one to thirty rows with gaps of one to
+    // four, sources scattered over them
+    for (int k = 0; k < 40; k++) begin
+      roc_tb_pixel_frame sketch;
+      int                row;
+      int                sources;
+      sketch  = new();
+      row     = int'(random.below(4));
+      sources = 0;
+      while (row < 128) begin
+        int length;
+        length = 1 + int'(random.below(30));
+        sketch.run(1, row, row + length - 1);
+        if (sources < 10) begin
+          int source;
+          source = row + int'(random.below(length));
+          sketch.run(0, source, source);
+          sources++;
+        end
+        row += length + 1 + int'(random.below(4));
+      end
+      for (int r = 0; r < 128; r++)
+        if (sketch.pixels[1][r] && random.below(8) == 0 && sources < 10) begin
+          sketch.pixels[0][r] = 1;
+          sources++;
+        end
+      shape_place(frame, frames, 128 + sources, column);
+      for (int r = 0; r < 128; r++) begin
+        if (sketch.pixels[0][r])
+          frame.run(column, r, r);
+        if (sketch.pixels[1][r])
+          frame.run(column + 1, r, r);
+      end
+    end
+    frames.push_back(frame);
+    note($sformatf("shapes: %0d frames", frames.size()));
+    shape_drains(frames, "shapes");
+
+    // More runs than accumulators: the runs above row 50 are dropped, and
+    // the runs of the next column that touch only them start at every row
+    // from 51 to 126 over the four offsets.
+    frames.delete();
+    frame = new();
+    for (int offset = 0; offset < 4; offset++) begin
+      shape_place(frame, frames, 101, column);
+      for (int k = 0; k < 25; k++)
+        frame.run(column, 2 * k, 2 * k);
+      for (int r = 52 + offset; r <= 126; r += 4) begin
+        frame.run(column, r, r);
+        frame.run(column + 1, r - 1, r + 1);
+      end
+    end
+    frames.push_back(frame);
+    shape_drains(frames, "dropped runs");
+    if (!cluster_drops)
+      fail("no frame of the dropped-run drain dropped a cluster");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Time-out while a frame is still arriving
+  // --------------------------------------------------------------------------
+
+  // The words stored before the time-out are known to a few words only, so
+  // every count near the estimate is an alternative.
+  function automatic void expect_timed_out(int unsigned lane, roc_link_frame frame, string name,
+                                           int estimate);
+    roc_tb_expect  item;
+    roc_link_frame cut;
+    item      = new();
+    item.name = name;
+    for (int k = estimate - 4; k <= estimate + 4; k++)
+      if (k >= 0) begin
+        cut               = link_frame(lane, frame.words, k);
+        cut.lane          = lane;
+        item.alternatives.push_back(model_frame(cut, drains_done, memories, 12));
+      end
+    u_olink.push(lane, item);
+  endfunction
+
+  // The front end stops its clock eight periods after the frame ends
+  task automatic send_through_timeout(int unsigned lane, roc_link_frame frame, int round,
+                                      real delay, real timeout_ns);
+    realtime timeout_time;
+    #(delay);
+    fork
+      link_send(lane, frame.words);
+    join_none
+    #(50.0);
+    timeout_time = drain_start_time + timeout_ns;
+    expect_timed_out(lane, frame, $sformatf("time-out round %0d lane %0d", round, lane),
+                     int'((timeout_time - link_frame_start(lane)) / 80.0));
+    while (link_frame_end(lane) <= drain_start_time)
+      #(100.0);
+    #(160.0);
+    link_clock(lane, 0);
+  endtask
+
+  task automatic test_timeouts();
+    roc_tb_frame_shape shape;
+    logic [31:0]       words [$];
+    roc_link_frame     frames [4];
+    real               timeout_ns;
+
+    power_on();
+    load_memories_light();
+    timeout_ns = 16'h0020 * 16 * period;
+
+    for (int round = 0; round < 2; round++) begin
+      reg_write(REG_TIMEOUT, 16'h0020);
+      // Single pixels on lanes 2 and 3, stored before the drain. Their
+      // records keep the output link busy long after the time-out.
+      shape         = new(510);
+      shape.largest = 1;
+      for (int f = 2; f < 4; f++) begin
+        cluster_frame(random, shape, 16'(16'h5000 + 16 * round + f), words);
+        frames[f] = link_frame(f, words);
+        expect_frame(f, frames[f], $sformatf("time-out round %0d lane %0d", round, f));
+        fork
+          automatic int unsigned lane = f;
+          link_send(lane, frames[lane].words);
+        join_none
+      end
+      #(1.0);
+      wait_links_idle();
+
+      // Lanes 0 and 1 send through the time-out, and stop their clocks
+      // once the frame has ended, long before the drain does
+      shape = new(200);
+      for (int f = 0; f < 2; f++) begin
+        cluster_frame(random, shape, 16'(16'h5100 + 16 * round + f), words);
+        frames[f] = link_frame(f, words);
+      end
+      start_drain_spi();
+      fork
+        send_through_timeout(0, frames[0], round, 40.0 * round, timeout_ns);
+        send_through_timeout(1, frames[1], round, 40.0 * round + 17.0, timeout_ns);
+      join_none
+      wait_drain_end();
+      wait_output();
+      note($sformatf("drain with time-out: %.0f ns", drain_end_time - drain_start_time));
+      if (drain_end_time - drain_start_time < timeout_ns)
+        fail("the drain ended before the time-out");
+      check_counters();
+
+      // The next frames of every lane are read whole
+      link_clocks(1);
+      reg_write(REG_TIMEOUT, 16'h0800);
+      small_frames(80, 16'h5200 + 16 * round, frames);
+      foreach (frames[f])
+        expect_frame(f, frames[f], $sformatf("after time-out round %0d lane %0d", round, f));
+      start_drain_spi();
+      send_frames(frames);
+      wait_drain_end();
+      wait_output();
+      wait_links_idle();
+      check_counters();
+    end
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -1471,6 +1791,7 @@ module yaffle_roc_tb;
     case (test_name)
       "workload":    watchdog_us = 3000.0;
       "mbist":       watchdog_us = 2000.0;
+      "shapes":      watchdog_us = 3000.0;
       default:       watchdog_us = 2000.0;
     endcase
     note($sformatf("test %s, seed %0d, clk period %.3f ns", test_name, seed, period));
@@ -1484,6 +1805,8 @@ module yaffle_roc_tb;
       "overflow":    test_overflow();
       "memory":      test_memory();
       "random":      test_random();
+      "shapes":      test_shapes();
+      "timeouts":    test_timeouts();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
