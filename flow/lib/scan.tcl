@@ -234,7 +234,7 @@ proc add_lockup {from to latch_master tie_master name} {
   set y [expr {($y0 + $y1) / 2}]
   set latch [new_inst $latch_master $name $x $y]
   set tie [new_inst $tie_master ${name}_tie $x $y]
-  set tie_net [new_net ${name}_tie]
+  set tie_net [new_net ${name}_high]
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect [output_net $from]
@@ -261,7 +261,11 @@ proc stitch_chain {index units scan_in_net latch_master tie_master report} {
   foreach unit $units {
     lassign $unit domain key members
     foreach inst $members {
-      if {$previous != {} && $domain != $previous_domain} {
+      # A falling-edge flop launches half a cycle ahead of a rising-edge
+      # one, which covers the skew; a lockup there, open on the launching
+      # clock's low phase, would add a whole shift cycle
+      set half_cycle [expr {[lindex $previous_domain 1] == "fall" && [lindex $domain 1] == "rise"}]
+      if {$previous != {} && $domain != $previous_domain && !$half_cycle} {
         set data [add_lockup $previous $inst $latch_master $tie_master scan_lockup_${index}_$lockups]
         puts $report "  lockup scan_lockup_${index}_$lockups"
         incr lockups
@@ -305,7 +309,7 @@ proc buffer_tree {root pins fanout master name} {
       }
       set count [llength $group]
       set buffer [new_inst $master ${name}_${level}_[llength $next] [expr {$sx / $count}] [expr {$sy / $count}]]
-      set net [new_net ${name}_${level}_[llength $next]]
+      set net [new_net ${name}_${level}_[llength $next]_out]
       [$buffer findITerm X] connect $net
       foreach entry $group {
         set iterm [lindex $entry end]
