@@ -17,6 +17,7 @@ SDC_FILES       := $(foreach mode,$(MODES),$(CONSTRAINTS_DIR)/$(BLOCK)_$(mode).s
 SDC_FUNC        := $(CONSTRAINTS_DIR)/$(BLOCK)_func.sdc
 
 include tools/tools.mk
+include checks/checks.mk
 
 VIEW := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
@@ -44,8 +45,8 @@ route_inputs     := $(OUT)/cts/$(BLOCK).odb flow/$(BLOCK)/route.tcl $(SDC_FILES)
 eco_inputs       := $(OUT)/route/$(BLOCK).odb flow/$(BLOCK)/eco.tcl $(SDC_FILES)
 final_inputs     := $(OUT)/eco/$(BLOCK).odb flow/$(BLOCK)/finish.tcl
 
-# Pictures of the floorplan and the placement
-IMAGE_STAGES := floorplan dplace
+# Pictures of the floorplan, the placement and the routed layout
+IMAGE_STAGES := floorplan dplace final
 
 # stage previous
 PNR_STAGES := floorplan:synth scan:floorplan pdn:scan gplace:pdn stitch:gplace \
@@ -70,19 +71,35 @@ views:     $(OUT)/views/done
 ci-flow: $(OUT)/stitch/done $(OUT)/check/floorplan.done $(OUT)/check/constraints.done \
          $(OUT)/check/equivalence.done
 
+# CI: the lock, design and bench checks of the sign-off, then the flow
+# through global placement with its checks and the early sign-off run
+SIGNOFF_CI ?= lock,design,bench,coverage,mutants
+
+ci:
+	signoff run signoff/$(BLOCK).toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff-ci
+	$(MAKE) ci-flow
+	$(MAKE) early
+
 early: $(OUT)/stitch/done
 	signoff run signoff/$(BLOCK).toml --early $(OUT)/stitch/$(BLOCK).def --out $(OUT)/early
 
+# Every result from a clean build, the sign-off command, then the project's
+# own checks, which run whatever the verdict; either miss fails the target
 signoff:
 	rm -rf $(OUT)
 	$(MAKE) gds views ci-flow
-	signoff run signoff/$(BLOCK).toml
-	$(MAKE) check-final
+	@verdict=0; signoff run -j $(THREADS) signoff/$(BLOCK).toml || verdict=$$?; \
+	 own=0; $(MAKE) check-final check-own || own=$$?; \
+	 test $$verdict -eq 0 -a $$own -eq 0
+
+# Picture of the final layout, committed as runs/$(BLOCK)_layout.png
+picture: $(OUT)/final/done flow/stages/picture.tcl
+	PICTURE=runs/$(BLOCK)_layout.png STAGE_DIR=$(OUT)/final $(VIEW) flow/stages/picture.tcl
 
 clean:
 	rm -rf $(OUT)
 
-.PHONY: all synth floorplan place cts route gds views ci-flow early signoff clean check-final FORCE
+.PHONY: all synth floorplan place cts route gds views ci ci-flow early signoff picture clean check-final FORCE
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -126,14 +143,15 @@ endef
 
 $(foreach pair,$(PNR_STAGES),$(eval $(call pnr_stage,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
-# Timing of a stage, each mode alone at the slow corner
+# Timing of a stage, each mode and corner alone
 $(OUT)/timing/%.done: $(OUT)/%/done flow/stages/timing.tcl
 	@mkdir -p $(@D)
-	@for mode in $(MODES); do \
-	   STAGE=$* MODE=$$mode STAGE_DIR=$(@D) $(PNR) flow/stages/timing.tcl \
-	     > $(@D)/$*_$$mode.log 2>&1 || { tail -20 $(@D)/$*_$$mode.log; exit 1; }; \
-	   grep '^FIGURE' $(@D)/$*_$$mode.log; \
-	 done
+	@for mode in $(MODES); do for corner in slow fast; do \
+	   log=$(@D)/$*_$${mode}_$$corner.log; \
+	   STAGE=$* MODE=$$mode CORNER=$$corner STAGE_DIR=$(@D) $(PNR) flow/stages/timing.tcl \
+	     > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	   grep '^FIGURE' $$log; \
+	 done; done
 	@touch $@
 
 # ----------------------------------------------------------------------------
@@ -178,8 +196,9 @@ KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 SEAL_RING   := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz \
                -r $(KIT_KLAYOUT)/tech/scripts/sealring.py
 
-# Stream with the cells' layouts, then the seal ring at the die edge
-$(OUT)/final/gds.done: $(OUT)/final/done flow/gds/merge.py
+# Stream with the cells' layouts, the seal ring at the die edge, then
+# density fill inside it
+$(OUT)/final/gds.done: $(OUT)/final/done flow/gds/merge.py flow/gds/fill.py
 	@echo "== gds"
 	@stream=$(OUT)/final/stream.txt; \
 	 klayout -zz -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
@@ -189,9 +208,12 @@ $(OUT)/final/gds.done: $(OUT)/final/done flow/gds/merge.py
 	   || { tail -20 $(OUT)/final/gds.log; exit 1; }; \
 	 die=$$(sed -n 's/^die=//p' $$stream); \
 	 $(SEAL_RING) -rd width=$$die -rd height=$$die -rd input=$(OUT)/final/merged.gds \
-	   -rd output=$(OUT)/final/$(BLOCK).gds >> $(OUT)/final/gds.log 2>&1 \
+	   -rd output=$(OUT)/final/sealed.gds >> $(OUT)/final/gds.log 2>&1 \
+	   || { tail -20 $(OUT)/final/gds.log; exit 1; }; \
+	 klayout -b -rd input=$(OUT)/final/sealed.gds -rd output=$(OUT)/final/$(BLOCK).gds \
+	   -rd threads=$(THREADS) -r flow/gds/fill.py >> $(OUT)/final/gds.log 2>&1 \
 	   || { tail -20 $(OUT)/final/gds.log; exit 1; }
-	@rm -f $(OUT)/final/merged.gds
+	@rm -f $(OUT)/final/merged.gds $(OUT)/final/sealed.gds
 	@touch $@
 
 # LEF, Liberty and SPEF of each corner, netlist, constraints and GDS

@@ -34,6 +34,15 @@ proc load_stage {stage} {
   source $::platform/setRC.tcl
 }
 
+# The timer sees extracted wires only through a SPEF file
+proc read_extraction {} {
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  set spef [file join $::env(STAGE_DIR) extracted_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+
 proc read_mode {mode} {
   read_sdc -echo [file join $::env(CONSTRAINTS_DIR) ${::design}_$mode.sdc]
 }

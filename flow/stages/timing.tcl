@@ -1,12 +1,13 @@
 # ----------------------------------------------------------------------------
-# timing.tcl  Timing of a saved stage in one mode
+# timing.tcl  Timing of a saved stage in one mode and corner
 # ----------------------------------------------------------------------------
 
 source flow/lib/flow.tcl
 source flow/$::env(BLOCK)/setup.tcl
 
-# One mode and the slow corner, as sign-off times them one at a time
-set corners {slow}
+# One mode and one corner a session, as sign-off times them
+set corner $::env(CORNER)
+set corners [list $corner]
 load_stage $::env(STAGE)
 set built [expr {$::env(STAGE) in {cts route eco final}}]
 if {$built} {
@@ -18,16 +19,21 @@ if {$built} {
 }
 
 if {$::env(STAGE) in {route eco final}} {
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  read_extraction
 } else {
   estimate_parasitics -placement
 }
 
-set mode $::env(MODE)
-report_figure ${mode}_setup_wns_ns [format %.3f [worst_slack -max]]
-report_figure ${mode}_setup_tns_ns [format %.3f [total_negative_slack -max]]
-report_figure ${mode}_hold_wns_ns [format %.3f [worst_slack -min]]
+set name $::env(MODE)_$corner
+set tag $::env(STAGE)_$name
+report_figure ${name}_setup_wns_ns [format %.3f [worst_slack -max]]
+report_figure ${name}_setup_tns_ns [format %.3f [total_negative_slack -max]]
+report_figure ${name}_hold_wns_ns [format %.3f [worst_slack -min]]
+report_figure ${name}_hold_tns_ns [format %.3f [total_negative_slack -min]]
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end -digits 3 \
-  > [file join $::env(STAGE_DIR) $::env(STAGE)_${mode}_setup.rpt]
+  > [file join $::env(STAGE_DIR) ${tag}_setup.rpt]
 report_checks -path_delay min -sort_by_slack -group_path_count 20 -format end -digits 3 \
-  > [file join $::env(STAGE_DIR) $::env(STAGE)_${mode}_hold.rpt]
+  > [file join $::env(STAGE_DIR) ${tag}_hold.rpt]
+if {$built} {
+  report_clock_latency -clock core_clk -digits 3 > [file join $::env(STAGE_DIR) ${tag}_latency.rpt]
+}

@@ -19,6 +19,7 @@ set_drive 0 [all_inputs]
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 set out $::env(STAGE_DIR)
 write_spef $out/${design}_$corner.spef
+read_spef $out/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef

@@ -79,3 +79,25 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 -$bondpad_size] \
   [concat $pad_insts(north) $pad_insts(east) $pad_insts(south) $pad_insts(west)]
 remove_io_rows
+
+# Signal ports on the bond pads' Metal5. The bond pad pin runs on every
+# metal, and place_bondpad puts the port on TopMetal2, above the top signal
+# layer of the limits.
+set port_layer [[[ord::get_db] getTech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set rects {}
+    foreach box [$bpin getBoxes] {
+      lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+    foreach rect $rects {
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $port_layer {*}$rect
+      $pin setPlacementStatus FIRM
+    }
+  }
+}
