@@ -12,6 +12,21 @@ def   = "build/yaffle_roc/final/yaffle_roc.def"
 gds   = "build/yaffle_roc/final/yaffle_roc.gds"
 
 # ----------------------------------------------------------------------------
+# Platform: the kit's cells with the pad and bond-pad views
+# ----------------------------------------------------------------------------
+
+# The pad ring's cells and the bond pads are not in the kit's default lists,
+# so the layout checks read them from the flow platform's copies.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
+# ----------------------------------------------------------------------------
 # Corners: the pad library joins each locked corner
 # ----------------------------------------------------------------------------
 
