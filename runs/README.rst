@@ -1,0 +1,23 @@
+================
+Yaffle-ROC runs
+================
+
+Each run that decided something has a record beside this file. The table
+below gives the main figures of each, at the slow corner (1.08 V, 125 C), with
+each mode timed alone. Setup and hold are in ns; area is the standard-cell
+area in mm2; DRC counts the router's markers.
+
+.. table:: Runs
+
+   === ======= ============== =============== ======== ======== === ======= ==== ===================
+   Run Commit  Stage reached  Setup WNS / TNS Hold WNS Overflow DRC Cells   Area Record
+   === ======= ============== =============== ======== ======== === ======= ==== ===================
+   01  bbae93c synthesis      -40.43 / n/a    n/a      n/a      n/a 114,641 n/a  r01_first_synthesis
+   02  d9731d9 unit synthesis +0.01 / 0       n/a      n/a      n/a 44,560  0.92 r02_column_area
+   03  e47d85a routed, GDS    +1.137 / 0      -0.675   0        0   82,026  1.56 r03_first_layout
+   === ======= ============== =============== ======== ======== === ======= ==== ===================
+
+Run 02 covers the column unit, accumulators and packer alone; the other runs
+cover the whole die. Run 01 gave 4.90 mm2 with pads and macros, and
+its cells are without clock gating. Run 03's setup is the routed figure in the func
+mode after extraction; at placement with ideal clocks it was -0.818 / -3.638.
