@@ -557,8 +557,12 @@ The outline is derived from the trial netlist as listed below.
    die side                                                 3.14 mm
    ======================================================== ===========
 
-The outline is frozen at RTL freeze from the measured area, and until then
-these figures are estimates.
+The outline was frozen at RTL freeze (commit b0860dc) from the measured
+area. Synthesis gave 1.562 mm2 of standard cells with every flop counted as
+its scan twin, 36% above the planned 1.15 mm2, and with the macros' 1.902 mm2
+that fills 52% of a 2,581 um square core. The pad ring, bond pads and seal
+ring bring the die to 3,305 um square, 10.92 mm2 (runs/r03_first_layout.rst
+and runs/r04_closure.rst).
 
 8.2 Lanes
 ---------
@@ -818,7 +822,16 @@ design review record.
 12 Status
 =========
 
-The design is not yet signed off. Figures from runs are kept in runs/, and no
-run has been made yet. All figures in this document are derived from the plan,
-the Yaffle-ROC interface specification or the kit's views, and those that rest
-on the SRAMs' Liberty views are estimates.
+The RTL is frozen at commit b0860dc: later RTL changes need a reason from a
+report, a review or a failing test. The design is not yet signed off. Figures
+from runs are kept in runs/, which names the run and commit of each. Figures
+in this document that are not from a run are derived from the plan, the
+Yaffle-ROC interface specification or the kit's views, and those that rest on
+the SRAMs' Liberty views are estimates.
+
+The built design departs from the plan in two places. It has about 83,000
+cells at ``ACC_COUNT`` = 16 against the planned 32,000, and no allowed value of
+``ACC_COUNT`` brings it nearer. The column step takes three more cycles for a
+merge and one more for each further new run in a column, so it is not a
+single cycle in every column; the hit queue absorbs these cycles and the drain
+figure is met.

@@ -9,15 +9,20 @@ area in mm2; DRC counts the router's markers.
 
 .. table:: Runs
 
-   === ======= ============== =============== ======== ======== === ======= ==== ===================
-   Run Commit  Stage reached  Setup WNS / TNS Hold WNS Overflow DRC Cells   Area Record
-   === ======= ============== =============== ======== ======== === ======= ==== ===================
-   01  bbae93c synthesis      -40.43 / n/a    n/a      n/a      n/a 114,641 n/a  r01_first_synthesis
-   02  d9731d9 unit synthesis +0.01 / 0       n/a      n/a      n/a 44,560  0.92 r02_column_area
-   03  e47d85a routed, GDS    +1.137 / 0      -0.675   0        0   82,026  1.56 r03_first_layout
-   === ======= ============== =============== ======== ======== === ======= ==== ===================
+   === ======= ================= =============== ======== ======== === ======= ==== ===================
+   Run Commit  Stage reached     Setup WNS / TNS Hold WNS Overflow DRC Cells   Area Record
+   === ======= ================= =============== ======== ======== === ======= ==== ===================
+   01  bbae93c synthesis         -40.43 / n/a    n/a      n/a      n/a 114,641 n/a  r01_first_synthesis
+   02  d9731d9 unit synthesis    +0.01 / 0       n/a      n/a      n/a 44,560  0.92 r02_column_area
+   03  e47d85a routed, GDS       +1.137 / 0      -0.675   0        0   82,026  1.56 r03_first_layout
+   04  5c92e03 routed, ECO, fill +0.084 / 0      +0.063   0        0   100,920 1.71 r04_closure
+   === ======= ================= =============== ======== ======== === ======= ==== ===================
 
 Run 02 covers the column unit, accumulators and packer alone; the other runs
 cover the whole die. Run 01 gave 4.90 mm2 with pads and macros, and
-its cells are without clock gating. Run 03's setup is the routed figure in the func
-mode after extraction; at placement with ideal clocks it was -0.818 / -3.638.
+its cells are without clock gating. Run 03's setup and hold are the flow's routed
+figures in the func mode, from a session that had not read its extraction
+back (run 04 explains); at placement with ideal clocks it was -0.818 /
+-3.638. Run 04's setup and hold are the sign-off command's worst slacks over
+the three modes at the slow and fast corners. Runs 03 and 04 counted cells
+after routing for 04 and at synthesis for 03.
