@@ -50,6 +50,26 @@ comparison:
    PASS  macros       15 of 15 items passed
    PASS  power        8 of 8 items passed
 
+The sign-off command's slack of each mode and corner, read from its timing
+reports, is listed below in ns. Total negative setup slack was 0 in every
+case.
+
+.. table:: Sign-off slack by mode and corner, run 04
+
+   ====== =============== ===== =====
+   Mode   Corner          Setup Hold
+   ====== =============== ===== =====
+   func   slow_1p08V_125C 0.084 0.281
+   func   typ_1p20V_25C   2.636 0.178
+   func   fast_1p32V_m40C 3.516 0.080
+   mbist  slow_1p08V_125C 0.084 0.281
+   mbist  typ_1p20V_25C   2.636 0.178
+   mbist  fast_1p32V_m40C 3.516 0.080
+   shift  slow_1p08V_125C 10.50 0.246
+   shift  typ_1p20V_25C   12.29 0.144
+   shift  fast_1p32V_m40C 13.12 0.063
+   ====== =============== ===== =====
+
 The table below compares the layout before these fixes (the flow of e47d85a,
 timed with its extraction read back) with this run.
 
