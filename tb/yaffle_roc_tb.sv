@@ -195,7 +195,7 @@ module yaffle_roc_tb;
       fail($sformatf("scan_out[3] is %b in functional mode", scan_out[3]));
 
   // ==========================================================================
-  // Link helpers
+  // Link tasks
   // ==========================================================================
 
   task automatic link_send(int unsigned lane, logic [31:0] words [$], int stall_at = -1,
