@@ -29,8 +29,8 @@ chain 0 one shift cycle long. The tester strobe of the shift mode moved to
 The layout of this run (RTL of b0860dc, flow of 5c92e03) has 100,920 cells,
 1.710 mm2 of cell area and 54.2% utilization after the clock tree, repair and
 fill cells; the router left no DRC marker. The sign-off command was run on it
-with every group except the decks, the gate-level simulation and the RTL
-comparison:
+with every group except the function checks (run separately on the same
+RTL) and the decks:
 
 .. code-block:: text
 
@@ -49,6 +49,20 @@ comparison:
    PASS  routing      6 of 6 items passed
    PASS  macros       15 of 15 items passed
    PASS  power        8 of 8 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      20 of 20 items passed
+   FAIL  rtl          5 of 6 items passed
+           fail registers: 307 of 14911 registers' next states differ from
+           the RTL: u_core.u_packer.column_store[0][0], ...
+
+Power on the workload was 46.3 mW (typical corner, pads 24.9 mW), and the
+static IR drop 1.85 mV, 0.15% of the supply, fed at the eight core supply
+pad pairs. The RTL comparison's 307 differing registers are all in the packer
+(column_store, row_store, low_word, fifo_wr_data, crc and others), and 153
+registers of the column and accumulator units stay undecided. The equivalence
+proof of the stitched netlist against the RTL, with registers free, passes,
+so synthesis has re-encoded these registers; they stand in signoff/pending
+until a proof pairs them.
 
 The sign-off command's slack of each mode and corner, read from its timing
 reports, is listed below in ns. Total negative setup slack was 0 in every
@@ -97,8 +111,7 @@ the drain window (4.75%, at the typical corner, from RTL activity); no control
 output was unknown after reset; and the pad sides and counts matched.
 
 Not run on this layout: the DRC and LVS decks (the main DRC deck ran for over
-40 minutes on an earlier GDS without finishing and was stopped), the density
-rules on the final fill, the gate-level simulation of the final netlist, and
-the RTL comparison. The flow's own timing still reads the ``scan_out``
+40 minutes on an earlier GDS without finishing and was stopped) and the
+density rules on the final fill. The flow's own timing still reads the ``scan_out``
 ports about 1.3 ns short, because it gives the clock pad pin 1.52 pF where
 the sign-off extraction gives 0.23 pF.
