@@ -7,6 +7,7 @@ SHELL       := /bin/bash
 
 BLOCK       ?= yaffle_roc
 THREADS     ?= 4
+SIGNOFF_JOBS ?= 8
 BUILD       ?= build
 OUT         := $(BUILD)/$(BLOCK)
 MODES       := func mbist shift
@@ -88,7 +89,7 @@ early: $(OUT)/stitch/done
 signoff:
 	rm -rf $(OUT)
 	$(MAKE) gds views ci-flow
-	@verdict=0; signoff run -j $(THREADS) signoff/$(BLOCK).toml || verdict=$$?; \
+	@verdict=0; signoff run -j $(SIGNOFF_JOBS) signoff/$(BLOCK).toml || verdict=$$?; \
 	 own=0; $(MAKE) check-final check-own || own=$$?; \
 	 test $$verdict -eq 0 -a $$own -eq 0
 
