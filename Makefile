@@ -8,6 +8,7 @@ SHELL       := /bin/bash
 BLOCK       ?= yaffle_roc
 THREADS     ?= 4
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 BUILD       ?= build
 OUT         := $(BUILD)/$(BLOCK)
 MODES       := func mbist shift
@@ -85,11 +86,12 @@ early: $(OUT)/stitch/done
 	signoff run signoff/$(BLOCK).toml --early $(OUT)/stitch/$(BLOCK).def --out $(OUT)/early
 
 # Every result from a clean build, the sign-off command, then the project's
-# own checks, which run whatever the verdict; either miss fails the target
+# own checks, which run whatever the verdict; either miss fails the target.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff:
 	rm -rf $(OUT)
 	$(MAKE) gds views ci-flow
-	@verdict=0; signoff run -j $(SIGNOFF_JOBS) signoff/$(BLOCK).toml || verdict=$$?; \
+	@verdict=0; signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$(BLOCK).toml || verdict=$$?; \
 	 own=0; $(MAKE) check-final check-own || own=$$?; \
 	 test $$verdict -eq 0 -a $$own -eq 0
 
