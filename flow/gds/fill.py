@@ -42,6 +42,16 @@ def lay(region, cell, pitch_x, pitch_y):
     holder = layout.create_cell(cell.name + "_TILES")
     pitch = pya.Box(0, 0, um(pitch_x), um(pitch_y))
     holder.fill_region(region, cell.cell_index(), pitch, None, None, pya.Vector(), None)
+
+    # The fitted origins are free, so each tile moves onto the 5 nm
+    # manufacturing grid; the margins below leave room for that step
+    grid = um(0.005)
+    for instance in holder.each_inst():
+        disp = instance.trans.disp
+        snapped = pya.Vector(int(round(disp.x / grid)) * grid, int(round(disp.y / grid)) * grid)
+        if snapped != disp:
+            instance.trans = pya.Trans(instance.trans.rot, instance.trans.is_mirror(), snapped)
+
     count = 0
     for index in layout.layer_indexes():
         flat = pya.Region(holder.begin_shapes_rec(index))
@@ -93,7 +103,7 @@ passivation = shapes(9, 0, deep=False).merged()
 
 # No device layer may lie over a cell, so front-end fill stays outside every
 # cell outline, 1.2 um clear of it
-front = inside - cells.sized(um(1.2)) - passivation.sized(um(2.0))
+front = inside - cells.sized(um(1.21)) - passivation.sized(um(2.0))
 tile = box_cell("FILL_ACTIV", [((1, 22), (0.0, 0.0, 3.4, 3.4)),
                                ((5, 22), (0.0, 4.5, 3.4, 5.5))])
 report("Activ", lay(front, tile, 4.6, 6.6))
@@ -103,17 +113,17 @@ report("Activ", lay(front, tile, 4.6, 6.6))
 # ----------------------------------------------------------------------------
 
 # Large squares first, then smaller ones in what is left between the wires.
-# Metal over 10 um wide, as in the ring's filler cells, keeps 0.7 um, over
+# Metal over 10 um wide, as in the ring's filler cells, keeps 0.71 um, over
 # the 0.6 um that the rules ask of it.
 metals = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
-squares = [("L", 3.0, 4.0, 0.45), ("M", 1.0, 1.5, 0.45), ("S", 0.5, 0.95, 0.3), ("T", 0.4, 0.7, 0.25)]
+squares = [("L", 3.0, 4.0, 0.46), ("M", 1.0, 1.5, 0.46), ("S", 0.5, 0.95, 0.31), ("T", 0.4, 0.7, 0.26)]
 for name, layer in metals:
     keep_out = pads + passivation.sized(um(3.0))
     if layer != 67:
         keep_out += macros
     drawn = shapes(layer, 0) + shapes(layer, 2)
     wide = drawn.sized(-um(5.0)).sized(um(5.0))
-    free = inside - keep_out - drawn.sized(um(0.45)) - wide.sized(um(0.7))
+    free = inside - keep_out - drawn.sized(um(0.46)) - wide.sized(um(0.71))
     count = 0
     for size_name, side, pitch, margin in squares:
         cell = box_cell("FILL_%s_%s" % (name.upper(), size_name), [((layer, 22), (0.0, 0.0, side, side))])
@@ -129,7 +139,9 @@ for name, layer in metals:
 
 for name, layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
     cell = box_cell("FILL_%s" % name.upper(), [((layer, 22), (0.0, 0.0, 5.0, 5.0))])
-    drawn = (shapes(layer, 0) + shapes(layer, 2)).sized(um(3.0))
+    # 3.2 um from drawn metal, since the rule's 3 um is measured across the
+    # seal ring's 45 degree corners too
+    drawn = (shapes(layer, 0) + shapes(layer, 2)).sized(um(3.2))
     free = inside - pads - passivation.sized(um(5.0)) - drawn
     report(name, lay(free, cell, 8.0, 8.0))
 
