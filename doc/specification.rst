@@ -823,7 +823,9 @@ design review record.
 =========
 
 The RTL is frozen at commit b0860dc: later RTL changes need a reason from a
-report, a review or a failing test. The design is not yet signed off. Figures
+report, a review or a failing test. The design is signed off: a whole
+``make signoff`` from a clean build (run 06, commit c2b55e8) gave
+``SIGNOFF PASS``, and the project's own checks passed on it. Figures
 from runs are kept in runs/, which names the run and commit of each. Figures
 in this document that are not from a run are derived from the plan, the
 Yaffle-ROC interface specification or the kit's views, and those that rest on
