@@ -824,7 +824,7 @@ design review record.
 
 The RTL is frozen at commit b0860dc: later RTL changes need a reason from a
 report, a review or a failing test. The design is signed off: a whole
-``make signoff`` from a clean build (run 06, commit c2b55e8) gave
+``make signoff`` from a clean build (run 07, commit 2608149) gave
 ``SIGNOFF PASS``, and the project's own checks passed on it. Figures
 from runs are kept in runs/, which names the run and commit of each. Figures
 in this document that are not from a run are derived from the plan, the

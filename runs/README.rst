@@ -18,6 +18,7 @@ area in mm2; DRC counts the router's markers.
    04  5c92e03 routed, ECO, fill +0.084 / 0      +0.063   0        0   100,920 1.71 r04_closure
    05  19bc95e sign-off, FAIL    +0.084 / 0      +0.063   0        0   100,929 1.71 r05_signoff
    06  c2b55e8 sign-off, PASS    +0.084 / 0      +0.063   0        0   100,929 1.71 r05_signoff
+   07  2608149 sign-off, PASS    +0.084 / 0      +0.063   0        0   100,929 1.71 r05_signoff
    === ======= ================= =============== ======== ======== === ======= ==== ===================
 
 Run 02 covers the column unit, accumulators and packer alone; the other runs
@@ -27,9 +28,10 @@ figures in the func mode, from a session that had not read its extraction
 back (run 04 explains); at placement with ideal clocks it was -0.818 /
 -3.638. Run 04's setup and hold are the sign-off command's worst slacks over
 the three modes at the slow and fast corners. Runs 03 and 04 counted cells
-after routing for 04 and at synthesis for 03. Runs 05 and 06 are whole
+after routing for 04 and at synthesis for 03. Runs 05 to 07 are whole
 ``make signoff`` runs from a clean build on the layout of run 04; their cells
 are the sign-off command's placed-cell figure (run 04's 100,920 came from the
 flow's own count on the same netlist). Run 05 failed on 54,088
 markers of the DRC deck, all in the project's fill, which the router's count
-does not see; run 06 passed with none.
+does not see; runs 06 and 07 passed with none, and run 07 is the first in
+which the project's own checks passed too.

@@ -1,10 +1,10 @@
-=================================================
-Runs 05 and 06: whole sign-off from a clean build
-=================================================
+================================================
+Runs 05 to 07: whole sign-off from a clean build
+================================================
 
-Runs 05 and 06 are ``make signoff`` from a clean build directory: synthesis
+Runs 05 to 07 are ``make signoff`` from a clean build directory: synthesis
 to GDS, the hand-off views, the CI flow checks, the whole sign-off command
-and the project's own checks. The RTL is that of b0860dc in both. Run 05's routed
+and the project's own checks. The RTL is that of b0860dc in each. Run 05's routed
 netlist is identical to run 04's (same checksum), and run 06's figures equal
 run 05's, so the layout reproduces from committed files at four threads.
 
@@ -127,7 +127,30 @@ list check failed because doc/padlist.rst still held the pad coordinates of
 before 5c92e03, which moved the ring 7 um outward. It was regenerated from
 this run's DEF (commit 2608149), and the check then passed on the same build.
 
-4 Before and after
+4 Run 07 (commit 2608149)
+=========================
+
+A third ``make signoff`` from a clean build, with the regenerated pad list,
+exited with status 0. The routed netlist had the same checksum as runs 04 and
+05, the sign-off command again gave ``SIGNOFF PASS`` (30 checks passed, the
+record within 2% of runs/signoff.csv), and every project check passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2960 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS yaffle_roc: 30 passed; not applicable: frozen, rebuilt,
+                levels, faults
+   CHECK scan PASS
+   CHECK xprop PASS
+   FIGURE insertion_slow_max_ns      2.812  u_core.u_outfifo.u_collar.macro_addr[0]$_DFF_P_/CLK
+   CHECK insertion PASS
+   FIGURE power_idle_ratio_pct      4.75  limit 15.00
+   CHECK idle-power PASS
+   CHECK padlist PASS
+   CHECK own PASS
+
+5 Before and after
 ==================
 
 .. table:: Before and after
