@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 64000                        # twice the planned 32,000
+cells = 83000                        # planned size corrected at trial synthesis (32,000 before)
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -125,3 +125,11 @@ max    = 2599
 [[goal]]
 figure = "bench_mbist_cycles"        # FIGURE mbist_cycles: March over all ten macros
 max    = 39999
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"              # 3,305 um square die around a 52% core
+max    = 10923025
