@@ -364,27 +364,69 @@ The occupancy builder reads the queue through its own pointer and sets each
 hit's row in its column's 128-bit occupancy register. A column is complete
 when the next column's first hit or the end of the frame reaches the builder.
 Four occupancy registers hold columns from the builder until their plan is
-loaded: runs and their three-neighbour touch masks are computed a cycle ahead
-of the step, so only inheritance and merge remain in the step's loop. The step
-labels the column against the previous column's labels, which are kept as one
-code for each pair of rows, because two occupied neighbouring rows always
-belong to one run.
+loaded.
+
+The plan is registered one cycle ahead of the step and depends only on
+occupancy: the column's runs, the previous column's rows that each run
+touches (its zone, a run with its 8-connected neighbourhood), whether a run is
+new (it touches no occupied row of the previous column), and the rank of each
+new run among the new runs of the column, counted from the lowest row. Two
+occupied neighbouring rows always belong to one run, so labels are kept as
+one code for each pair of rows.
+
+The step labels one column in one cycle, for every column, whatever its
+merges and new runs. Labels are accumulator indices, so a column's merges
+form a closure over at most ``ACC_COUNT`` labels. The step does the
+following in its cycle:
+
+1. The previous column's codes are read through the component map of the
+   previous step, so that every code is the lowest label of its cluster.
+2. Each zone collects the set of real labels of the previous-column rows
+   that it touches. Dropped rows are not sources.
+3. Labels that share a zone are joined, and the transitive closure over the
+   ``ACC_COUNT`` labels (four squarings of the 16 x 16 adjacency matrix at
+   ``ACC_COUNT`` = 16) gives each touched label the lowest label of its
+   component. This is the new component map, which is registered.
+4. A zone with real sources takes one of its own labels. A zone with only
+   dropped sources is dropped. The new run of rank k takes the k-th free
+   accumulator in ascending index order. Free accumulators are those not
+   open after the previous column, and a new run of rank k with k at or
+   above their number is dropped and counted.
+5. Open clusters that no zone touches close. Every other touched label
+   folds into the lowest label of its component. The open set after the
+   column is the lowest label of each touched component and the new runs'
+   accumulators.
+
+The labels written in the step are therefore component members, not yet
+the lowest labels of their components. They reach their final value through
+the component map one cycle later, when the column's label slot is written
+and when the next step reads them. A label that a step allocates is free
+before that step, so it never appears among the previous column's codes and
+the map leaves it unchanged. The step waits only for a free label slot and
+for room in the queue of records toward the accumulators, never for its own
+merges or new runs.
 
 Four label slots hold a labelled column from the step until the accumulators
 have taken its last hit (R1). The step waits while no label slot is free, so
 sparse columns after a busy one wait and do not overwrite labels that are
-still in use (R15). A column without a merge and with at most one new run
-takes one step cycle. A merge takes three more, and each further new run one
-more: the step is therefore not a single cycle in every column, which departs
-from the plan's one-cycle step. The queue absorbs these cycles, and the drain
-figure of section 6 is met with them.
+still in use (R15).
 
 The accumulators take one hit per cycle from the queue through a second
 pointer and look up its label in its column's label slot. A queue entry is
-freed when the accumulators take it. The closes and merges of a step enter the
+freed when the accumulators take it. The closes and folds of a step enter the
 accumulator stream behind the last hit of the previous column, through a port
-of their own (R3). No cluster closes or folds before all its hits are in, and
-a close costs no hit cycle. Membership, allocation, merge order and the record
+of their own (R3). Folds issue one per cycle in ascending source order, each
+into its component's lowest label. The accumulators carry out a fold and a
+hit in the same cycle through separate adders, so a fold costs no hit cycle.
+A fold can reach its target after hits of the column that made the merge. It
+then converts the source's column sum to the target's last column, and the
+source's largest hit wins a tie against a largest hit that came from that
+later column, so the result equals a fold made before those hits. A hit waits
+only where its accumulator still has a released close or fold of an earlier
+cluster that has not issued, which happens when an accumulator is allocated
+again one column after its cluster closed or folded and the operation port is
+behind. No cluster closes or folds before all its hits are in, and a close
+costs no hit cycle. Membership, allocation, merge order and the record
 fields follow the Yaffle-ROC interface specification, sections 3.3 and 3.4.
 
 The queue is read only while the output FIFO keeps a reserve for records that
