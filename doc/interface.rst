@@ -214,8 +214,10 @@ is column c-1 if it has hits, and is otherwise empty.
 
 1. A run that touches no occupied pixel of the previous column is new. New
    runs take free accumulators, the run with the lowest rows first, each the
-   free accumulator of lowest index. An accumulator is free if it held no
-   open cluster after column c-1 was handled. A new run for which no
+   free accumulator of lowest index. An accumulator is free if it neither
+   held an open cluster nor was merged away when the last column with hits
+   before column c was handled. After a gap, the clusters that close at
+   column c are therefore not free for its new runs. A new run for which no
    accumulator is free is dropped: it and every run that later touches only
    dropped pixels are dropped, counted in ``DROP_CLUSTER``, and the output
    trailer carries the cluster flag.

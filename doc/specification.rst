@@ -374,37 +374,63 @@ new run among the new runs of the column, counted from the lowest row. Two
 occupied neighbouring rows always belong to one run, so labels are kept as
 one code for each pair of rows.
 
-The step labels one column in one cycle, for every column, whatever its
-merges and new runs. Labels are accumulator indices, so a column's merges
-form a closure over at most ``ACC_COUNT`` labels. The step does the
-following in its cycle:
+The step labels one column in every cycle, whatever its merges and new runs.
+Labels are accumulator indices, so a column's merges form a closure over at
+most ``ACC_COUNT`` labels. The closure does not fit into the same cycle as
+the row scans at the slow corner, so the step has two stages, each taking one
+column per cycle.
+
+The first stage (labelling) works in row space:
 
 1. The previous column's codes are read through the component map of the
-   previous step, so that every code is the lowest label of its cluster.
-2. Each zone collects the set of real labels of the previous-column rows
-   that it touches. Dropped rows are not sources.
-3. Labels that share a zone are joined, and the transitive closure over the
-   ``ACC_COUNT`` labels (four squarings of the 16 x 16 adjacency matrix at
-   ``ACC_COUNT`` = 16) gives each touched label the lowest label of its
-   component. This is the new component map, which is registered.
-4. A zone with real sources takes one of its own labels. A zone with only
-   dropped sources is dropped. The new run of rank k takes the k-th free
-   accumulator in ascending index order. Free accumulators are those not
-   open after the previous column, and a new run of rank k with k at or
-   above their number is dropped and counted.
-5. Open clusters that no zone touches close. Every other touched label
-   folds into the lowest label of its component. The open set after the
-   column is the lowest label of each touched component and the new runs'
+   step two columns back. Every code then names a cluster that was open two
+   columns back, and some of those clusters were merged away in the
+   previous column's step.
+2. Each zone collects the set of labels of the previous-column rows that it
+   touches. Dropped rows are not sources. The sets give the 16 x 16 adjacency
+   of labels that share a zone (at ``ACC_COUNT`` = 16), and their union gives
+   the touched labels. Both are registered for the second stage.
+3. A zone with real sources takes one of its own labels, the nearest source
+   label along the zone. A zone with only dropped sources is dropped. The
+   new run of rank k takes the k-th free accumulator in ascending index
+   order. A new run of rank k with k at or above the number of free
+   accumulators is dropped and counted.
+
+The second stage (merging) works in label space, one cycle later:
+
+1. The adjacency is joined with the component map of the previous step,
+   which links each label merged away there to the label it merged into.
+2. The transitive closure (four squarings of the 16 x 16 matrix) gives each
+   label the lowest label of its component. A component is touched if it
+   holds a touched label.
+3. Open clusters in untouched components close. Every other open cluster of
+   a touched component folds into the component's lowest label. The lowest
+   labels and the new runs' accumulators are open after the column, and the
+   map from each label merged away here to its lowest label is the new
+   component map.
+4. The closes and folds are written into the queue of records toward the
    accumulators.
 
-The labels written in the step are therefore component members, not yet
-the lowest labels of their components. They reach their final value through
-the component map one cycle later, when the column's label slot is written
-and when the next step reads them. A label that a step allocates is free
-before that step, so it never appears among the previous column's codes and
-the map leaves it unchanged. The step waits only for a free label slot and
-for room in the queue of records toward the accumulators, never for its own
-merges or new runs.
+A label written in the labelling stage can therefore name a cluster that is
+merged away in the same or the previous column. Such a label reaches its
+final value through the component maps. The column's label slot is written
+with the codes read through the map of the previous step, and one cycle
+later it is read through the map of its own step, so that a slot holds only
+the final labels by the time the accumulators read it.
+
+An accumulator is free for a column if it neither held an open cluster nor
+was merged away when the previous column with hits was handled. This is the
+rule of the Yaffle-ROC interface specification, section 3.3. A merged-away
+accumulator is therefore free one column later than it would be without the
+second stage, because the labelling stage of the next column runs in the
+same cycle as the merge. The free set is known at the start of the
+labelling stage. It is the complement of two sets: the accumulators
+allocated in the previous column, and the previous column's touched labels
+together with their images through the map of the step before it, less the
+labels merged away in that step. A label that the labelling stage
+allocates is then never named by a code that a component map still
+changes. After a frame's end and start every accumulator is free. The stages wait only for a free label slot and
+for room in the queue of records, never for merges or new runs.
 
 Four label slots hold a labelled column from the step until the accumulators
 have taken its last hit (R1). The step waits while no label slot is free, so
@@ -424,7 +450,7 @@ source's largest hit wins a tie against a largest hit that came from that
 later column, so the result equals a fold made before those hits. A hit waits
 only where its accumulator still has a released close or fold of an earlier
 cluster that has not issued, which happens when an accumulator is allocated
-again one column after its cluster closed or folded and the operation port is
+again soon after its cluster closed or folded and the operation port is
 behind. No cluster closes or folds before all its hits are in, and a close
 costs no hit cycle. Membership, allocation, merge order and the record
 fields follow the Yaffle-ROC interface specification, sections 3.3 and 3.4.
