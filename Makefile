@@ -153,7 +153,7 @@ $(OUT)/timing/%.done: $(OUT)/%/done flow/stages/timing.tcl
 	   log=$(@D)/$*_$${mode}_$$corner.log; \
 	   STAGE=$* MODE=$$mode CORNER=$$corner STAGE_DIR=$(@D) $(PNR) flow/stages/timing.tcl \
 	     > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	   grep '^FIGURE' $$log; \
+	   grep -E '^(FIGURE|PATH)' $$log; \
 	 done; done
 	@touch $@
 
