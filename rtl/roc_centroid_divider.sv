@@ -17,10 +17,11 @@ module roc_centroid_divider (
   // remainder starts as sum / 128 and ten dividend bits are shifted in.
   localparam int STAGES = 5;
 
-  logic        stage_valid   [STAGES+1];
-  logic [24:0] stage_divisor [STAGES+1];
-  logic [25:0] stage_rest    [STAGES+1];
-  logic [9:0]  stage_bits    [STAGES+1];
+  // Packed, so that synthesis and the RTL check name each bit alike
+  logic [STAGES:0]       stage_valid;
+  logic [STAGES:0][24:0] stage_divisor;
+  logic [STAGES:0][25:0] stage_rest;
+  logic [STAGES:0][9:0]  stage_bits;
   logic [25:0] final_rest;
   logic        final_inexact;
 

@@ -165,16 +165,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout flow swaps in scan flops and stitches four chains from scan_in to scan_out"
 
-# The register-by-register comparison with the RTL reports next-state
-# differences on every packer register, which the equivalence proof of the
-# stitched netlist against the RTL does not find. One of them,
-# column_waiting, takes rec_valid's register through buffers alone in the
-# netlist, as in the RTL. The packer's outputs then rest on the random runs
-# and on the gate-level bench.
-[[retimed]]
-registers = ["u_core.u_packer.*"]
-reason    = "next states reported as different where the equivalence proof of the netlist passes; the packer's outputs are held by the random runs and the gate-level bench"
-
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
