@@ -16,6 +16,9 @@
     "rtl/roc_hit_reader.sv",
     "rtl/roc_calib.sv",
     "rtl/roc_segment_scan.sv",
+    "rtl/roc_label_closure.sv",
+    "rtl/roc_prefix_count.sv",
+    "rtl/roc_segment_or.sv",
     "rtl/roc_column.sv",
     "rtl/roc_cluster_acc.sv",
     "rtl/roc_centroid_divider.sv",

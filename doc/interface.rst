@@ -206,7 +206,11 @@ recorded and which are dropped.
 
 A hit whose column is lower than the column of an earlier hit of the frame is
 dropped and counted (``DROP_ORDER``), and the output trailer carries the order
-flag. A hit repeated at the same pixel counts as a second hit of that pixel.
+flag. A hit repeated at the same pixel counts as a second hit of that pixel. A
+column takes at most 128 hits. Further hits of the same column, which only
+repeated pixels can give, are dropped and counted in ``DROP_ORDER`` with the
+order flag, because the column stage must hold a whole column and the next
+column's first hit at once.
 
 The occupied rows of each column form runs of adjacent rows. For each column
 c, in ascending order, every run is handled as follows. The previous column
@@ -214,13 +218,12 @@ is column c-1 if it has hits, and is otherwise empty.
 
 1. A run that touches no occupied pixel of the previous column is new. New
    runs take free accumulators, the run with the lowest rows first, each the
-   free accumulator of lowest index. An accumulator is free if it neither
-   held an open cluster nor was merged away when the last column with hits
-   before column c was handled. After a gap, the clusters that close at
-   column c are therefore not free for its new runs. A new run for which no
+   free accumulator of lowest index. An accumulator is free if it held no
+   open cluster after column c-1 was handled and was not merged away when
+   column c-1 was handled. After a gap every accumulator is free. A new run for which no
    accumulator is free is dropped: it and every run that later touches only
-   dropped pixels are dropped, counted in ``DROP_CLUSTER``, and the output
-   trailer carries the cluster flag.
+   dropped pixels are dropped, each run counted once in ``DROP_CLUSTER``, and
+   the output trailer carries the cluster flag.
 2. A run that touches pixels of open clusters joins them. If it touches
    several, they merge into the one with the lowest accumulator index. Runs of
    the same column that touch a common cluster join one merged cluster, so a
@@ -433,7 +436,8 @@ Write-one bits marked "pulse" read 0.
    0x05    ``DRAIN_COUNT``   R      0x0000    drains completed since reset, wrapping
    0x06    ``DROP_OVERFLOW`` RW     0x0000    hits dropped by receivers, from stored trailers;
                                               saturating; a write clears it
-   0x07    ``DROP_ORDER``    RW     0x0000    hits dropped for column order; a write clears it
+   0x07    ``DROP_ORDER``    RW     0x0000    hits dropped for column order or beyond 128 in a
+                                              column; a write clears it
    0x08    ``DROP_CLUSTER``  RW     0x0000    runs dropped for lack of an accumulator; a write
                                               clears it
    0x09    ``FE_CONTROL``    RW     0x0001    [0] ``POWER_PULSING``

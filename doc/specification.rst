@@ -382,10 +382,10 @@ column per cycle.
 
 The first stage (labelling) works in row space:
 
-1. The previous column's codes are read through the component map of the
-   step two columns back. Every code then names a cluster that was open two
-   columns back, and some of those clusters were merged away in the
-   previous column's step.
+1. The previous column's codes are read as they were written. Each names a
+   cluster that was open after the merge two columns back, and some of
+   those clusters are merged away in the merge of the previous column or
+   of this one.
 2. Each zone collects the set of labels of the previous-column rows that it
    touches. Dropped rows are not sources. The sets give the 16 x 16 adjacency
    of labels that share a zone (at ``ACC_COUNT`` = 16), and their union gives
@@ -395,42 +395,60 @@ The first stage (labelling) works in row space:
    new run of rank k takes the k-th free accumulator in ascending index
    order. A new run of rank k with k at or above the number of free
    accumulators is dropped and counted.
+4. The codes are written for the next column. An inherited code goes through
+   the component maps of the last two merges, and a new run's code is
+   written as allocated.
 
 The second stage (merging) works in label space, one cycle later:
 
-1. The adjacency is joined with the component map of the previous step,
-   which links each label merged away there to the label it merged into.
-2. The transitive closure (four squarings of the 16 x 16 matrix) gives each
-   label the lowest label of its component. A component is touched if it
-   holds a touched label.
+1. The adjacency is joined with the last two component maps, which link
+   each label merged away in those merges to the label it merged into.
+2. Warshall's transitive closure over the 16 labels gives each label the
+   lowest label of its component. A component is touched if it holds a
+   touched label.
 3. Open clusters in untouched components close. Every other open cluster of
    a touched component folds into the component's lowest label. The lowest
-   labels and the new runs' accumulators are open after the column, and the
-   map from each label merged away here to its lowest label is the new
+   labels and the new runs' accumulators are open after the column. The map
+   from each label merged away here to its lowest label is the new
    component map.
-4. The closes and folds are written into the queue of records toward the
-   accumulators.
+4. The closes, the folds and their targets are written into the queue of
+   records toward the accumulators.
 
-A label written in the labelling stage can therefore name a cluster that is
-merged away in the same or the previous column. Such a label reaches its
-final value through the component maps. The column's label slot is written
-with the codes read through the map of the previous step, and one cycle
-later it is read through the map of its own step, so that a slot holds only
-the final labels by the time the accumulators read it.
+A component map holds only the labels merged away in its own merge. A code
+written in the labelling stage has gone through the maps of all merges but
+the one running beside it, so it can name a cluster merged away in that
+merge or in its own column's merge. The merge of a column therefore joins
+the maps of the last two merges. The column's label slot takes the codes in
+the cycle of its merge, and in the next cycle the slot takes the composition
+of the last two maps. The accumulators read each hit's code through its
+slot's map, and in the cycle of the map's write through the same composition
+directly, so a slot is readable one cycle after its merge.
 
-An accumulator is free for a column if it neither held an open cluster nor
-was merged away when the previous column with hits was handled. This is the
-rule of the Yaffle-ROC interface specification, section 3.3. A merged-away
-accumulator is therefore free one column later than it would be without the
-second stage, because the labelling stage of the next column runs in the
-same cycle as the merge. The free set is known at the start of the
-labelling stage. It is the complement of two sets: the accumulators
+An accumulator is free for a column if it held no open cluster after the
+previous column was handled and was not merged away there, which is the rule
+of the Yaffle-ROC interface specification, section 3.3. A merged-away
+accumulator is therefore free one column later than a cluster that closes,
+because the labelling stage of the next column runs in the same cycle as
+the merge and can still meet the merged-away label among the previous
+column's codes. After a gap (the previous column empty) every accumulator is
+free, since no code of the previous column is read. The free set is known at
+the start of the labelling stage. While the merging stage handles the
+previous column, it is the complement of two sets: the accumulators
 allocated in the previous column, and the previous column's touched labels
-together with their images through the map of the step before it, less the
-labels merged away in that step. A label that the labelling stage
-allocates is then never named by a code that a component map still
-changes. After a frame's end and start every accumulator is free. The stages wait only for a free label slot and
-for room in the queue of records, never for merges or new runs.
+read through the last two maps. Otherwise it is the complement of the open
+and the merged-away sets.
+
+A label allocated by the labelling stage is never changed by a map that is
+applied to it later, except after a gap: there a new run can take an
+accumulator that the map of the merge before the gap still sends elsewhere.
+The accumulators allocated in the previous column are therefore written
+through without the maps, and the merge of a gap column clears the older
+map. Frame markers pass through both stages like columns: the frame's end
+closes every open cluster, and the end and the start clear the maps and the
+open and merged-away sets. The stages wait only for a free label slot and
+for room in the queue of records, never for merges or new runs. The merging
+stage never waits, since the record entry of a column is taken when the
+column is labelled.
 
 Four label slots hold a labelled column from the step until the accumulators
 have taken its last hit (R1). The step waits while no label slot is free, so
@@ -441,24 +459,32 @@ The accumulators take one hit per cycle from the queue through a second
 pointer and look up its label in its column's label slot. A queue entry is
 freed when the accumulators take it. The closes and folds of a step enter the
 accumulator stream behind the last hit of the previous column, through a port
-of their own (R3). Folds issue one per cycle in ascending source order, each
-into its component's lowest label. The accumulators carry out a fold and a
-hit in the same cycle through separate adders, so a fold costs no hit cycle.
-A fold can reach its target after hits of the column that made the merge. It
-then converts the source's column sum to the target's last column, and the
-source's largest hit wins a tie against a largest hit that came from that
-later column, so the result equals a fold made before those hits. A hit waits
+of their own (R3). Operations leave in step order, and within a step the
+folds leave first, one per cycle in ascending source order, each into its
+component's lowest label. The accumulators carry out a fold and a hit in the
+same cycle through separate adders, so a fold costs no hit cycle. A fold and
+a hit on the same accumulator in one cycle are applied in that order.
+
+Because folds queue behind earlier closes, a fold can reach its target after
+hits of one or more later columns. The fold then moves the source's column
+sum to the target's last column by adding the source's charge times the
+difference of the two last columns, and the source's largest hit wins a tie
+against a largest hit that the target took in a column after the source's
+last column. The result equals a fold made before those hits. A hit waits
 only where its accumulator still has a released close or fold of an earlier
 cluster that has not issued, which happens when an accumulator is allocated
 again soon after its cluster closed or folded and the operation port is
-behind. No cluster closes or folds before all its hits are in, and a close
-costs no hit cycle. Membership, allocation, merge order and the record
-fields follow the Yaffle-ROC interface specification, sections 3.3 and 3.4.
+behind. Released operations belong to steps up to the column being taken,
+so a hit never waits for an operation of its own or a later step. No cluster
+closes or folds before all its hits are in, and a close costs no hit cycle.
+Membership, allocation, merge order and the record fields follow the
+Yaffle-ROC interface specification, sections 3.3 and 3.4.
 
 The queue is read only while the output FIFO keeps a reserve for records that
-may close. The reserve is 1.5 words for each accumulator and each record
-credit plus 16 skip and framing words, 72 words at ``ACC_COUNT`` = 16. A full
-FIFO therefore stalls the drain and drops nothing.
+may close. The reserve is 1.5 words for each of the 16 accumulators, the 8
+record credits and 16 skip records, plus 12 framing words, which is 72 words
+at ``ACC_COUNT`` = 16. A full FIFO therefore stalls the drain and drops
+nothing.
 
 5.4 Frame ends and errors
 -------------------------
@@ -522,21 +548,22 @@ cycles are listed below.
    output link, one word in 4 cycles                        650
    absorbed in 2,600 cycles                                 1,162
    headers, trailers and CRC words, three per frame         -12
-   FIFO reserve held back by the flow control               -64
-   left for records                                         1,086
+   FIFO reserve held back by the flow control               -72
+   left for records                                         1,078
    ======================================================== ========
 
-The 1,086 words hold 34,752 bits, or 51.1 bits for each of 680 records, so
+The 1,078 words hold 34,496 bits, or 50.7 bits for each of 680 records, so
 records must average no more than 50 bits (R14). A record has 48 bits. The
-680 records take 1,020 words and leave 66 words of margin.
+680 records take 1,020 words and leave 58 words of margin.
 
 With 48-bit records the output FIFO still fills before the reads end, because
 the reads produce about 0.5 words per cycle and the link takes 0.25. The FIFO
-reaches its reserve, 448 usable words, after about 1,760 cycles, and from then
+reaches its reserve, 440 usable words, after about 1,760 cycles, and from then
 on the link sets the pace. The last of the 1,032 words is written after about
-(1,032 - 448) x 4 = 2,336 cycles, so ``drain_cycles`` is expected near 2,340,
-about 260 cycles under the limit. This is a derived figure, not a measured
-one. Smaller clusters give more records, and four full frames of isolated
+(1,032 - 440) x 4 = 2,368 cycles, so ``drain_cycles`` is expected near 2,370,
+about 230 cycles under the limit. This is a derived bound. The workload's
+clusters are not all of three pixels, and its measured figure is lower (see
+the README). Smaller clusters give more records, and four full frames of isolated
 hits would give 2,040 records and need about 10,500 cycles of the output link.
 
 7 Clock and power structure
@@ -868,7 +895,7 @@ design review record.
        in the estimates.
    * - R14
      - Records average no more than 50 bits, after 12 words of frame overhead
-       and a FIFO reserve of 64 words.
+       and a FIFO reserve of 72 words.
    * - R15
      - The occupancy builder reads the hit queue through its own pointer, and
        the step waits while no label slot is free, so sparse columns after a

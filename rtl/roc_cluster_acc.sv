@@ -10,9 +10,7 @@ module roc_cluster_acc #(
   input  logic        acc_hit_valid,
   input  logic [4:0]  acc_hit_index,
   input  logic [6:0]  acc_hit_row,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [6:0]  acc_hit_column,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0] acc_hit_charge,
   input  logic [9:0]  acc_hit_time,
   // folds, closes and frame markers
@@ -50,7 +48,7 @@ module roc_cluster_acc #(
   logic [4:0]  product_index;
   logic [15:0] product_charge;
   logic [22:0] product_row;
-  logic        product_parity;
+  logic [6:0]  product_column;
   logic [9:0]  product_time;
   logic        product_op;
   logic [1:0]  product_op_kind;
@@ -72,7 +70,7 @@ module roc_cluster_acc #(
     product_index   <= acc_hit_index;
     product_charge  <= acc_hit_charge;
     product_row     <= acc_hit_charge * acc_hit_row;
-    product_parity  <= acc_hit_column[0];
+    product_column  <= acc_hit_column;
     product_time    <= acc_hit_time;
     product_op_kind <= acc_op_kind;
     product_source  <= acc_op_source;
@@ -84,108 +82,180 @@ module roc_cluster_acc #(
   // Accumulator registers
   // ---------------------------------------------------------------------------
 
-  logic [24:0] sum_charge [ACC_COUNT];
-  logic [31:0] sum_row    [ACC_COUNT];
-  logic [31:0] sum_column [ACC_COUNT];
-  logic        last_parity[ACC_COUNT];
-  logic [3:0]  hit_count  [ACC_COUNT];
-  logic [15:0] max_charge [ACC_COUNT];
-  logic [9:0]  max_time   [ACC_COUNT];
+  logic [24:0] sum_charge  [ACC_COUNT];
+  logic [31:0] sum_row     [ACC_COUNT];
+  logic [31:0] sum_column  [ACC_COUNT];
+  logic [6:0]  last_column [ACC_COUNT];
+  logic [3:0]  hit_count   [ACC_COUNT];
+  logic [15:0] max_charge  [ACC_COUNT];
+  logic [9:0]  max_time    [ACC_COUNT];
+  logic [6:0]  max_column  [ACC_COUNT];
   logic [ACC_COUNT-1:0] live;
 
   logic fold_now;
   logic close_now;
-  logic update_now;
-  logic clear_now;
-  logic [4:0] update_index;
 
-  assign fold_now     = product_op && (product_op_kind == OP_FOLD);
-  assign close_now    = product_op && (product_op_kind == OP_CLOSE);
-  assign update_now   = product_hit || fold_now;
-  assign clear_now    = fold_now || close_now;
-  assign update_index = fold_now ? product_target : product_index;
+  assign fold_now  = product_op && (product_op_kind == OP_FOLD);
+  assign close_now = product_op && (product_op_kind == OP_CLOSE);
 
-  // Read ports: the updated accumulator and the folded or closed one. A
-  // closed accumulator only loses its live bit; it reads as empty after that.
-  // The last column of a closed cluster comes with the close.
-  logic        base_live;
-  logic [24:0] base_charge;
-  logic [31:0] base_row;
-  logic [31:0] base_column;
-  logic        base_parity;
-  logic [3:0]  base_count;
-  logic [15:0] base_max;
-  logic [9:0]  base_time;
+  // Read ports: the fold target, the folded or closed accumulator, and the
+  // accumulator of the hit
+  logic [24:0] target_charge;
+  logic [31:0] target_row;
+  logic [31:0] target_column;
+  logic [6:0]  target_last;
+  logic [3:0]  target_count;
+  logic [15:0] target_max;
+  logic [9:0]  target_time;
+  logic [6:0]  target_max_column;
 
   logic [24:0] source_charge;
   logic [31:0] source_row;
   logic [31:0] source_column;
+  logic [6:0]  source_last;
   logic [3:0]  source_count;
   logic [15:0] source_max;
   logic [9:0]  source_time;
+  logic [6:0]  source_max_column;
+
+  logic        hit_live;
+  logic [24:0] hit_charge;
+  logic [31:0] hit_row;
+  logic [31:0] hit_column;
+  logic [6:0]  hit_last;
+  logic [3:0]  hit_count_read;
+  logic [15:0] hit_max;
+  logic [9:0]  hit_time;
+  logic [6:0]  hit_max_column;
 
   always_comb begin
-    base_live     = 1'b0;
-    base_charge   = '0;
-    base_row      = '0;
-    base_column   = '0;
-    base_parity   = 1'b0;
-    base_count    = '0;
-    base_max      = '0;
-    base_time     = '0;
-    source_charge = '0;
-    source_row    = '0;
-    source_column = '0;
-    source_count  = '0;
-    source_max    = '0;
-    source_time   = '0;
+    target_charge     = '0;
+    target_row        = '0;
+    target_column     = '0;
+    target_last       = '0;
+    target_count      = '0;
+    target_max        = '0;
+    target_time       = '0;
+    target_max_column = '0;
+    source_charge     = '0;
+    source_row        = '0;
+    source_column     = '0;
+    source_last       = '0;
+    source_count      = '0;
+    source_max        = '0;
+    source_time       = '0;
+    source_max_column = '0;
+    hit_live          = 1'b0;
+    hit_charge        = '0;
+    hit_row           = '0;
+    hit_column        = '0;
+    hit_last          = '0;
+    hit_count_read    = '0;
+    hit_max           = '0;
+    hit_time          = '0;
+    hit_max_column    = '0;
     for (int index = 0; index < ACC_COUNT; index++) begin
-      if (update_index == 5'(index)) begin
-        base_live   = live[index];
-        base_charge = sum_charge[index];
-        base_row    = sum_row[index];
-        base_column = sum_column[index];
-        base_parity = last_parity[index];
-        base_count  = hit_count[index];
-        base_max    = max_charge[index];
-        base_time   = max_time[index];
+      if (product_target == 5'(index)) begin
+        target_charge     = sum_charge[index];
+        target_row        = sum_row[index];
+        target_column     = sum_column[index];
+        target_last       = last_column[index];
+        target_count      = hit_count[index];
+        target_max        = max_charge[index];
+        target_time       = max_time[index];
+        target_max_column = max_column[index];
       end
       if (product_source == 5'(index)) begin
-        source_charge = sum_charge[index];
-        source_row    = sum_row[index];
-        source_column = sum_column[index];
-        source_count  = hit_count[index];
-        source_max    = max_charge[index];
-        source_time   = max_time[index];
+        source_charge     = sum_charge[index];
+        source_row        = sum_row[index];
+        source_column     = sum_column[index];
+        source_last       = last_column[index];
+        source_count      = hit_count[index];
+        source_max        = max_charge[index];
+        source_time       = max_time[index];
+        source_max_column = max_column[index];
+      end
+      if (product_index == 5'(index)) begin
+        hit_live          = live[index];
+        hit_charge        = sum_charge[index];
+        hit_row           = sum_row[index];
+        hit_column        = sum_column[index];
+        hit_last          = last_column[index];
+        hit_count_read    = hit_count[index];
+        hit_max           = max_charge[index];
+        hit_time          = max_time[index];
+        hit_max_column    = max_column[index];
       end
     end
   end
 
-  // The column sum holds the sum of charge x (last column - column). A
-  // cluster's hits come in its last column or the next one, and both sides
-  // of a fold share the last column, so a hit in the next column adds the
-  // charge so far and the low bit of the last column suffices.
-  logic advance;
+  // ---------------------------------------------------------------------------
+  // Fold
+  // ---------------------------------------------------------------------------
 
-  assign advance = base_live && (product_parity != base_parity);
+  // The column sum holds the sum of charge x (last column - column). The
+  // fold can reach the target after hits of later columns, since folds wait
+  // behind closes on the operation port while the target's hits go on. The
+  // source's sum is then moved to the target's last column, and the source's
+  // largest hit wins a tie against one that the target took in a column
+  // after the source's last.
+  logic [6:0]  fold_distance;
+  logic [31:0] fold_shift;
+  logic [4:0]  fold_count_sum;
+  logic        fold_take_max;
 
-  // Addend: one hit, or a whole cluster in a fold
-  logic [24:0] add_charge;
-  logic [31:0] add_row;
-  logic [31:0] add_column;
-  logic [3:0]  add_count;
-  logic [15:0] add_max;
-  logic [9:0]  add_time;
+  logic [24:0] fold_charge;
+  logic [31:0] fold_row;
+  logic [31:0] fold_column;
+  logic [3:0]  fold_count;
+  logic [15:0] fold_max;
+  logic [9:0]  fold_time;
+  logic [6:0]  fold_max_column;
 
-  assign add_charge = fold_now ? source_charge : {9'd0, product_charge};
-  assign add_row    = fold_now ? source_row    : {9'd0, product_row};
-  assign add_column = fold_now ? source_column : (advance ? {7'd0, base_charge} : 32'd0);
-  assign add_count  = fold_now ? source_count  : 4'd1;
-  assign add_max    = fold_now ? source_max    : product_charge;
-  assign add_time   = fold_now ? source_time   : product_time;
+  assign fold_distance   = target_last - source_last;
+  assign fold_shift      = 32'(source_charge) * 32'(fold_distance);
+  assign fold_count_sum  = {1'b0, target_count} + {1'b0, source_count};
+  assign fold_take_max   = (source_max > target_max)
+                        || ((source_max == target_max) && (target_max_column > source_last));
 
-  // An equal charge never replaces the kept largest hit; in a fold the kept
-  // one belongs to the lower index, which is always the target.
+  assign fold_charge     = target_charge + source_charge;
+  assign fold_row        = target_row + source_row;
+  assign fold_column     = target_column + source_column + fold_shift;
+  assign fold_count      = fold_count_sum[4] ? 4'd15 : fold_count_sum[3:0];
+  assign fold_max        = fold_take_max ? source_max : target_max;
+  assign fold_time       = fold_take_max ? source_time : target_time;
+  assign fold_max_column = fold_take_max ? source_max_column : target_max_column;
+
+  // ---------------------------------------------------------------------------
+  // Hit
+  // ---------------------------------------------------------------------------
+
+  // A hit into the fold target of the same cycle counts after the fold
+  logic        hit_on_target;
+  logic        base_live;
+  logic [24:0] base_charge;
+  logic [31:0] base_row;
+  logic [31:0] base_column;
+  logic [6:0]  base_last;
+  logic [3:0]  base_count;
+  logic [15:0] base_max;
+  logic [9:0]  base_time;
+  logic [6:0]  base_max_column;
+
+  assign hit_on_target   = fold_now && (product_index == product_target);
+  assign base_live       = hit_on_target ? 1'b1            : hit_live;
+  assign base_charge     = hit_on_target ? fold_charge     : hit_charge;
+  assign base_row        = hit_on_target ? fold_row        : hit_row;
+  assign base_column     = hit_on_target ? fold_column     : hit_column;
+  assign base_last       = hit_on_target ? target_last     : hit_last;
+  assign base_count      = hit_on_target ? fold_count      : hit_count_read;
+  assign base_max        = hit_on_target ? fold_max        : hit_max;
+  assign base_time       = hit_on_target ? fold_time       : hit_time;
+  assign base_max_column = hit_on_target ? fold_max_column : hit_max_column;
+
+  // A cluster's hits come in its last column or the next one, so a hit in
+  // the next column adds the charge so far to the column sum
+  logic        advance;
   logic [4:0]  count_sum;
   logic        take_max;
   logic [24:0] new_charge;
@@ -194,36 +264,33 @@ module roc_cluster_acc #(
   logic [3:0]  new_count;
   logic [15:0] new_max;
   logic [9:0]  new_time;
+  logic [6:0]  new_max_column;
 
-  logic [24:0] kept_charge;
-  logic [31:0] kept_row;
-  logic [31:0] kept_column;
-  logic [3:0]  kept_count;
+  assign advance        = base_live && (product_column != base_last);
+  assign count_sum      = {1'b0, base_live ? base_count : 4'd0} + 5'd1;
+  assign take_max       = !base_live || (product_charge > base_max);
+  assign new_charge     = (base_live ? base_charge : 25'd0) + {9'd0, product_charge};
+  assign new_row        = (base_live ? base_row : 32'd0) + {9'd0, product_row};
+  assign new_column     = (base_live ? base_column : 32'd0) + (advance ? {7'd0, base_charge} : 32'd0);
+  assign new_count      = count_sum[4] ? 4'd15 : count_sum[3:0];
+  assign new_max        = take_max ? product_charge : base_max;
+  assign new_time       = take_max ? product_time : base_time;
+  assign new_max_column = take_max ? product_column : base_max_column;
 
-  assign kept_charge = base_live ? base_charge : '0;
-  assign kept_row    = base_live ? base_row    : '0;
-  assign kept_column = base_live ? base_column : '0;
-  assign kept_count  = base_live ? base_count  : '0;
+  // ---------------------------------------------------------------------------
+  // Register update
+  // ---------------------------------------------------------------------------
 
-  assign count_sum  = {1'b0, kept_count} + {1'b0, add_count};
-  assign take_max   = !base_live || (add_max > base_max);
-  assign new_charge = kept_charge + add_charge;
-  assign new_row    = kept_row + add_row;
-  assign new_column = kept_column + add_column;
-  assign new_count  = count_sum[4] ? 4'd15 : count_sum[3:0];
-  assign new_max    = take_max ? add_max : base_max;
-  assign new_time   = take_max ? add_time : base_time;
-
-  // A hit never meets a fold, and never an accumulator that closes in the
-  // same cycle, so the update and the clear name different accumulators.
+  // A hit never names the folded or the closed accumulator of its cycle,
+  // because the column stage holds such a hit until the operation has issued
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live <= '0;
     end else begin
       for (int index = 0; index < ACC_COUNT; index++) begin
-        if (update_now && update_index == 5'(index)) begin
+        if (product_hit && product_index == 5'(index)) begin
           live[index] <= 1'b1;
-        end else if (clear_now && product_source == 5'(index)) begin
+        end else if ((fold_now || close_now) && product_source == 5'(index)) begin
           live[index] <= 1'b0;
         end
       end
@@ -232,14 +299,23 @@ module roc_cluster_acc #(
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < ACC_COUNT; index++) begin
-      if (update_now && update_index == 5'(index)) begin
+      if (product_hit && product_index == 5'(index)) begin
         sum_charge[index]  <= new_charge;
         sum_row[index]     <= new_row;
         sum_column[index]  <= new_column;
-        last_parity[index] <= fold_now ? base_parity : product_parity;
+        last_column[index] <= product_column;
         hit_count[index]   <= new_count;
         max_charge[index]  <= new_max;
         max_time[index]    <= new_time;
+        max_column[index]  <= new_max_column;
+      end else if (fold_now && product_target == 5'(index)) begin
+        sum_charge[index]  <= fold_charge;
+        sum_row[index]     <= fold_row;
+        sum_column[index]  <= fold_column;
+        hit_count[index]   <= fold_count;
+        max_charge[index]  <= fold_max;
+        max_time[index]    <= fold_time;
+        max_column[index]  <= fold_max_column;
       end
     end
   end

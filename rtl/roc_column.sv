@@ -59,8 +59,6 @@ module roc_column #(
   // plus four words written but not yet counted in fifo_space.
   localparam int RESERVE = (3 * (ACC_COUNT + RECORD_DEPTH + 16) + 1) / 2 + 8 + 4;
 
-  localparam logic [ACC_COUNT-1:0] ALL_FREE = '1;
-
   // Lowest set bit of an accumulator mask
   function automatic logic [4:0] lowest_index(input logic [ACC_COUNT-1:0] mask);
     logic [4:0] index;
@@ -127,9 +125,12 @@ module roc_column #(
   // Order check on the way in
   logic [6:0] write_column;
   logic       write_has_column;
+  logic [7:0] write_column_hits;
   logic       order_flag;
   logic [6:0] item_column;
   logic       order_violation;
+  logic       column_full;
+  logic       item_dropped;
 
   assign item_column     = cal_item_data[27:21];
   assign order_violation = cal_item_valid && (cal_item_kind == KIND_HIT)
@@ -143,13 +144,19 @@ module roc_column #(
   assign item_gap   = !write_has_column || (item_column != write_column + 7'd1);
   assign item_tag   = !item_first ? TAG_HIT : (item_gap ? TAG_GAP : TAG_NEXT);
 
+  // The queue must hold a whole column and the next column's first hit, so
+  // a column's hits beyond 128, which only repeated pixels give, are dropped
+  assign column_full  = cal_item_valid && (cal_item_kind == KIND_HIT) && !order_violation
+                     && !item_first && (write_column_hits == 8'(ROWS));
+  assign item_dropped = order_violation || column_full;
+
   always_comb begin
     write_enable   = 1'b0;
     write_word     = '0;
     if (cal_item_valid) begin
       case (cal_item_kind)
         KIND_HIT: begin
-          write_enable   = !order_violation;
+          write_enable   = !item_dropped;
           write_word     = {item_tag, cal_item_data[20:14], cal_item_charge, cal_item_data[9:0]};
         end
         KIND_START: begin
@@ -159,7 +166,7 @@ module roc_column #(
         KIND_END: begin
           write_enable   = 1'b1;
           write_word     = {TAG_MARKER, MARK_END, 4'd0, cal_item_lane, cal_item_data[25:23], 1'b0,
-                            order_flag || order_violation, cal_item_data[20], 20'd0};
+                            order_flag || item_dropped, cal_item_data[20], 20'd0};
         end
         default: begin
           write_enable = 1'b0;
@@ -177,13 +184,14 @@ module roc_column #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer    <= 8'd0;
-      write_column     <= 7'd0;
-      write_has_column <= 1'b0;
-      order_flag       <= 1'b0;
-      drop_order       <= 1'b0;
+      write_pointer     <= 8'd0;
+      write_column      <= 7'd0;
+      write_has_column  <= 1'b0;
+      write_column_hits <= 8'd0;
+      order_flag        <= 1'b0;
+      drop_order        <= 1'b0;
     end else begin
-      drop_order <= order_violation;
+      drop_order <= item_dropped;
       if (write_enable) begin
         write_pointer <= queue_next(write_pointer);
       end
@@ -191,10 +199,11 @@ module roc_column #(
         write_has_column <= 1'b0;
         order_flag       <= 1'b0;
       end else if (write_enable && cal_item_kind == KIND_HIT) begin
-        write_has_column <= 1'b1;
-        write_column     <= item_column;
+        write_has_column  <= 1'b1;
+        write_column      <= item_column;
+        write_column_hits <= item_first ? 8'd1 : write_column_hits + 8'd1;
       end
-      if (order_violation) begin
+      if (item_dropped) begin
         order_flag <= 1'b1;
       end
     end
@@ -421,51 +430,39 @@ module roc_column #(
   assign event_kind  = event_store[event_read[2:0]];
 
   // ===========================================================================
-  // Column step
+  // Column step: plan
   // ===========================================================================
 
-  // The previous column's labels, which merges rewrite in place, one code
-  // for each pair of rows
-  logic [4:0] window_code [PAIRS];
-  logic [4:0] window_next [PAIRS];
-  logic [4:0] window_row  [ROWS];
-
-  always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
-      window_row[row] = window_code[row/2];
-    end
-  end
-
-  logic [1:0]      step_slot;
-  logic [2:0]      plan_index;
-  logic            plan_load;
-  logic [1:0]      plan_slot;
-  logic            plan_gap_next;
-  logic [ROWS-1:0] plan_occupied_next;
-  logic [ROWS-1:0] plan_previous_next;
-  logic [ROWS-1:0] plan_window_next;
-  logic [ROWS-1:0] plan_touched_next;
-  logic [ROWS-1:0] plan_link_next;
+  logic [1:0]       step_slot;
+  logic [2:0]       plan_index;
+  logic             plan_load;
+  logic [1:0]       plan_slot;
+  logic             plan_gap_next;
+  logic [ROWS-1:0]  plan_occupied_next;
+  logic [ROWS-1:0]  plan_previous_next;
+  logic [ROWS-1:0]  plan_window_next;
+  logic [ROWS-1:0]  plan_touched_next;
+  logic [ROWS-1:0]  plan_link_next;
   logic [PAIRS-1:0] plan_attached_next;
+  logic [PAIRS-1:0] plan_new_start_next;
 
-  logic            step_final;
-  logic            step_gap;
-  logic [ROWS-1:0] current_occupied;
-  logic [ROWS-1:0] touched;
-  logic [ROWS-1:0] link;
+  logic             step_column;
+  logic             step_marker;
+  logic             step_gap;
+  logic [ROWS-1:0]  current_occupied;
+  logic [ROWS-1:0]  touched;
+  logic [ROWS-1:0]  link;
   logic [PAIRS-1:0] zone_touched;
-  logic [ROWS-1:0] source_real;
-  logic [ROWS-1:0] run_start;
-  logic            step_complete;
+  logic [PAIRS-1:0] new_start;
 
   assign step_slot = step_count[1:0];
 
   // Plan: a column's runs, touch window and zones are registered a cycle
-  // ahead of its step, so that only inheritance and merge stay in the loop.
-  // The previous column's occupancy is still in the plan register then.
-  assign plan_index = plan_valid ? step_count + 3'd1 : step_count;
-  assign plan_load  = (!plan_valid || step_complete) && (complete_count != plan_index);
-  assign plan_slot  = plan_index[1:0];
+  // ahead of its step. They depend on occupancy alone. The previous
+  // column's occupancy is still in the plan register then.
+  assign plan_index    = plan_valid ? step_count + 3'd1 : step_count;
+  assign plan_load     = (!plan_valid || step_column) && (complete_count != plan_index);
+  assign plan_slot     = plan_index[1:0];
   assign plan_gap_next = slot_gap[plan_slot];
 
   always_comb begin
@@ -551,6 +548,16 @@ module roc_column #(
     end
   end
 
+  // A run starts in a pair when its lowest row lies there; two runs never
+  // start in one pair. A new run touches nothing of the previous column.
+  always_comb begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      plan_new_start_next[pair] = !plan_attached_next[pair]
+        && ((plan_occupied_next[2*pair] && ((pair == 0) || !plan_occupied_next[(pair > 0) ? 2*pair-1 : 0]))
+            || (plan_occupied_next[2*pair+1] && !plan_occupied_next[2*pair]));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       plan_valid       <= 1'b0;
@@ -559,6 +566,7 @@ module roc_column #(
       touched          <= '0;
       link             <= '0;
       zone_touched     <= '0;
+      new_start        <= '0;
     end else begin
       if (plan_load) begin
         plan_valid       <= 1'b1;
@@ -567,15 +575,44 @@ module roc_column #(
         touched          <= plan_touched_next;
         link             <= plan_link_next;
         zone_touched     <= plan_attached_next;
-      end else if (step_complete) begin
+        new_start        <= plan_new_start_next;
+      end else if (step_column) begin
         plan_valid <= 1'b0;
       end
     end
   end
 
+  // ===========================================================================
+  // Column step: labelling stage
+  // ===========================================================================
+
+  // The previous column's codes, one for each pair of rows. Each merge
+  // leaves a component map of the labels merged away there. The codes are
+  // written through the last two maps, so that they name no cluster merged
+  // away before the merge that runs beside the labelling.
+  logic [4:0]      window_code   [PAIRS];
+  logic [4:0]      window_next   [PAIRS];
+  logic [4:0]      component_map [ACC_COUNT];
+  logic [4:0]      previous_map  [ACC_COUNT];
+  logic [4:0]      map_next      [ACC_COUNT];
+  logic [4:0]      both_maps     [ACC_COUNT];
+  logic [ROWS-1:0] source_real;
+  logic [ROWS-1:0] run_start;
+
+  function automatic logic [4:0] map_code(input logic [4:0] code, input logic [4:0] map [ACC_COUNT]);
+    logic [4:0] mapped;
+    mapped = code;
+    for (int index = 0; index < ACC_COUNT; index++) begin
+      if (code == 5'(index)) begin
+        mapped = map[index];
+      end
+    end
+    return mapped;
+  endfunction
+
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
-      source_real[row] = touched[row] && (window_row[row] != CODE_DROPPED);
+      source_real[row] = touched[row] && (window_code[row/2] != CODE_DROPPED);
       run_start[row]   = current_occupied[row]
                        && ((row == 0) || !current_occupied[(row > 0) ? row - 1 : 0]);
     end
@@ -673,45 +710,71 @@ module roc_column #(
     end
   end
 
-  // Two labels in one zone: a merge is needed before the labels stand. The
-  // label reaching the top of pair q from below meets the sources of pair
-  // q+1, so there is one check for each boundary between pairs.
-  logic [PAIRS-2:0] mismatch;
+  // Label sets of the zones: each pair's scan result holds the labels of
+  // the zone through its upper row seen so far, and the next pair's lower
+  // row is added where the zone ends there. Partial sets are subsets of
+  // their zone's set, so every pair's set may join its labels.
+  logic [ACC_COUNT-1:0]       label_bit     [PAIRS];
+  logic [PAIRS*ACC_COUNT-1:0] set_value_in;
+  logic [PAIRS-1:0]           set_join_in;
+  logic [PAIRS*ACC_COUNT-1:0] set_value;
+  logic [ACC_COUNT-1:0]       zone_set      [PAIRS];
+  logic [ACC_COUNT-1:0]       touched_labels;
+  logic [ACC_COUNT-1:0]       adjacency     [ACC_COUNT];
 
   always_comb begin
-    for (int pair = 0; pair < PAIRS - 1; pair++) begin
-      mismatch[pair] = up_real[pair] && link[2*pair+1] && pair_down_valid[pair+1]
-                    && (up_label[pair] != window_code[pair+1][LABEL_BITS-1:0]);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      label_bit[pair] = '0;
+      for (int index = 0; index < ACC_COUNT; index++) begin
+        label_bit[pair][index] = (window_code[pair] == 5'(index));
+      end
+      set_value_in[pair*ACC_COUNT +: ACC_COUNT] =
+        (source_real[2*pair+1] || (link[2*pair] && source_real[2*pair])) ? label_bit[pair] : '0;
+      set_join_in[pair] = (pair > 0) && link[2*pair] && link[(pair > 0) ? 2*pair-1 : 0];
     end
   end
 
-  // First mismatch and the pair of labels it joins. Merges are rare, so the
-  // checks are registered first and the pair is picked in a cycle of its own.
-  logic [PAIRS-2:0]      mismatch_held;
-  logic [PAIRS-2:0]      mismatch_first;
-  logic [LABEL_BITS-1:0] merge_left;
-  logic [LABEL_BITS-1:0] merge_right;
-
-  assign mismatch_first = mismatch_held & (~mismatch_held + 1'b1);
+  roc_segment_or #(
+    .ROWS  (PAIRS),
+    .WIDTH (ACC_COUNT)
+  ) u_zone_sets (
+    .value_in  (set_value_in),
+    .join_in   (set_join_in),
+    .value_out (set_value)
+  );
 
   always_comb begin
-    merge_left  = '0;
-    merge_right = '0;
-    for (int pair = 0; pair < PAIRS - 1; pair++) begin
-      merge_left  = merge_left  | ({LABEL_BITS{mismatch_first[pair]}} & up_label[pair]);
-      merge_right = merge_right | ({LABEL_BITS{mismatch_first[pair]}} & window_code[pair+1][LABEL_BITS-1:0]);
+    touched_labels = '0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      zone_set[pair] = set_value[pair*ACC_COUNT +: ACC_COUNT];
+      if (pair < PAIRS - 1) begin
+        if (link[2*pair+1] && source_real[(pair < PAIRS - 1) ? 2*pair+2 : 0]) begin
+          zone_set[pair] = zone_set[pair] | label_bit[(pair < PAIRS - 1) ? pair+1 : 0];
+        end
+      end
+      if (source_real[2*pair] || source_real[2*pair+1]) begin
+        touched_labels = touched_labels | label_bit[pair];
+      end
+    end
+    for (int row = 0; row < ACC_COUNT; row++) begin
+      for (int column = 0; column < ACC_COUNT; column++) begin
+        adjacency[row][column] = 1'b0;
+        if (row < column) begin
+          for (int pair = 0; pair < PAIRS; pair++) begin
+            adjacency[row][column] = adjacency[row][column] | (zone_set[pair][row] & zone_set[pair][column]);
+          end
+        end
+      end
     end
   end
 
   // New runs: zones that touch no pixel of the previous column
-  logic [ROWS-1:0] new_rows;
-  logic [ROWS-1:0] dropped_rows;
+  logic [ROWS-1:0]  dropped_rows;
   logic [PAIRS-1:0] dropped_starts;
   logic [7:0]       dropped_runs;
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
-      new_rows[row]     = current_occupied[row] & ~zone_touched[row/2];
       dropped_rows[row] = current_occupied[row] & zone_touched[row/2] & ~zone_real[row];
     end
   end
@@ -727,7 +790,7 @@ module roc_column #(
       dropped_starts <= '0;
     end else begin
       for (int pair = 0; pair < PAIRS; pair++) begin
-        dropped_starts[pair] <= step_final && (dropped_first[2*pair] || dropped_first[2*pair+1]);
+        dropped_starts[pair] <= step_column && (dropped_first[2*pair] || dropped_first[2*pair+1]);
       end
     end
   end
@@ -739,288 +802,331 @@ module roc_column #(
     end
   end
 
-  // Touched clusters, after the merges of this column
-  logic [ACC_COUNT-1:0] touched_labels;
-  logic [PAIRS-1:0]     pair_real;
+  // Free accumulators. After a gap every accumulator is free. While the
+  // merging stage handles the previous column, the free set comes from that
+  // column's touched labels, read through the two maps before its merge,
+  // and its new runs. Otherwise it comes from the open and merged-away sets.
+  localparam int COUNT_BITS = 5;
+  localparam int START_BITS = $clog2(PAIRS) + 1;
+
+  logic                  merge_valid;
+  logic [ACC_COUNT-1:0]  merge_touched;
+  logic [ACC_COUNT-1:0]  merge_alloc;
+  logic [ACC_COUNT-1:0]  open_set;
+  logic [ACC_COUNT-1:0]  merged_set;
+  logic [ACC_COUNT-1:0]  touched_seen;
+  logic [ACC_COUNT-1:0]  free_set;
 
   always_comb begin
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      pair_real[pair] = source_real[2*pair] | source_real[2*pair+1];
+    for (int index = 0; index < ACC_COUNT; index++) begin
+      both_maps[index] = map_code(previous_map[index], component_map);
     end
-    touched_labels = '0;
+    touched_seen = '0;
+    for (int index = 0; index < ACC_COUNT; index++) begin
+      for (int target = 0; target < ACC_COUNT; target++) begin
+        if (merge_touched[index] && both_maps[index] == 5'(target)) begin
+          touched_seen[target] = 1'b1;
+        end
+      end
+    end
+    if (step_gap) begin
+      free_set = '1;
+    end else if (merge_valid) begin
+      free_set = ~(touched_seen | merge_alloc);
+    end else begin
+      free_set = ~(open_set | merged_set);
+    end
+  end
+
+  // The new run of rank k takes the k-th free accumulator
+  logic [ACC_COUNT*COUNT_BITS-1:0] free_count_value;
+  logic [PAIRS*START_BITS-1:0]     start_count_value;
+  logic [COUNT_BITS-1:0]           free_total;
+  logic [START_BITS-1:0]           new_total;
+  logic [4:0]                      free_label [ACC_COUNT+1];
+  logic [ACC_COUNT-1:0]            alloc_set;
+  logic [START_BITS-1:0]           drop_new_count;
+  logic [4:0]                      new_code   [PAIRS];
+
+  roc_prefix_count #(
+    .WIDTH      (ACC_COUNT),
+    .COUNT_BITS (COUNT_BITS)
+  ) u_free_count (
+    .flags  (free_set),
+    .counts (free_count_value)
+  );
+
+  roc_prefix_count #(
+    .WIDTH      (PAIRS),
+    .COUNT_BITS (START_BITS)
+  ) u_start_count (
+    .flags  (new_start),
+    .counts (start_count_value)
+  );
+
+  assign free_total = free_count_value[(ACC_COUNT-1)*COUNT_BITS +: COUNT_BITS];
+  assign new_total  = start_count_value[(PAIRS-1)*START_BITS +: START_BITS];
+
+  always_comb begin
+    // Free label by its 1-based rank among the free accumulators
+    for (int rank = 0; rank <= ACC_COUNT; rank++) begin
+      free_label[rank] = CODE_DROPPED;
+    end
+    for (int index = 0; index < ACC_COUNT; index++) begin
+      for (int rank = 1; rank <= ACC_COUNT; rank++) begin
+        if (free_set[index] && free_count_value[index*COUNT_BITS +: COUNT_BITS] == COUNT_BITS'(rank)) begin
+          free_label[rank] = 5'(index);
+        end
+      end
+    end
+    for (int index = 0; index < ACC_COUNT; index++) begin
+      alloc_set[index] = free_set[index] && (START_BITS'(free_count_value[index*COUNT_BITS +: COUNT_BITS]) <= new_total);
+    end
+    drop_new_count = (new_total > START_BITS'(free_total)) ? new_total - START_BITS'(free_total) : '0;
+    // A pair inside a new run counts the starts up to its own run's start
     for (int pair = 0; pair < PAIRS; pair++) begin
-      for (int index = 0; index < ACC_COUNT; index++) begin
-        touched_labels[index] = touched_labels[index]
-                              | (pair_real[pair] && window_code[pair][LABEL_BITS-1:0] == LABEL_BITS'(index));
+      new_code[pair] = CODE_DROPPED;
+      for (int rank = 1; rank <= ACC_COUNT; rank++) begin
+        if (start_count_value[pair*START_BITS +: START_BITS] == START_BITS'(rank)) begin
+          new_code[pair] = free_label[rank];
+        end
       end
     end
   end
 
-  // Step state
-  localparam logic [1:0] STEP_READY = 2'd0;
-  localparam logic [1:0] STEP_MERGE = 2'd1;
-  localparam logic [1:0] STEP_NEW   = 2'd2;
-  localparam logic [1:0] STEP_PICK  = 2'd3;
-
-  logic [1:0]           step_state;
-  logic [ACC_COUNT-1:0] open_mask;
-  logic [ACC_COUNT-1:0] free_mask;
-  logic [ACC_COUNT-1:0] merged_mask;
-  logic [ACC_COUNT-1:0] fold_mask;
-  logic [ACC_COUNT-1:0] fold_pending;
-  logic [4:0]           fold_target [ACC_COUNT];
-  logic [ACC_COUNT-1:0] close_hold;
-  logic                 frame_cluster_flag;
-  logic [PAIRS-1:0]     pending_rows;
-  logic [PAIRS-1:0]     pending_ends;
-  logic [4:0]           merge_low;
-  logic [4:0]           merge_high;
-  logic [9:0]           drop_backlog;
-  logic                 drop_new;
-
-  // Record queue toward the accumulator stream
-  localparam int RECORDS = 4;
-
-  logic [1:0]           record_kind  [RECORDS];
-  logic [ACC_COUNT-1:0] record_close [RECORDS];
-  logic [ACC_COUNT-1:0] record_fold  [RECORDS];
-  logic                 record_flag  [RECORDS];
-  logic [27:0]          record_info  [RECORDS];
-  logic [2:0]           record_write;
-  logic [2:0]           record_token;
-  logic [2:0]           record_read;
-  logic                 record_space;
-
-  assign record_space = ((record_write - record_read) != 3'd4);
-
-  // Step decisions
-  logic                 step_column;
-  logic                 step_merge;
-  logic                 step_marker;
-  logic [ACC_COUNT-1:0] free_now;
-  logic [ACC_COUNT-1:0] alloc_bit;
-  logic [4:0]           alloc_code;
-  logic                 alloc_dropped;
-  logic [ACC_COUNT-1:0] close_now;
-  logic                 merge_blocked;
-  logic [PAIRS-1:0]     new_pairs;
-  logic [PAIRS-1:0]     new_ends;
-  logic [PAIRS-1:0]     block_source;
-  logic [PAIRS-1:0]     block_ends;
-  logic [PAIRS-1:0]     block_ends_less;
-  logic [PAIRS-1:0]     block_rows;
-  logic [PAIRS-1:0]     block_rest;
-  logic [PAIRS-1:0]     block_rest_ends;
-
-  assign step_column = (step_state == STEP_READY) && event_ready && (event_kind == EVENT_COLUMN)
-                    && record_space && plan_valid && slot_free;
-  assign step_merge  = step_column && (|mismatch);
-  assign step_final  = step_column && !(|mismatch);
-  assign step_marker = (step_state == STEP_READY) && event_ready && (event_kind != EVENT_COLUMN) && record_space;
-
-  assign free_now = (step_state == STEP_NEW) ? free_mask
-                  : (step_gap ? ALL_FREE : ~open_mask);
-
-  // New runs take accumulators one block per cycle: the lowest block of
-  // the column's new rows, then of the rows still pending
-  // Pairs of rows hold at most one run each. A run ends in a pair unless
-  // the pair's upper row and the next pair's lower row are both occupied.
-  always_comb begin
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      new_pairs[pair] = new_rows[2*pair] | new_rows[2*pair+1];
-      if (pair < PAIRS - 1) begin
-        new_ends[pair] = new_pairs[pair] & ~(current_occupied[2*pair+1] & current_occupied[(pair < PAIRS - 1) ? 2*pair+2 : 0]);
-      end else begin
-        new_ends[pair] = new_pairs[pair];
-      end
-    end
-  end
-
-  assign block_source    = (step_state == STEP_NEW) ? pending_rows : new_pairs;
-  assign block_ends      = (step_state == STEP_NEW) ? pending_ends : new_ends;
-  assign block_ends_less = block_ends - 1'b1;
-  assign block_rows      = block_source & (block_ends ^ block_ends_less);
-  assign block_rest      = block_source & ~block_rows;
-  assign block_rest_ends = block_ends & block_ends_less;
-
-  always_comb begin
-    alloc_dropped = (free_now == '0);
-    alloc_code    = alloc_dropped ? CODE_DROPPED : lowest_index(free_now);
-    alloc_bit     = (alloc_dropped || block_rows == '0) ? '0 : acc_bit(alloc_code);
-  end
-
-  assign close_now     = step_gap ? open_mask : (open_mask & ~touched_labels & ~merged_mask);
-  assign merge_blocked = (fold_pending & acc_bit(merge_high)) != '0;
-  assign step_complete = (step_final || (step_state == STEP_NEW)) && (block_rest == '0);
-
-  // Labels of the column: inherited, dropped, or the lowest new run's. A
-  // pair takes its lower row's result if that row is occupied. The code of an
-  // empty pair is never read, and the other new runs are placed later, so
-  // both take whatever is cheapest.
-  logic [4:0] output_code [PAIRS];
-
+  // Labels of the column: a member of the zone's labels, dropped, or the
+  // new run's accumulator. A pair takes its lower row's result if that row
+  // is occupied. The code of an empty pair is never read.
   always_comb begin
     for (int pair = 0; pair < PAIRS; pair++) begin
       logic       pair_zone_real;
       logic [4:0] pair_zone_label;
       if (current_occupied[2*pair]) begin
-        pair_zone_real    = zone_real[2*pair];
-        pair_zone_label   = zone_label[2*pair];
+        pair_zone_real  = zone_real[2*pair];
+        pair_zone_label = zone_label[2*pair];
       end else begin
-        pair_zone_real    = zone_real[2*pair+1];
-        pair_zone_label   = zone_label[2*pair+1];
+        pair_zone_real  = zone_real[2*pair+1];
+        pair_zone_label = zone_label[2*pair+1];
       end
       if (pair_zone_real) begin
-        output_code[pair] = pair_zone_label;
+        window_next[pair] = pair_zone_label;
       end else if (zone_touched[pair]) begin
-        output_code[pair] = CODE_DROPPED;
+        window_next[pair] = CODE_DROPPED;
       end else begin
-        output_code[pair] = alloc_code;
+        window_next[pair] = new_code[pair];
       end
     end
   end
 
+  // Step conditions: a column needs its plan, a label slot and a record
+  // entry; a frame marker needs a record entry
+  localparam int RECORDS = 4;
+
+  logic [2:0] record_write;
+  logic [2:0] record_read;
+  logic       record_space;
+
+  assign record_space = ((record_write - record_read) != 3'(RECORDS));
+  assign step_column  = event_ready && (event_kind == EVENT_COLUMN) && record_space && plan_valid && slot_free;
+  assign step_marker  = event_ready && (event_kind != EVENT_COLUMN) && record_space;
+
+  // Handed to the merging stage
+  logic [1:0]           merge_kind;
+  logic                 merge_gap;
+  logic [1:0]           merge_entry;
+  logic [1:0]           merge_slot;
+  logic                 merge_dropped;
+  logic [ACC_COUNT-1:0] merge_adjacency [ACC_COUNT];
+  logic [9:0]           drop_backlog;
+
+  localparam logic [1:0] MERGE_COLUMN = 2'd0;
+  localparam logic [1:0] MERGE_START  = 2'd1;
+  localparam logic [1:0] MERGE_END    = 2'd2;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_state         <= STEP_READY;
-      open_mask          <= '0;
-      free_mask          <= '0;
-      merged_mask        <= '0;
-      fold_mask          <= '0;
-      close_hold         <= '0;
-      frame_cluster_flag <= 1'b0;
-      pending_rows       <= '0;
-      pending_ends       <= '0;
-      merge_low          <= 5'd0;
-      merge_high         <= 5'd0;
-      mismatch_held      <= '0;
-      step_count         <= 3'd0;
-      event_read         <= 4'd0;
-      record_write       <= 3'd0;
-      drop_backlog       <= 10'd0;
-      drop_new           <= 1'b0;
-      drop_cluster       <= 1'b0;
+      merge_valid   <= 1'b0;
+      merge_kind    <= MERGE_COLUMN;
+      merge_gap     <= 1'b0;
+      merge_entry   <= 2'd0;
+      merge_slot    <= 2'd0;
+      merge_dropped <= 1'b0;
+      merge_touched <= '0;
+      merge_alloc   <= '0;
+      for (int row = 0; row < ACC_COUNT; row++) begin
+        merge_adjacency[row] <= '0;
+      end
+      step_count    <= 3'd0;
+      event_read    <= 4'd0;
+      record_write  <= 3'd0;
+      drop_backlog  <= 10'd0;
+      drop_cluster  <= 1'b0;
     end else begin
-      // frame markers
-      if (step_marker) begin
+      merge_valid <= step_column || step_marker;
+      if (step_column || step_marker) begin
         event_read   <= event_read + 4'd1;
         record_write <= record_write + 3'd1;
-        open_mask    <= '0;
-        if (event_kind == EVENT_START) begin
-          frame_cluster_flag <= 1'b0;
-        end
+        merge_entry  <= record_write[1:0];
+        merge_slot   <= step_slot;
+        merge_kind   <= step_marker ? ((event_kind == EVENT_START) ? MERGE_START : MERGE_END) : MERGE_COLUMN;
       end
-
-      // merge: hold the rows, pick the pair, then relabel
-      if (step_merge) begin
-        step_state    <= STEP_PICK;
-        mismatch_held <= mismatch;
+      merge_dropped <= step_column && (drop_new_count != '0);
+      merge_gap     <= step_column && step_gap;
+      merge_touched <= step_column ? touched_labels : '0;
+      merge_alloc   <= step_column ? alloc_set : '0;
+      for (int row = 0; row < ACC_COUNT; row++) begin
+        merge_adjacency[row] <= step_column ? adjacency[row] : '0;
       end
-      if (step_state == STEP_PICK) begin
-        step_state <= STEP_MERGE;
-        merge_low  <= 5'((merge_left < merge_right) ? merge_left : merge_right);
-        merge_high <= 5'((merge_left < merge_right) ? merge_right : merge_left);
-      end
-      if (step_state == STEP_MERGE && !merge_blocked) begin
-        step_state  <= STEP_READY;
-        merged_mask <= merged_mask | acc_bit(merge_high);
-        fold_mask   <= fold_mask | acc_bit(merge_high);
-      end
-
-      // labels stand: closes, first new run, then the rest one per cycle
-      if (step_final) begin
-        close_hold   <= close_now;
-        open_mask    <= (step_gap ? '0 : touched_labels) | alloc_bit;
-        free_mask    <= free_now & ~alloc_bit;
-        pending_rows <= block_rest;
-        pending_ends <= block_rest_ends;
-        if (!step_complete) begin
-          step_state <= STEP_NEW;
-        end
-      end
-      if (step_state == STEP_NEW) begin
-        open_mask    <= open_mask | alloc_bit;
-        free_mask    <= free_mask & ~alloc_bit;
-        pending_rows <= block_rest;
-        pending_ends <= block_rest_ends;
-        if (step_complete) begin
-          step_state <= STEP_READY;
-        end
-      end
-
-      if (step_complete) begin
-        event_read   <= event_read + 4'd1;
-        record_write <= record_write + 3'd1;
-        step_count   <= step_count + 3'd1;
-        merged_mask  <= '0;
-        fold_mask    <= '0;
+      if (step_column) begin
+        step_count <= step_count + 3'd1;
       end
 
       // dropped runs, counted a cycle later and sent one pulse per cycle
-      drop_new <= (step_final || step_state == STEP_NEW) && (block_rows != '0) && alloc_dropped;
-      if (drop_new || dropped_starts != '0) begin
-        frame_cluster_flag <= 1'b1;
-      end
       drop_backlog <= drop_backlog
                     + {2'd0, dropped_runs}
-                    + {9'd0, drop_new}
+                    + (step_column ? 10'(drop_new_count) : 10'd0)
                     - {9'd0, drop_backlog != 10'd0};
       drop_cluster <= (drop_backlog != 10'd0);
     end
   end
 
-  // Pending folds of earlier steps keep their own target until issued
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < ACC_COUNT; index++) begin
-        fold_target[index] <= 5'd0;
-      end
-    end else if (step_state == STEP_MERGE && !merge_blocked) begin
-      for (int index = 0; index < ACC_COUNT; index++) begin
-        if (merge_high == 5'(index) || (fold_mask[index] && fold_target[index] == merge_high)) begin
-          fold_target[index] <= merge_low;
-        end
+  // ===========================================================================
+  // Column step: merging stage
+  // ===========================================================================
+
+  // The adjacency joined with the last map, closed over the labels. Each
+  // label merged away in the last merge is linked to its lowest label, so a
+  // stale code of the previous column still reaches its cluster.
+  logic [ACC_COUNT*ACC_COUNT-1:0] graph;
+  logic [ACC_COUNT*5-1:0]         lowest_value;
+  logic [ACC_COUNT-1:0]           lowest_flag;
+  logic [ACC_COUNT-1:0]           component_touched;
+
+  always_comb begin
+    for (int row = 0; row < ACC_COUNT; row++) begin
+      for (int column = 0; column < ACC_COUNT; column++) begin
+        graph[row*ACC_COUNT + column] = (row == column)
+                                      || ((row < column) ? merge_adjacency[row][column] : merge_adjacency[column][row])
+                                      || (component_map[row] == 5'(column))
+                                      || (component_map[column] == 5'(row))
+                                      || (previous_map[row] == 5'(column))
+                                      || (previous_map[column] == 5'(row));
       end
     end
   end
 
-  // Previous-column labels: the step's labels, relabelled on a merge, with
-  // new runs placed once the labels stand. The step's label register takes
-  // the same value, so that both hold the column's final labels.
-  logic window_relabel;
-  logic window_place;
-  logic window_write;
+  roc_label_closure #(
+    .ACC_COUNT (ACC_COUNT)
+  ) u_closure (
+    .graph             (graph),
+    .touched           (merge_touched),
+    .lowest_label      (lowest_value),
+    .lowest            (lowest_flag),
+    .component_touched (component_touched)
+  );
 
-  assign window_relabel = (step_state == STEP_MERGE) && !merge_blocked;
-  assign window_place   = (step_state == STEP_NEW);
-  assign window_write   = step_final || window_relabel || window_place;
+  // Closes, folds and the open set after the column
+  logic [ACC_COUNT-1:0] close_set;
+  logic [ACC_COUNT-1:0] fold_set;
+  logic [ACC_COUNT-1:0] open_next;
+  logic                 frame_cluster_flag;
 
   always_comb begin
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      if (step_final) begin
-        window_next[pair] = output_code[pair];
-      end else if (window_relabel && window_code[pair] == merge_high) begin
-        window_next[pair] = merge_low;
-      end else if (window_place && block_rows[pair]) begin
-        window_next[pair] = alloc_code;
+    close_set = '0;
+    fold_set  = '0;
+    open_next = open_set;
+    if (merge_valid) begin
+      if (merge_kind == MERGE_COLUMN) begin
+        close_set = open_set & ~component_touched;
+        fold_set  = open_set & component_touched & ~lowest_flag;
+        open_next = (open_set & component_touched & lowest_flag) | merge_alloc;
       end else begin
-        window_next[pair] = window_code[pair];
+        close_set = (merge_kind == MERGE_END) ? open_set : '0;
+        open_next = '0;
       end
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < ACC_COUNT; index++) begin
+      map_next[index] = component_map[index];
+      if (merge_valid) begin
+        map_next[index] = fold_set[index] ? lowest_value[index*5 +: 5] : 5'(index);
+      end
+    end
+  end
+
+  // Inherited codes go through the last two maps. The accumulators that
+  // the column before took for its new runs pass unchanged, because after
+  // a gap they can be labels that those maps still send elsewhere. A new
+  // run's code is never mapped.
+  logic [4:0] write_map [ACC_COUNT];
+
+  always_comb begin
+    for (int index = 0; index < ACC_COUNT; index++) begin
+      write_map[index] = merge_alloc[index] ? 5'(index) : both_maps[index];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (window_write) begin
-      window_code <= window_next;
+    if (step_column) begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        window_code[pair] <= zone_touched[pair] ? map_code(window_next[pair], write_map) : window_next[pair];
+      end
     end
   end
 
-  // Occupancy and column number from the builder, labels from the step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_set           <= '0;
+      merged_set         <= '0;
+      frame_cluster_flag <= 1'b0;
+      for (int index = 0; index < ACC_COUNT; index++) begin
+        component_map[index] <= 5'(index);
+        previous_map[index]  <= 5'(index);
+      end
+    end else if (merge_valid) begin
+      open_set      <= open_next;
+      merged_set    <= fold_set;
+      component_map <= map_next;
+      // After a gap or a frame marker no code names an earlier cluster
+      for (int index = 0; index < ACC_COUNT; index++) begin
+        previous_map[index] <= (merge_kind != MERGE_COLUMN || merge_gap) ? 5'(index) : component_map[index];
+      end
+      if (merge_kind == MERGE_START) begin
+        frame_cluster_flag <= 1'b0;
+      end else if (merge_dropped || dropped_starts != '0) begin
+        frame_cluster_flag <= 1'b1;
+      end
+    end else if (dropped_starts != '0) begin
+      frame_cluster_flag <= 1'b1;
+    end
+  end
+
+  // Occupancy from the builder
   logic [ROWS-1:0] build_row_select;
 
   always_comb begin
     build_row_select = '0;
     build_row_select[build_row] = 1'b1;
+  end
+
+  // Label slot of the column: its codes in the cycle of its merge, and the
+  // map of that merge a cycle later. The take stage reads a code through the
+  // slot's map, or through the latest map in the cycle the slot's map is
+  // written.
+  logic       pending_valid;
+  logic [1:0] pending_slot;
+  logic [4:0] slot_map [SLOTS][ACC_COUNT];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      pending_slot  <= 2'd0;
+    end else begin
+      pending_valid <= merge_valid && (merge_kind == MERGE_COLUMN);
+      pending_slot  <= merge_slot;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1031,12 +1137,34 @@ module roc_column #(
       end else if (build_set && allocate_count[1:0] - 2'd1 == 2'(slot)) begin
         column_occupied[slot] <= column_occupied[slot] | build_row_select;
       end
-      if (step_final && step_slot == 2'(slot)) begin
+      if (step_column && step_slot == 2'(slot)) begin
         slot_column[slot] <= column_number[slot];
       end
-      if ((step_final || window_place) && step_slot == 2'(slot)) begin
-        slot_label[slot] <= window_next;
+      if (merge_valid && merge_kind == MERGE_COLUMN && merge_slot == 2'(slot)) begin
+        slot_label[slot] <= window_code;
       end
+      if (pending_valid && pending_slot == 2'(slot)) begin
+        slot_map[slot] <= both_maps;
+      end
+    end
+  end
+
+  // Records toward the accumulator stream: written by the merging stage,
+  // and visible to the take stage from the cycle of the slot's second write
+  logic [1:0]           record_kind   [RECORDS];
+  logic [ACC_COUNT-1:0] record_close  [RECORDS];
+  logic [ACC_COUNT-1:0] record_fold   [RECORDS];
+  logic [4:0]           record_target [RECORDS][ACC_COUNT];
+  logic                 record_flag   [RECORDS];
+  logic [27:0]          record_info   [RECORDS];
+  logic [2:0]           record_ready;
+  logic [2:0]           record_token;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_ready <= 3'd0;
+    end else if (merge_valid) begin
+      record_ready <= record_ready + 3'd1;
     end
   end
 
@@ -1044,9 +1172,10 @@ module roc_column #(
   // Accumulator stream
   // ===========================================================================
 
-  // Take stage: one queue item per cycle. Each column's closes and merges
+  // Take stage: one queue item per cycle. Each column's closes and folds
   // are released as its first hit passes, behind the previous column's last
-  // hit, and a hit waits while its accumulator has a released operation.
+  // hit. A hit waits only while its accumulator has a released close or fold
+  // of an earlier cluster that has not issued.
   logic [34:0] take_entry;
   logic [1:0]  take_tag;
   logic [1:0]  take_kind;
@@ -1082,17 +1211,14 @@ module roc_column #(
   logic        label_go;
   logic        label_busy;
 
-  logic                 op_fold_now;
   logic [ACC_COUNT-1:0] busy_mask;
-  logic                 busy_all;
 
-  assign label_busy = (label_code != CODE_DROPPED)
-                   && (busy_all || (busy_mask & acc_bit(label_code)) != '0);
-  assign label_go   = !label_busy && !op_fold_now;
+  assign label_busy = (label_code != CODE_DROPPED) && ((busy_mask & acc_bit(label_code)) != '0);
+  assign label_go   = !label_busy;
 
   assign take_ready = take_valid && reserve_ok
                    && (!label_valid || label_go)
-                   && (!take_needs_token || (record_write != record_token))
+                   && (!take_needs_token || (record_ready != record_token))
                    && !(take_kind == KIND_START && frames_open == 2'd2);
 
   assign take_advance = take_ready;
@@ -1144,7 +1270,8 @@ module roc_column #(
     if (take_advance) begin
       label_slot   <= take_slot;
       label_row    <= take_entry[32:26];
-      label_code   <= slot_label[take_slot][take_entry[32:27]];
+      label_code   <= map_code(slot_label[take_slot][take_entry[32:27]],
+                               (pending_valid && pending_slot == take_slot) ? both_maps : slot_map[take_slot]);
       label_charge <= take_entry[25:10];
       label_time   <= take_entry[9:0];
     end
@@ -1168,9 +1295,10 @@ module roc_column #(
   end
 
   // Operation port: folds in ascending source order, then closes, then the
-  // marker. A fold uses the hit datapath, so no hit goes in its cycle. An
-  // operation that makes a record waits a cycle after another, because the
-  // packer's divider takes a record's two sums one after the other.
+  // marker. A fold has its own adders in the accumulators and costs no hit
+  // cycle. An operation that makes a record waits a cycle after another,
+  // because the packer's divider takes a record's two sums one after the
+  // other.
   logic                 head_released;
   logic [1:0]           head_slot;
   logic [1:0]           head_kind;
@@ -1196,16 +1324,16 @@ module roc_column #(
   assign head_fold        = record_fold[head_slot];
   assign head_close       = record_close[head_slot];
   assign head_fold_index  = lowest_index(head_fold);
+  assign head_close_index = lowest_index(head_close);
 
   always_comb begin
     head_fold_target = 5'd0;
     for (int index = 0; index < ACC_COUNT; index++) begin
       if (head_fold_index == 5'(index)) begin
-        head_fold_target = fold_target[index];
+        head_fold_target = record_target[head_slot][index];
       end
     end
   end
-  assign head_close_index = lowest_index(head_close);
 
   assign credit_ready = (credit != 4'd0) && !record_gap;
 
@@ -1214,7 +1342,6 @@ module roc_column #(
     op_kind     = OP_CLOSE;
     op_pop      = 1'b0;
     credit_take = 1'b0;
-    op_fold_now = 1'b0;
     if (head_released) begin
       if (head_kind == KIND_START) begin
         if (credit_ready) begin
@@ -1224,9 +1351,8 @@ module roc_column #(
           credit_take = 1'b1;
         end
       end else if (head_fold != '0) begin
-        op_issue    = 1'b1;
-        op_kind     = OP_FOLD;
-        op_fold_now = 1'b1;
+        op_issue = 1'b1;
+        op_kind  = OP_FOLD;
       end else if (head_close != '0) begin
         if (credit_ready) begin
           op_issue    = 1'b1;
@@ -1246,15 +1372,14 @@ module roc_column #(
     end
   end
 
-  // Busy accumulators: every close released and not yet issued; a pending
-  // fold holds every hit back, which costs little because merges are rare
+  // Busy accumulators: every close and fold released and not yet issued.
+  // Released entries belong to steps up to the column being taken, so a hit
+  // never waits for an operation of a later step on its accumulator.
   always_comb begin
     busy_mask = '0;
-    busy_all  = 1'b0;
     for (int entry = 0; entry < RECORDS; entry++) begin
       if ({1'b0, 2'(entry) - record_read[1:0]} < released_count) begin
-        busy_mask = busy_mask | record_close[entry];
-        busy_all  = busy_all | (record_fold[entry] != '0);
+        busy_mask = busy_mask | record_close[entry] | record_fold[entry];
       end
     end
   end
@@ -1283,16 +1408,20 @@ module roc_column #(
     end
   end
 
-  // Record fields: masks from the step, markers' fields from the take stage,
-  // and bits cleared as operations issue
+  // Record fields: masks and targets from the merging stage, markers'
+  // fields from the take stage, and bits cleared as operations issue
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < RECORDS; entry++) begin
-      if ((step_marker || step_complete) && record_write[1:0] == 2'(entry)) begin
-        record_kind[entry]  <= step_marker ? ((event_kind == EVENT_START) ? KIND_START : KIND_END) : KIND_HIT;
-        record_close[entry] <= step_marker ? ((event_kind == EVENT_END) ? open_mask : '0)
-                                           : (step_final ? close_now : close_hold);
-        record_fold[entry]  <= step_marker ? '0 : fold_mask;
-        record_flag[entry]  <= frame_cluster_flag || (dropped_starts != '0) || drop_new;
+      if (merge_valid && merge_entry == 2'(entry)) begin
+        record_kind[entry]  <= (merge_kind == MERGE_START) ? KIND_START
+                             : (merge_kind == MERGE_END)   ? KIND_END
+                                                           : KIND_HIT;
+        record_close[entry] <= close_set;
+        record_fold[entry]  <= fold_set;
+        record_flag[entry]  <= frame_cluster_flag || merge_dropped || (dropped_starts != '0);
+        for (int index = 0; index < ACC_COUNT; index++) begin
+          record_target[entry][index] <= lowest_value[index*5 +: 5];
+        end
       end else if (op_issue && head_slot == 2'(entry)) begin
         if (op_kind == OP_FOLD) begin
           record_fold[entry] <= record_fold[entry] & ~acc_bit(head_fold_index);
@@ -1304,16 +1433,6 @@ module roc_column #(
       if (token_push && record_token[1:0] == 2'(entry)) begin
         record_info[entry] <= token_info;
       end
-    end
-  end
-
-  // Folds recorded but not yet issued; a merge of the same source waits
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fold_pending <= '0;
-    end else begin
-      fold_pending <= (fold_pending & ~((op_issue && op_kind == OP_FOLD) ? acc_bit(head_fold_index) : '0))
-                    | ((step_state == STEP_MERGE && !merge_blocked) ? acc_bit(merge_high) : '0);
     end
   end
 
