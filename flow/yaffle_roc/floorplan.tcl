@@ -18,11 +18,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Square core at 52% of cells and macros, on the site and row grid
-set utilization 0.52
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_width [snap $side 0.48]
-set core_height [snap $side 3.78]
+# Outline frozen with the RTL: the square core that held the netlist of that
+# freeze at 52% of cells and macros, on the site and row grid. Later RTL
+# must fit it, and the utilization below is taken against it.
+set core_width  2583.84
+set core_height 2581.74
 
 # Pad ring, bond pads and seal ring take 320 um, the core ring 40 um more
 set margin 360.0
