@@ -207,7 +207,8 @@ recorded and which are dropped.
 A hit whose column is lower than the column of an earlier hit of the frame is
 dropped and counted (``DROP_ORDER``), and the output trailer carries the order
 flag. A hit repeated at the same pixel counts as a second hit of that pixel. A
-column takes at most 128 hits. Further hits of the same column, which only
+column takes at most 128 hits, counted in arrival order without the hits
+dropped for column order. Further hits of the same column, which only
 repeated pixels can give, are dropped and counted in ``DROP_ORDER`` with the
 order flag, because the column stage must hold a whole column and the next
 column's first hit at once.
@@ -220,7 +221,8 @@ is column c-1 if it has hits, and is otherwise empty.
    runs take free accumulators, the run with the lowest rows first, each the
    free accumulator of lowest index. An accumulator is free if it held no
    open cluster after column c-1 was handled and was not merged away when
-   column c-1 was handled. After a gap every accumulator is free. A new run for which no
+   column c-1 was handled. After a gap and at a frame's first column every
+   accumulator is free. A new run for which no
    accumulator is free is dropped: it and every run that later touches only
    dropped pixels are dropped, each run counted once in ``DROP_CLUSTER``, and
    the output trailer carries the cluster flag.
@@ -299,7 +301,8 @@ number of records is odd, the last record word ends in 16 zero bits.
    [24]      time-out: the frame was closed by the time-out
    [23]      lane reset: the frame was closed by a reset of its lane
    [22]      cluster: a run was dropped for lack of a free accumulator
-   [21]      order: a hit was dropped for a column below an earlier one
+   [21]      order: a hit was dropped for a column below an earlier one, or
+             beyond the 128th hit of its column
    [20]      truncated: stored trailer bit 28
    [19:16]   zero
    [15:0]    number of records in the frame, skip records included

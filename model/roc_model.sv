@@ -6,6 +6,7 @@ package roc_model;
 
   localparam int unsigned BUFFER_WORDS = 512;
   localparam int unsigned ROWS         = 128;
+  localparam int unsigned COLUMN_HITS  = 128;
 
   // Output trailer flags
   localparam int unsigned FLAG_OVERFLOW  = 25;
@@ -244,6 +245,8 @@ package roc_model;
     longint      max_charge [];
     logic [9:0]  max_time [];
     bit          max_time_open [];
+    // Merged away in the previous column, so not yet free
+    bit          merged_away [];
 
     // Labels of the previous column: -1 empty, -2 dropped pixel
     int          previous_label [ROWS];
@@ -264,8 +267,11 @@ package roc_model;
       max_charge       = new[acc_count];
       max_time         = new[acc_count];
       max_time_open    = new[acc_count];
-      foreach (is_open[a])
-        is_open[a] = 0;
+      merged_away      = new[acc_count];
+      foreach (is_open[a]) begin
+        is_open[a]     = 0;
+        merged_away[a] = 0;
+      end
       foreach (previous_label[r])
         previous_label[r] = -1;
       previous_column  = -2;
@@ -348,6 +354,8 @@ package roc_model;
         close_all();
         foreach (previous_label[r])
           previous_label[r] = -1;
+        foreach (merged_away[a])
+          merged_away[a] = 0;
       end
 
       // Runs of occupied rows
@@ -375,11 +383,12 @@ package roc_model;
       parent   = new[acc_count];
       in_use   = 0;
       foreach (is_open[a]) begin
-        was_open[a] = is_open[a];
-        touched[a]  = 0;
-        is_free[a]  = !is_open[a];
-        parent[a]   = a;
-        in_use     += is_open[a];
+        was_open[a]    = is_open[a];
+        touched[a]     = 0;
+        is_free[a]     = !is_open[a] && !merged_away[a];
+        parent[a]      = a;
+        in_use        += !is_free[a];
+        merged_away[a] = 0;
       end
 
       // New runs take free accumulators, lowest rows first; touching runs
@@ -483,11 +492,12 @@ package roc_model;
         end
 
         foreach (members[m]) begin
-          q_sum[root]        += q_sum[members[m]];
-          row_sum[root]      += row_sum[members[m]];
-          column_sum[root]   += column_sum[members[m]];
-          hits[root]         += hits[members[m]];
-          is_open[members[m]] = 0;
+          q_sum[root]             += q_sum[members[m]];
+          row_sum[root]           += row_sum[members[m]];
+          column_sum[root]        += column_sum[members[m]];
+          hits[root]              += hits[members[m]];
+          is_open[members[m]]      = 0;
+          merged_away[members[m]]  = 1;
         end
       end
       foreach (run_label[k])
@@ -576,7 +586,8 @@ package roc_model;
         2'b00: begin
           column = word[27:21];
           row    = word[20:14];
-          if (any_hit && column < highest_column) begin
+          if (any_hit && (column < highest_column ||
+                          (column == column_now && rows.size() >= COLUMN_HITS))) begin
             result.drop_order++;
             flag_order = 1;
           end else begin
