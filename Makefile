@@ -219,13 +219,27 @@ $(OUT)/final/gds.done: $(OUT)/final/done flow/gds/merge.py flow/gds/fill.py
 	@rm -f $(OUT)/final/merged.gds $(OUT)/final/sealed.gds
 	@touch $@
 
-# LEF, Liberty and SPEF of each corner, netlist, constraints and GDS
-$(OUT)/views/done: $(OUT)/final/done $(OUT)/final/gds.done flow/stages/views.tcl
+# Liberty and SPEF of each corner with the LEF and netlist, the constraints
+# of each mode and the GDS, each session on its own; the check then reads
+# every view back
+VIEW_CORNERS := slow typ fast
+
+$(OUT)/views/done: $(OUT)/final/done $(OUT)/final/gds.done flow/stages/views.tcl checks/views.tcl \
+                   $(SDC_FILES)
 	@echo "== views"
+	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	@for corner in slow typ fast; do \
+	@for corner in $(VIEW_CORNERS); do \
 	   CORNER=$$corner STAGE_DIR=$(@D) $(PNR) flow/stages/views.tcl > $(@D)/views_$$corner.log 2>&1 \
 	     || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
 	 done
+	@for mode in $(MODES); do \
+	   MODE=$$mode STAGE_DIR=$(@D) $(PNR) flow/stages/views.tcl > $(@D)/views_$$mode.log 2>&1 \
+	     || { tail -20 $(@D)/views_$$mode.log; exit 1; }; \
+	 done
 	@cp $(OUT)/final/$(BLOCK).gds $(@D)/
+	@status=0; VIEWS_DIR=$(@D) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODES="$(MODES)" \
+	   sta -no_init -no_splash -exit checks/views.tcl > $(@D)/check.log 2>&1 || status=$$?; \
+	 grep -E '^(VIEW|LIBERTY|Found|FAULT|CHECK)' $(@D)/check.log || tail -20 $(@D)/check.log; \
+	 test $$status -eq 0 && grep -q '^CHECK views PASS' $(@D)/check.log
 	@touch $@

@@ -13,7 +13,6 @@ CHECK_NETLIST = $(firstword $(wildcard $(OUT)/final/$(BLOCK).v $(OUT)/stitch/$(B
 CHECK_ODB     = $(firstword $(wildcard $(OUT)/final/$(BLOCK).odb $(OUT)/eco/$(BLOCK).odb \
                   $(OUT)/route/$(BLOCK).odb))
 CHECK_DEF     = $(firstword $(wildcard $(OUT)/final/$(BLOCK).def $(OUT)/floorplan/$(BLOCK).def))
-CHECK_PLACED  = $(firstword $(wildcard $(OUT)/final/$(BLOCK).odb $(OUT)/dplace/$(BLOCK).odb))
 
 # Limits of the specification
 INSERTION_LIMIT_NS := 3.5
@@ -98,13 +97,19 @@ check-insertion:
 # Standard-cell idle power against the drain
 # ----------------------------------------------------------------------------
 
+# The final netlist runs the workload for the judged figure; the RTL's run
+# gives a second figure beside it
+IDLE_ODB      ?= $(OUT)/final/$(BLOCK).odb
+IDLE_NETLIST  ?= $(OUT)/final/$(BLOCK).v
+IDLE_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
 check-idle-power:
 	@echo "== check-idle-power"
-	@test -n "$(CHECK_PLACED)" || { echo "CHECK idle-power ERROR no placed database"; exit 1; }
 	@mkdir -p $(CHECK_DIR)/power
-	$(CHECK_PYTHON) checks/idle_power.py --odb $(CHECK_PLACED) --setup flow/$(BLOCK)/setup.tcl \
-	  --pnr "$(PNR)" --sdc $(SDC_FUNC) --limit-pct $(IDLE_LIMIT_PCT) \
-	  --work $(CHECK_DIR)/power --threads $(THREADS) --timeout $(CHECK_TIMEOUT)
+	$(CHECK_PYTHON) checks/idle_power.py --odb $(IDLE_ODB) --netlist $(IDLE_NETLIST) \
+	  --setup flow/$(BLOCK)/setup.tcl --pnr "$(PNR)" --sdc $(SDC_FUNC) --cell-lib $(IDLE_CELL_LIB) \
+	  --limit-pct $(IDLE_LIMIT_PCT) --work $(CHECK_DIR)/power --threads $(THREADS) \
+	  --timeout $(CHECK_TIMEOUT)
 
 # ----------------------------------------------------------------------------
 # Pad list by group and pad sides

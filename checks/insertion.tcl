@@ -2,6 +2,7 @@
 # insertion.tcl  Core clock insertion delay at one corner
 # ----------------------------------------------------------------------------
 
+source flow/lib/flow.tcl
 source flow/$::env(BLOCK)/setup.tcl
 
 set corner   $::env(CORNER)
@@ -20,14 +21,10 @@ set ::clock_tree_built 1
 read_sdc [file join $::env(CONSTRAINTS_DIR) ${design}_func.sdc]
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics reach the timer only through a SPEF file. The 5%
-# late derate of the constraints stays in, so the figure errs on the safe
-# side.
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-set spef [file join $out_dir insertion_$corner.spef]
-write_spef $spef
-read_spef $spef
-file delete $spef
+# Extraction as the timing stages and sign-off take it. The 5% late derate
+# of the constraints stays in, so the figure errs on the safe side.
+set corners [list $corner]
+read_extraction $out_dir
 report_clock_latency -clock $sink_clocks -digits 3
 
 # ----------------------------------------------------------------------------

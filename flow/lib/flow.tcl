@@ -62,7 +62,10 @@ proc lef_cut_resistances {} {
 # pad cells, have no wire: the extractor gives each one the pin shapes of
 # the bond pad (70 um square, on six layers) and of the pad as 1.62 pF of
 # wire, where sign-off counts only the pad pin's capacitance of its Liberty.
-proc read_extraction {} {
+proc read_extraction {{folder ""} {keep ""}} {
+  if {$folder eq ""} {
+    set folder $::env(STAGE_DIR)
+  }
   set tech [ord::get_db_tech]
   set held {}
   dict for {name ohms} [lef_cut_resistances] {
@@ -84,10 +87,10 @@ proc read_extraction {} {
       lappend wired [$net getName]
     }
   }
-  set spef [file join $::env(STAGE_DIR) extracted_[pid].spef]
+  set spef [file join $folder extracted_[pid].spef]
   write_spef -nets $wired $spef
   foreach corner $::corners {
-    set scaled [file join $::env(STAGE_DIR) extracted_[pid]_$corner.spef]
+    set scaled [file join $folder extracted_[pid]_$corner.spef]
     set in [open $spef]
     set out [open $scaled w]
     while {[gets $in line] >= 0} {
@@ -101,7 +104,12 @@ proc read_extraction {} {
     close $in
     close $out
     read_spef -corner $corner $scaled
-    file delete $scaled
+    # A hand-off view keeps the file of its one corner
+    if {$keep ne ""} {
+      file rename -force $scaled $keep
+    } else {
+      file delete $scaled
+    }
   }
   file delete $spef
 }
