@@ -184,3 +184,180 @@ runs of the testbench described in the Yaffle-ROC test plan.
      - The ``fe_clk`` phase is output on ``scan_out[2]`` while ``test_mode``
        is low.
      - ``memory`` and the front-end port timing at sign-off
+
+2 Column step in two stages
+===========================
+
+The RTL frozen at commit b0860dc labelled a column in one cycle only when it
+had no merge and at most one new run. A merge took three more cycles and
+each further new run one more. The change to a step that labels every column
+in one cycle was specified first and reviewed before its RTL was written, in
+two rounds by a reviewer who had no part in it and read only the
+requirements and the changed specification. The first round reviewed a step
+that did everything in one cycle. Its timing finding led to the two stages
+of the Yaffle-ROC design specification, section 5.3, which the second round
+reviewed. The rows below hold the faults found in this work and in both
+rounds, with the run or test that covers each. S-rows are faults found in
+the frozen design and its records; C-rows are review findings.
+
+.. list-table:: Findings on the column step and the sign-off record
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Every second column joins two runs of the previous column that carry
+       different labels (a V), and every other column opens eight isolated
+       new runs. The step then takes 4 cycles for a merge column and 8 for
+       a new-run column, about 41 cycles for every 24 hits, so the step and
+       not the accumulators sets the rate.
+     - serious
+     - Two stages, each one column per cycle: labelling in row space and
+       merging by a closure over the labels (Yaffle-ROC design
+       specification, section 5.3). Folds run beside hits in the
+       accumulators.
+     - ``merges`` (``FIGURE merge_cycles`` and its bound), ``random`` dense
+       frames against the reference model, ``drain_cycles`` in
+       ``workload``
+   * - S2
+     - The sign-off configuration listed every packer register as retimed,
+       though synthesis moved none. The RTL comparison named the bits of the
+       divider's unpacked pipeline arrays with element 0 at the top, and
+       synthesis by element, so ``stage_valid[5]`` met a gate on the other
+       side and 307 packer registers were reported as different.
+     - serious
+     - The divider's pipeline arrays are packed, so that both name each bit
+       alike, and the retimed entry is removed.
+     - sign-off ``rtl`` check with no retimed entry
+   * - S3
+     - Four of 30 drawn mutants and three of 20 control mutants survived the
+       testbench.
+     - minor
+     - Each survivor has a test that catches it, or a reason why no short
+       test reaches it, in the Yaffle-ROC test plan.
+     - sign-off ``mutants`` check
+   * - S4
+     - The flow's timing gave the ``clk`` pad's net 1.86 pF where sign-off
+       gives 0.24 pF, because its extraction counted the bond pad and pad pin
+       shapes of the 59 unrouted pad nets as 1.62 pF of wire. With a tenth of
+       the via resistance and nominal capacitance at both corners it read
+       ``scan_out[1]`` 1.87 ns worse than sign-off, and its ECO chased that
+       path.
+     - minor
+     - The flow extracts as sign-off does: routed nets only, the technology
+       LEF's via resistance, and the capacitance spread of each corner. Its
+       worst slack then agreed with sign-off's within 12 ps in every mode at
+       both corners. Each stage's timing prints its worst paths.
+     - run 08 record, flow against sign-off slack
+   * - C1
+     - A step that reads the component map, builds the zone label sets and
+       the 16 x 16 adjacency, closes it by four squarings and encodes the
+       lowest labels in one cycle has about 41 gate levels, 8.1 to 12.4 ns at
+       0.15 to 0.25 ns a level with scan flops and OCV, and misses above
+       0.195 ns a level.
+     - serious
+     - Two stages: the row-space work in the labelling stage and the closure
+       in the merging stage a cycle later, with the closure by Warshall's
+       steps. The labels that a merge changes reach the next columns through
+       the component maps of the last two merges.
+     - sign-off ``slack`` in the func and mbist modes
+   * - C2
+     - Folds queue behind closes on the operation port while the target's
+       hits go on, so a fold can reach its target three columns late. The
+       column-sum conversion and the tie rule of the largest hit were stated
+       for one column. A record then gives coff 13 for 20 and the time of a
+       later equal hit.
+     - serious
+     - Each accumulator keeps its last column and the column of its largest
+       hit. A fold adds the source's charge times the difference of the last
+       columns, and the source wins a tie against a largest hit taken after
+       the source's last column.
+     - ``merges``, ``random`` dense frames
+   * - C3
+     - The step after a gap and at a frame's end was not defined: after a
+       merge, a gap left the merged-away accumulators locked, and the last
+       column of a drain had no step behind it to push its merge through.
+     - serious
+     - After a gap every accumulator is free. Frame markers pass through both
+       stages as steps: the end closes every open cluster, and the end and
+       the start clear the maps and sets.
+     - ``columns``, ``shapes``
+   * - C4
+     - The added logic was not budgeted against the frozen outline: 26,000
+       to 40,000 cells estimated.
+     - serious
+     - Measured at synthesis: the column unit grew from 52,162 to 85,150
+       cells and the accumulators from 10,323 to 17,033. The die has 116,670
+       logic cells against the bound of 124,500, and fills the frozen outline
+       to 58.98%.
+     - sign-off ``size`` check, floorplan check, run 08
+   * - C5
+     - A frame with 144 hits in one column, which repeated pixels allow,
+       fills the hit queue before the next column's first hit can complete
+       the column. No entry is ever freed, and the drain hangs.
+     - serious
+     - A column takes at most 128 hits. Further hits of the column are
+       dropped and counted in ``DROP_ORDER`` with the order flag.
+     - ``columns`` (review cases)
+   * - C6
+     - A hit that waits for any released operation on its accumulator can
+       wait for a close of its own cluster, which is released only behind
+       that hit, and the stream deadlocks.
+     - minor
+     - Released operations belong to steps up to the column being taken, so
+       a hit waits only for a close or fold of an earlier cluster.
+     - ``random`` dense frames, ``merges``
+   * - C7
+     - The plan of a column needs the previous column's occupancy after the
+       register that held it was released.
+     - minor
+     - The plan keeps the previous column's occupancy in a register of its
+       own, and the text says so.
+     - ``columns``
+   * - C8
+     - ``DROP_CLUSTER`` could be read as counting only runs dropped for lack
+       of an accumulator, or also later runs that touch only dropped pixels.
+     - minor
+     - Each dropped run is counted once, both kinds included (Yaffle-ROC
+       interface specification, section 3.3).
+     - ``shapes`` (dropped runs frame)
+   * - C9
+     - The output FIFO reserve was given as 72 words in one place and 64 in
+       another.
+     - minor
+     - 72 words everywhere, with the record budget recomputed.
+     - text only
+   * - C10
+     - A V joins labels 0 and 1 in column 1, and column 2 inherits label 1 in
+       the other arm. If column 2's slot were read through a map that holds
+       only its own merge, hit (2, 20) would go to accumulator 1 after the
+       fold, and a new run in column 3 that takes accumulator 1 would gain it.
+     - serious
+     - A slot takes its codes in the cycle of its merge and the composition
+       of the last two maps a cycle later, and every code written for the
+       next column goes through the same two maps.
+     - ``columns`` (review cases)
+   * - C11
+     - A frame that starts right after a merge reads its first columns
+       through the previous frame's map, so a new cluster of the new frame
+       is merged into another.
+     - serious
+     - The frame's end and start clear both maps, the open set and the
+       merged-away set.
+     - ``columns`` (review cases)
+   * - C12
+     - A fold and a hit on the same accumulator in one cycle, each with its
+       own adders, lose one of the two updates.
+     - minor
+     - The hit is added to the result of the fold in the same cycle.
+     - ``merges``
+   * - C13
+     - Ascending source order over all pending folds would fold 3 into 2
+       after 2 had been folded into 0, and cluster 3's sums would be lost.
+     - minor
+     - Operations leave in step order, ascending only within a step.
+     - ``random`` dense frames
