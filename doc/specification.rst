@@ -17,10 +17,42 @@ shutter and power-pulse enables of the front ends from the train timing
 inputs.
 
 The die is one flat level in IHP SG13G2 with a ring of 87 pads. The core
-contains about 32,000 standard cells and ten SRAM macros and runs at 100 MHz
-at the slow corner (1.08 V, 125 C). Cell counts are estimates until trial
-synthesis. Ports, registers and data formats are defined in the Yaffle-ROC
-interface specification and are not repeated here.
+contains ten SRAM macros and about 83,000 standard cells, the planned size as
+corrected at trial synthesis (32,000 in the first plan), and runs at 100 MHz
+at the slow corner (1.08 V, 125 C). Ports, registers and data formats are
+defined in the Yaffle-ROC interface specification and are not repeated here.
+
+The planned size is that of the design at its first RTL freeze with
+``ACC_COUNT`` = 16. The one-cycle column step of section 5.3 added logic to
+the column unit and the accumulators since then. The cells of each unit,
+from synthesis of that unit alone with the slow-corner library and a 10 ns
+clock, are listed below for the RTL of the first freeze (b0860dc) and of
+the present one. The whole die is counted by the sign-off command's size
+check, whose bound is 1.5 times the planned size.
+
+.. table:: Cells by unit at synthesis
+
+   ====================== ============ ============
+   Unit                   b0860dc      a9b6aab
+   ====================== ============ ============
+   ``roc_link_rx`` (each) 553          553
+   ``roc_hit_reader``     2,412        2,412
+   ``roc_calib``          1,394        1,394
+   ``roc_column``         52,162       85,150
+   ``roc_cluster_acc``    10,323       17,033
+   ``roc_packer``         5,192        5,192
+   ``roc_olink_tx``       764          764
+   ``roc_spi_slave``      223          223
+   ``roc_regs``           1,095        1,095
+   ``roc_pulse_ctrl``     36           36
+   ``roc_mbist``          269          269
+   ``roc_clk_rst``        87           87
+   ``roc_core``           82,527       119,077
+   ====================== ============ ============
+
+The core's count includes its macro wrappers, collars and the ten macros. The
+unit counts do not add up to it, because synthesis of the whole core shares
+and removes logic across units.
 
 The die keeps the front end's 4-bit ToT (FE-I4 front-end chip overview,
 VERTEX 2012, section "FEI4 Analog Pixel") and its practice of joining small
