@@ -95,7 +95,8 @@
       "+test=memory",
       "+test=random",
       "+test=shapes",
-      "+test=timeouts"
+      "+test=timeouts",
+      "+test=merges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,11 +13,14 @@ testbench hands its stimulus to the model and compares the die's output words,
 status bytes and register values with the model's, word for word. Each run has
 a watchdog and ends with ``BENCH PASS`` only when all comparisons have matched.
 
-The testbench has ten runs, within the twelve that sign-off allows, and all
-of them together take about 17 seconds in the sign-off's build. The first
-eight passed in the sign-off's bench check on commit b0860dc (seed 1), and
-with seeds 2 and 3 in a separate Verilator build; the ``shapes`` and
-``timeouts`` runs were added for the mutant check, and all ten pass.
+The testbench has eleven runs, within the twelve that sign-off allows, and
+all of them together take about 9 seconds in the sign-off's build. The
+first eight passed in the sign-off's bench check on commit b0860dc (seed 1),
+and with seeds 2 and 3 in a separate Verilator build. The ``shapes`` and
+``timeouts`` runs were added for the mutant check. The ``merges`` run was
+added when the design specification made the column step one cycle for
+every column, and it fails on the RTL of commit e70b55a, whose step still
+takes extra cycles for merges and new runs. It is listed as a miss in tb/pending. The other ten runs pass.
 
 1.1 Runs
 --------
@@ -91,8 +94,13 @@ the first column.
      - passes
    * - ``random``
      - Three drains of random frames with clusters of up to nine pixels,
-       merges and repeated pixels, some frames stored before the drain.
-     - All output frames.
+       merges and repeated pixels, some frames stored before the drain. Two
+       drains of dense frames follow, with 300 to 510 hits in one to three
+       bands of rows filled at 30% to 60%, whose edges wander by a row.
+       Runs there often touch several runs of the previous column, so merges
+       chain through a column and U shapes close. A dense frame that the
+       model clusters with drops at 12 accumulators is drawn again.
+     - All output frames, every record field by field.
      - passes
    * - ``shapes``
      - Pairs of runs split by one to three empty rows at every row position,
@@ -102,19 +110,43 @@ the first column.
        accumulator counts give.
      - passes
    * - ``timeouts`` (R16)
-     - Two front ends closed by a short time-out while still sending, which
-       then stop their link clocks, two lanes that hold the drain open with
-       510 one-pixel frames, and a normal drain on every lane after it.
-     - The time-out frames, the discarded rests and the next drain's frames.
+     - Four rounds with a short time-out and a normal drain on every lane
+       after each. In the first two, two front ends (lanes 0 and 1, then 2
+       and 3) are closed while still sending and stop their link clocks
+       after the frame, and the other two lanes hold the drain open with 510
+       one-pixel frames. In the last two, all four are closed while sending
+       and their clocks run on, with send times half a word apart between
+       the rounds.
+     - The time-out frames, the discarded rests, the end of the drain with a
+       lane that acknowledged the discard and then stopped, and the next
+       drain's frames.
      - passes
+   * - ``merges``
+     - Four frames of 510 hits, one per lane, stored before the drain. Each
+       has eight bands of five rows, and in each band one cluster runs
+       through every column. Even columns add a one-pixel new run two rows
+       from it, and odd columns place the cluster's pixel between the two,
+       which merges the new run into the cluster. The new run alternates
+       above and below the cluster.
+     - All records, and ``merge_cycles`` within the bound of section 1.3.
+     - fails: ``merge_cycles`` 2,692 against 2,064
+
+The checks added to ``random``, ``timeouts`` and ``merges`` were each seen to
+fail once. The ``merges`` run fails on the RTL itself. A column stage whose
+pending folds are not retargeted by a later merge in the same column passed
+every other run and failed the dense drains of ``random``. The new rounds of
+``timeouts`` failed on copies of the hit reader with the two discard
+mutants of section 3 placed in each lane in turn.
 
 1.2 Figures
 -----------
 
 The testbench prints the figures below as ``FIGURE NAME N`` lines. The first
-two are held by the specification's limits, and the window bounds give the
-idle power script its two windows. On commit b0860dc the workload printed
-``drain_cycles`` 2,126 and the mbist run ``mbist_cycles`` 10,251.
+two are held by the specification's limits, ``merge_cycles`` by the bound of
+section 1.3, and the window bounds give the idle power script its two
+windows. On commit b0860dc the workload printed
+``drain_cycles`` 2,126 and the mbist run ``mbist_cycles`` 10,251. On commit
+e70b55a the merges run printed ``merge_cycles`` 2,692.
 
 .. list-table:: Printed figures
    :header-rows: 1
@@ -128,6 +160,10 @@ idle power script its two windows. On commit b0860dc the workload printed
      - ``workload``
      - The largest ``DRAIN_CYCLES`` of the workload's drains, read over SPI.
      - under 2,600
+   * - ``merge_cycles``
+     - ``merges``
+     - ``DRAIN_CYCLES`` of the merge drain, read over SPI.
+     - words read plus 16, that is 2,064
    * - ``mbist_cycles``
      - ``mbist``
      - ``BIST_CYCLES`` of the completed March run over all ten macros.
@@ -142,6 +178,56 @@ idle power script its two windows. On commit b0860dc the workload printed
      - The sustained-drain window of the second drain, from the last trailer
        sent on the links to the fall of ``fe_drain``.
      - none
+
+1.3 Bound of merge_cycles
+-------------------------
+
+The pipeline takes one hit per cycle, and the column step labels a column in
+one cycle whatever its merges and new runs (Yaffle-ROC design specification,
+sections 5.2, 5.3 and 6.1). The merge frames are stored before the drain
+starts, and their W = 2,048 words are read back to back, so the figure stays
+close to W. The terms of the bound are listed below.
+
+.. table:: Terms of the merge_cycles bound
+
+   ============================ ============ ==================================================
+   Term                         Cycles       Reason
+   ============================ ============ ==================================================
+   reads, first to last         W - 1        one word per cycle
+   three changes of lane        3 x 5        five cycles for the last read of a frame, the
+                                             choice of the next complete frame and its first
+                                             read, since no figure is specified
+   credit                       0            a read waits only while fewer queue entries are
+                                             free than the 7 hits in flight, and with a
+                                             one-cycle step the queue holds about two columns,
+                                             at most 32 of its 144 entries here
+   output FIFO reserve          0            92 output words in all, far from the 72-word
+                                             reserve of the 512-word FIFO
+   sum                          W + 14       2,062
+   bound                        W + 16       2,064, as for the full-rate drain of ``columns``
+   ============================ ============ ==================================================
+
+Each band gives 3 hits, one merge and one new run in two columns, so the
+drain has 8 merges in every odd column, 8 new runs in every even column and
+about 85 pairs of columns. Every freed accumulator is allocated again in the
+column after its fold. At ``ACC_COUNT`` = 16 all sixteen accumulators are open
+after every even column. With fewer, some new runs are dropped and the
+records are compared with the model at the die's count, as for any frame
+with drops.
+
+The queue hides a slow step until its backlog passes the 137 entries that
+the credit lets the reads run ahead of the accumulators. A step that takes
+three more cycles for each merge and one more for each further new run needs
+2 + 24 + 7 = 33 cycles for the 24 hits of two columns, or 41 if each fold
+also takes a hit cycle, which over the drain is a backlog of 765 to 1,445
+cycles. A trial drain of four such frames with two parallel clusters in each band,
+and so no merges or new runs, read its 2,048 words in 2,060 cycles on the
+RTL of commit e70b55a.
+
+Note that the run holds the step to the pace of the hits rather than to one
+cycle. At 12 hits per column on average, a step of up to about 12 cycles per
+column still passes. A pixel joins at most two clusters, so no frame can have
+more merges in a column than hits.
 
 2 Gate-level runs
 =================
@@ -164,12 +250,60 @@ below.
    Check           Bar                                                              Status
    =============== ================================================================ =========
    coverage        90% of the RTL's lines and branches over all runs together       passes
-   mutants         26 of 30 caught over all modules and 14 of 20 in control logic   26 and 17
+   mutants         26 of 30 caught over all modules and 14 of 20 in control logic   26 and 19
    =============== ================================================================ =========
 
 A mutant is caught when a run fails or hangs. Mutants run in CI from the first
 landing whose testbench passes, and coverage from RTL freeze on. A survivor is
 answered with a better test.
+
+The draw on commit e70b55a left the seven survivors below. Two are answered
+by the ``timeouts`` run, whose earlier form timed out lanes 0 and 1 only.
+The other five change nothing that the ports can show.
+
+The mutant check needs every run to pass with no mutant on, so it cannot run
+while ``merges`` fails. The figures 26 and 19 come from the check run on the
+same draw with ``merges`` left out of the run list. It caught both discard
+mutants in ``timeouts`` and left the other five.
+
+.. list-table:: Survivors on commit e70b55a
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Answer
+   * - ``u_hit_reader`` discard skip of lane 2 compared with the idle state
+       instead of the request state
+     - ``timeouts`` rounds 2 and 3. The lane's clock runs on, so the discard
+       is released normally, and a word written between the time-out and
+       the discard is then left in the buffer and read into the next frame.
+       Before, only the lanes whose clocks stopped were timed out, and their
+       late release skips the words anyway.
+   * - ``u_hit_reader`` discard timer of lane 2 stopped in the release state
+     - ``timeouts`` round 1. Lane 2 acknowledges the discard and its clock
+       stops, so the acknowledge never falls, and the drain ends only when
+       the release wait runs out. With the timer stopped the drain never
+       ends.
+   * - ``u_hitbuf0`` collar write command without reset
+     - None. The BIST branch runs during reset and loads the command's
+       cleared value, and the macro ignores the BIST port while its BIST
+       enable is low.
+   * - ``u_hitbuf0`` read capture enable stuck at 1
+     - None. The macro's read data changes only at a read, so capturing it
+       in every cycle gives the capture row the same value.
+   * - ``u_clk_rst`` drain gate hold counter, bit 3 inverted
+     - None in the testbench. The counter then seldom reaches zero and the
+       drain branch runs eight cycles in nine between drains, which only the
+       idle power figure shows (section 4).
+   * - ``u_spi_slave`` read data shifted out in writes
+     - None. The core answers every write with zero data, so the shifted
+       bits stay low.
+   * - ``u_olink_tx`` serialiser's ready word left out of the idle flag
+     - None. The flag then differs only in the cycle in which a word is
+       ready but not yet sent with the FIFO empty. The last word of a drain
+       is a CRC word that follows its trailer into the FIFO, so the
+       serialiser is still sending when it is ready, and during a drain a
+       BIST start is refused anyway.
 
 Sign-off also checks equivalence, crossings, timing in the three modes at the
 slow and fast corners, the layout, the power grid, IR drop, DRC and LVS. Those

@@ -256,6 +256,63 @@ package roc_tb_pkg;
   endclass
 
   // ==========================================================================
+  // Dense bands
+  // ==========================================================================
+
+  // Bands of rows filled at 30% to 60%, near the percolation threshold of
+  // 8-connected pixels, so that a run often joins several runs of the
+  // previous column, merges chain through a column and arms close into U
+  // shapes. Band edges wander by a row, new bands replace the old ones now
+  // and then, and an empty column sometimes closes everything.
+  function automatic void dense_frame(roc_tb_random random, logic [15:0] ident,
+                                      int unsigned hits, output logic [31:0] words [$]);
+    roc_tb_pixel_frame frame;
+    int                low [$];
+    int                high [$];
+    int unsigned       percent [$];
+    int                column;
+
+    frame  = new();
+    column = random.below(6);
+    while (frame.hits < hits && column < 128) begin
+      if (low.size() == 0 || random.below(20) == 0) begin
+        int unsigned bands;
+        low.delete();
+        high.delete();
+        percent.delete();
+        bands = random.range(1, 3);
+        for (int b = 0; b < int'(bands); b++) begin
+          int base;
+          base = int'(random.below(108));
+          low.push_back(base);
+          high.push_back(base + int'(random.range(3, 19)));
+          percent.push_back(random.range(30, 60));
+        end
+      end
+
+      if (random.below(24) == 0) begin
+        column++;
+        continue;
+      end
+
+      foreach (low[b]) begin
+        case (random.below(8))
+          0: low[b] = low[b] > 0 ? low[b] - 1 : 0;
+          1: low[b] = low[b] < high[b] ? low[b] + 1 : low[b];
+          2: high[b] = high[b] < 127 ? high[b] + 1 : 127;
+          3: high[b] = high[b] > low[b] ? high[b] - 1 : high[b];
+          default: ;
+        endcase
+        for (int r = low[b]; r <= high[b] && frame.hits < hits; r++)
+          if (random.below(100) < percent[b])
+            frame.run(column, r, r);
+      end
+      column++;
+    end
+    frame.link_words(random, ident, words);
+  endfunction
+
+  // ==========================================================================
   // Expected output frame
   // ==========================================================================
 

@@ -1441,6 +1441,23 @@ module yaffle_roc_tb;
   // Random frames
   // --------------------------------------------------------------------------
 
+  // Dense frames are drawn again while the model needs more accumulators
+  // than the smallest allowed count, so that their records do not depend on
+  // the die's count.
+  task automatic dense_drain_frame(int unsigned lane, output logic [31:0] words [$]);
+    roc_frame_result result;
+    int unsigned     hits;
+    hits = random.range(300, 510);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      dense_frame(random, 16'(random.below(65536)), hits, words);
+      result = model_frame(link_frame(lane, words), 0, memories, 12);
+      if (result.drop_cluster == 0)
+        break;
+    end
+    note($sformatf("dense frame of lane %0d: %0d hits, %0d records, at most %0d clusters open",
+                   lane, result.hit_count, result.records.size(), result.max_open));
+  endtask
+
   task automatic test_random();
     roc_tb_frame_shape shape;
     logic [31:0]       words [$];
@@ -1456,15 +1473,21 @@ module yaffle_roc_tb;
     shape.separate       = 0;
     shape.repeat_percent = 4;
 
-    for (int d = 0; d < 3; d++) begin
+    // Clusters of up to nine pixels, then two drains of dense bands
+    for (int d = 0; d < 5; d++) begin
       words_read = 0;
       for (int f = 0; f < 4; f++) begin
-        shape.hits = random.range(0, 300);
-        cluster_frame(random, shape, 16'(random.below(65536)), words);
+        if (d < 3) begin
+          shape.hits = random.range(0, 300);
+          cluster_frame(random, shape, 16'(random.below(65536)), words);
+        end else begin
+          dense_drain_frame(f, words);
+        end
         frames[f] = link_frame(f, words);
         early[f]  = random.below(3) == 0;
         words_read += words.size();
-        expect_frame(f, frames[f], $sformatf("random drain %0d lane %0d", d, f));
+        expect_frame(f, frames[f], $sformatf("%s drain %0d lane %0d", d < 3 ? "random" : "dense",
+                                             d, f));
       end
       // Frames that complete before the drain wait in their buffers
       for (int f = 0; f < 4; f++)
@@ -1497,6 +1520,43 @@ module yaffle_roc_tb;
       print_drain_cycles($sformatf("random %0d", d), words_read);
       check_counters();
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Merges and new runs in every column, read at full rate
+  // --------------------------------------------------------------------------
+
+  // Stored frames are read back to back, words_read - 1 cycles from the
+  // first read to the last. The slack covers three changes of lane and the
+  // credit, which holds no read while the step keeps pace with the hits.
+  localparam int unsigned MERGE_SLACK = 16;
+
+  task automatic test_merges();
+    roc_tb_case_frame frames [$];
+    int unsigned      drains;
+    roc_link_frame    stored [4];
+    int unsigned      words_read;
+    bit               stored_before;
+    int unsigned      output_words;
+    logic [15:0]      cycles;
+
+    power_on();
+    load_memories_light();
+    read_cases("tests/cases/merges.hex", frames, drains);
+    case_drain("merges", frames, 0, stored, words_read, stored_before, output_words);
+    if (!stored_before)
+      fail("the merge frames were not all stored before the drain");
+
+    reg_read(REG_DRAIN_CYCLES, cycles);
+    $display("FIGURE merge_cycles %0d", cycles);
+    note($sformatf("merges: DRAIN_CYCLES %0d for %0d words, %0d output words, bound %0d", cycles,
+                   words_read, output_words, words_read + MERGE_SLACK));
+    if (cycles + 1 < words_read)
+      fail($sformatf("DRAIN_CYCLES %0d is below %0d words read less one", cycles, words_read));
+    if (cycles > words_read + MERGE_SLACK)
+      fail($sformatf("merge_cycles %0d over the bound of %0d for %0d words read",
+                     cycles, words_read + MERGE_SLACK, words_read));
+    check_counters();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1679,9 +1739,10 @@ module yaffle_roc_tb;
     u_olink.push(lane, item);
   endfunction
 
-  // The front end stops its clock eight periods after the frame ends
+  // A front end that stops its clock does so eight periods after the frame
+  // ends
   task automatic send_through_timeout(int unsigned lane, roc_link_frame frame, int round,
-                                      real delay, real timeout_ns);
+                                      real delay, real timeout_ns, bit stop_clock);
     realtime timeout_time;
     #(delay);
     fork
@@ -1691,12 +1752,25 @@ module yaffle_roc_tb;
     timeout_time = drain_start_time + timeout_ns;
     expect_timed_out(lane, frame, $sformatf("time-out round %0d lane %0d", round, lane),
                      int'((timeout_time - link_frame_start(lane)) / 80.0));
-    while (link_frame_end(lane) <= drain_start_time)
-      #(100.0);
-    #(160.0);
-    link_clock(lane, 0);
+    if (stop_clock) begin
+      while (link_frame_end(lane) <= drain_start_time)
+        #(100.0);
+      #(160.0);
+      link_clock(lane, 0);
+    end
   endtask
 
+  function automatic real cut_delay(int round, int unsigned lane);
+    return round < 2 ? 40.0 * round + 17.0 * (lane % 2) : 40.0 * (round % 2) + 17.0 * lane;
+  endfunction
+
+  // Rounds 0 and 1 cut two lanes each, whose front ends stop their clocks
+  // long before the drain ends, so that a lane may acknowledge the discard
+  // and then go silent. Single pixels on the other two lanes hold the drain
+  // open. In rounds 2 and 3 every lane is cut and its clock runs on, so the
+  // discard is released while the rest of the frame still arrives. Their
+  // send times differ by half a word, so that each lane has a word written
+  // between the time-out and the discard in one of the two.
   task automatic test_timeouts();
     roc_tb_frame_shape shape;
     logic [31:0]       words [$];
@@ -1707,35 +1781,50 @@ module yaffle_roc_tb;
     load_memories_light();
     timeout_ns = 16'h0020 * 16 * period;
 
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 4; round++) begin
+      bit stopping;
+      bit cut [4];
+      stopping = round < 2;
+      foreach (cut[f])
+        cut[f] = !stopping || f / 2 == round;
       reg_write(REG_TIMEOUT, 16'h0020);
-      // Single pixels on lanes 2 and 3, stored before the drain. Their
-      // records keep the output link busy long after the time-out.
+
+      // Single pixels, stored before the drain. Their records keep the
+      // output link busy long after the time-out.
       shape         = new(510);
       shape.largest = 1;
-      for (int f = 2; f < 4; f++) begin
-        cluster_frame(random, shape, 16'(16'h5000 + 16 * round + f), words);
-        frames[f] = link_frame(f, words);
-        expect_frame(f, frames[f], $sformatf("time-out round %0d lane %0d", round, f));
-        fork
-          automatic int unsigned lane = f;
-          link_send(lane, frames[lane].words);
-        join_none
-      end
+      for (int f = 0; f < 4; f++)
+        if (!cut[f]) begin
+          cluster_frame(random, shape, 16'(16'h5000 + 16 * round + f), words);
+          frames[f] = link_frame(f, words);
+          expect_frame(f, frames[f], $sformatf("time-out round %0d lane %0d", round, f));
+          fork
+            automatic int unsigned lane = f;
+            link_send(lane, frames[lane].words);
+          join_none
+        end
       #(1.0);
       wait_links_idle();
 
-      // Lanes 0 and 1 send through the time-out, and stop their clocks
-      // once the frame has ended, long before the drain does
+      // Frames that are still arriving at the time-out
       shape = new(200);
-      for (int f = 0; f < 2; f++) begin
-        cluster_frame(random, shape, 16'(16'h5100 + 16 * round + f), words);
-        frames[f] = link_frame(f, words);
-      end
+      for (int f = 0; f < 4; f++)
+        if (cut[f]) begin
+          cluster_frame(random, shape, 16'(16'h5100 + 16 * round + f), words);
+          frames[f] = link_frame(f, words);
+        end
+      // One call for each lane, not a loop of forks: the simulator gives
+      // such calls one set of arguments, and these use theirs after a delay
       start_drain_spi();
       fork
-        send_through_timeout(0, frames[0], round, 40.0 * round, timeout_ns);
-        send_through_timeout(1, frames[1], round, 40.0 * round + 17.0, timeout_ns);
+        if (cut[0])
+          send_through_timeout(0, frames[0], round, cut_delay(round, 0), timeout_ns, stopping);
+        if (cut[1])
+          send_through_timeout(1, frames[1], round, cut_delay(round, 1), timeout_ns, stopping);
+        if (cut[2])
+          send_through_timeout(2, frames[2], round, cut_delay(round, 2), timeout_ns, stopping);
+        if (cut[3])
+          send_through_timeout(3, frames[3], round, cut_delay(round, 3), timeout_ns, stopping);
       join_none
       wait_drain_end();
       wait_output();
@@ -1746,6 +1835,7 @@ module yaffle_roc_tb;
 
       // The next frames of every lane are read whole
       link_clocks(1);
+      wait_links_idle();
       reg_write(REG_TIMEOUT, 16'h0800);
       small_frames(80, 16'h5200 + 16 * round, frames);
       foreach (frames[f])
@@ -1802,6 +1892,7 @@ module yaffle_roc_tb;
       "resets":      test_resets();
       "lane_resets": test_lane_resets();
       "columns":     test_cases("tests/cases/columns.hex");
+      "merges":      test_merges();
       "overflow":    test_overflow();
       "memory":      test_memory();
       "random":      test_random();

@@ -206,6 +206,27 @@ def clusters(rng, total, first_column=0, last_column=120):
     return hits
 
 
+def merge_bands(rng, first_row, total=510):
+    """Eight bands of one cluster M each. Even columns add a new run N two
+    rows off M, and odd columns place M's pixel between M and N, merging
+    N into M. N alternates above and below M so that no N touches the
+    previous column."""
+    hits = []
+    column = 0
+    while len(hits) < total:
+        rows = []
+        for band in range(8):
+            middle = first_row + 16 * band
+            side = 1 if column % 4 < 2 else -1
+            if column % 2 == 0:
+                rows += [middle, middle + 2 * side]
+            else:
+                rows.append(middle + side)
+        hits += column_hits(rng, column, rows[:total - len(hits)])
+        column += 1
+    return hits
+
+
 def five_per_column(rng, total):
     hits = []
     column = 0
@@ -284,6 +305,12 @@ def main():
         [entry(lane, NORMAL, frame(rng, 0x0400 + 16 * number + lane, clusters(rng, 24)),
                text="small") for lane in range(4)]
         for number in range(3)
+    ])
+
+    write_file("merges.hex", [
+        [entry(lane, EARLY, frame(rng, 0x0600 + lane, merge_bands(rng, 2 + lane)),
+               text="a merge per band in odd columns, a new run per band in even ones")
+         for lane in range(4)]
     ])
 
 
