@@ -595,6 +595,7 @@ module roc_column #(
   logic [4:0]      component_map [ACC_COUNT];
   logic [4:0]      previous_map  [ACC_COUNT];
   logic [4:0]      map_next      [ACC_COUNT];
+  logic [4:0]      previous_next [ACC_COUNT];
   logic [4:0]      both_maps     [ACC_COUNT];
   logic [ROWS-1:0] source_real;
   logic [ROWS-1:0] run_start;
@@ -818,9 +819,6 @@ module roc_column #(
   logic [ACC_COUNT-1:0]  free_set;
 
   always_comb begin
-    for (int index = 0; index < ACC_COUNT; index++) begin
-      both_maps[index] = map_code(previous_map[index], component_map);
-    end
     touched_seen = '0;
     for (int index = 0; index < ACC_COUNT; index++) begin
       for (int target = 0; target < ACC_COUNT; target++) begin
@@ -1047,11 +1045,14 @@ module roc_column #(
     end
   end
 
+  // After a gap or a frame marker no code names an earlier cluster
   always_comb begin
     for (int index = 0; index < ACC_COUNT; index++) begin
-      map_next[index] = component_map[index];
+      map_next[index]      = component_map[index];
+      previous_next[index] = previous_map[index];
       if (merge_valid) begin
-        map_next[index] = fold_set[index] ? lowest_value[index*5 +: 5] : 5'(index);
+        map_next[index]      = fold_set[index] ? lowest_value[index*5 +: 5] : 5'(index);
+        previous_next[index] = (merge_kind != MERGE_COLUMN || merge_gap) ? 5'(index) : component_map[index];
       end
     end
   end
@@ -1084,22 +1085,25 @@ module roc_column #(
       for (int index = 0; index < ACC_COUNT; index++) begin
         component_map[index] <= 5'(index);
         previous_map[index]  <= 5'(index);
+        both_maps[index]     <= 5'(index);
       end
-    end else if (merge_valid) begin
-      open_set      <= open_next;
-      merged_set    <= fold_set;
-      component_map <= map_next;
-      // After a gap or a frame marker no code names an earlier cluster
+    end else begin
+      // The composition of the two maps is registered with them, so that
+      // the codes written for the next column pass one map only
       for (int index = 0; index < ACC_COUNT; index++) begin
-        previous_map[index] <= (merge_kind != MERGE_COLUMN || merge_gap) ? 5'(index) : component_map[index];
+        both_maps[index] <= map_code(previous_next[index], map_next);
       end
-      if (merge_kind == MERGE_START) begin
+      if (merge_valid) begin
+        open_set      <= open_next;
+        merged_set    <= fold_set;
+        component_map <= map_next;
+        previous_map  <= previous_next;
+      end
+      if (merge_valid && merge_kind == MERGE_START) begin
         frame_cluster_flag <= 1'b0;
-      end else if (merge_dropped || dropped_starts != '0) begin
+      end else if ((merge_valid && merge_dropped) || dropped_starts != '0) begin
         frame_cluster_flag <= 1'b1;
       end
-    end else if (dropped_starts != '0) begin
-      frame_cluster_flag <= 1'b1;
     end
   end
 
