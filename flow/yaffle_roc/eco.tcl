@@ -41,8 +41,10 @@ unset_case_analysis $held
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $held
 
+# The nets that repair touches are routed again, which moves their delay by
+# some tens of ps, so setup is repaired with 0.1 ns in hand
 repair_timing -hold -hold_margin 0.1
-repair_timing -setup
+repair_timing -setup -setup_margin 0.1
 detailed_placement
 global_route -end_incremental
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
