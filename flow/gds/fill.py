@@ -104,9 +104,12 @@ passivation = shapes(9, 0, deep=False).merged()
 # No device layer may lie over a cell, so front-end fill stays outside every
 # cell outline, 1.2 um clear of it
 front = inside - cells.sized(um(1.21)) - passivation.sized(um(2.0))
+# The poly strip is 1.8 um tall: the global GatPoly density sits near its
+# 15% minimum once logic cells replace the core's filler cells, and the
+# taller strip costs Activ less than a tenth of its density
 tile = box_cell("FILL_ACTIV", [((1, 22), (0.0, 0.0, 3.4, 3.4)),
-                               ((5, 22), (0.0, 4.5, 3.4, 5.5))])
-report("Activ", lay(front, tile, 4.6, 6.6))
+                               ((5, 22), (0.0, 4.5, 3.4, 6.3))])
+report("Activ", lay(front, tile, 4.6, 7.4))
 
 # ----------------------------------------------------------------------------
 # Metal1 to Metal5
@@ -114,16 +117,21 @@ report("Activ", lay(front, tile, 4.6, 6.6))
 
 # Large squares first, then smaller ones in what is left between the wires.
 # Metal over 10 um wide, as in the ring's filler cells, keeps 0.71 um, over
-# the 0.6 um that the rules ask of it.
+# the 0.6 um that the rules ask of it, and other metal keeps 0.44 um, over
+# the 0.42 um of filler to drawn metal. The arrays are packed close, down
+# to 0.3 um squares, because in the dense logic of the column stage drawn
+# Metal2 and Metal3 cover only 10 to 17% of an 800 um window and fill must
+# bring each window to 25%.
 metals = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
-squares = [("L", 3.0, 4.0, 0.46), ("M", 1.0, 1.5, 0.46), ("S", 0.5, 0.95, 0.31), ("T", 0.4, 0.7, 0.26)]
+squares = [("L", 3.0, 3.5, 0.46), ("M", 1.0, 1.35, 0.46), ("S", 0.5, 0.81, 0.31), ("T", 0.4, 0.66, 0.26),
+           ("U", 0.3, 0.53, 0.23)]
 for name, layer in metals:
     keep_out = pads + passivation.sized(um(3.0))
     if layer != 67:
         keep_out += macros
     drawn = shapes(layer, 0) + shapes(layer, 2)
     wide = drawn.sized(-um(5.0)).sized(um(5.0))
-    free = inside - keep_out - drawn.sized(um(0.46)) - wide.sized(um(0.71))
+    free = inside - keep_out - drawn.sized(um(0.44)) - wide.sized(um(0.71))
     count = 0
     for size_name, side, pitch, margin in squares:
         cell = box_cell("FILL_%s_%s" % (name.upper(), size_name), [((layer, 22), (0.0, 0.0, side, side))])
