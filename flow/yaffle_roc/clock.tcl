@@ -12,6 +12,61 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -max_skew 0.2 -apply_ndr none
 
+# The falling-edge capture registers of each link take the edge that the
+# input pad delays about 0.7 ns more than the rising one at the slow corner,
+# which puts them about 0.6 ns after the mean arrival of their clock's
+# registers, at the port skew bound. Their branch behind the clock inverter
+# keeps no buffers, and the inverter, sized up and moved to the centre of
+# its registers, drives them alone, about 0.2 ns sooner.
+proc register_centre {pins} {
+  set block [ord::get_db_block]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $pins]
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+
+set capture_buffers {}
+foreach pin [get_pins -quiet {u_core.u_link_rx*.fall_*/CLK}] {
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [get_cells -of_objects $driver]
+    if {![string match clkbuf_* [get_full_name $inst]]} {
+      break
+    }
+    lappend capture_buffers [get_full_name $inst]
+    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+  }
+}
+set capture_buffers [lsort -unique $capture_buffers]
+puts "capture branch buffers: [llength $capture_buffers]"
+if {[llength $capture_buffers] > 0} {
+  remove_buffers {*}$capture_buffers
+}
+foreach link {0 1 2 3} {
+  set fall_pins [get_pins "u_core.u_link_rx$link.fall_*/CLK"]
+  set net [get_nets -of_objects [lindex $fall_pins 0]]
+  set driver [get_cells -of_objects [lindex [get_pins -of_objects $net -filter "direction == output"] 0]]
+  set inst [[ord::get_db_block] findInst [get_full_name $driver]]
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    puts "link $link: falling-edge registers driven by [[$inst getMaster] getName], left as built"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_inv_8]
+  lassign [register_centre $fall_pins] x y
+  $inst setLocation $x $y
+  puts "link $link: [get_full_name $driver] as sg13g2_inv_8 at [um $x] [um $y]"
+}
+
 # Port delays follow the tree once it is built
 set ::clock_tree_built 1
 read_mode func
