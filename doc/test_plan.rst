@@ -13,14 +13,14 @@ testbench hands its stimulus to the model and compares the die's output words,
 status bytes and register values with the model's, word for word. Each run has
 a watchdog and ends with ``BENCH PASS`` only when all comparisons have matched.
 
-The testbench has eleven runs, within the twelve that sign-off allows, and
-all of them together take about 9 seconds in the sign-off's build. The
+The testbench has eleven runs, within the twelve that sign-off allows. The
 first eight passed in the sign-off's bench check on commit b0860dc (seed 1),
 and with seeds 2 and 3 in a separate Verilator build. The ``shapes`` and
-``timeouts`` runs were added for the mutant check. The ``merges`` run was
-added when the design specification made the column step one cycle for
-every column, and it fails on the RTL of commit e70b55a, whose step still
-takes extra cycles for merges and new runs. It is listed as a miss in tb/pending. The other ten runs pass.
+``timeouts`` runs were added for the mutant check, and the ``merges`` run
+when the design specification made the column step one cycle for every
+column. All eleven pass on the current RTL, whose column step has the two
+stages of the design specification, section 5.3. In the sign-off's bench
+check they took 18.5 seconds together, with ``columns`` at 2.0 seconds.
 
 1.1 Runs
 --------
@@ -67,14 +67,15 @@ the first column.
        cleared, and a frame started as ``LANE_READY`` shows.
      - The lane-reset flag, the other lanes' frames and ``LANE_READY``.
      - passes
-   * - ``columns`` (R1, R3, R11, R15)
+   * - ``columns`` (R1, R3, R11, R15, C2, C5, C10, C11)
      - One, four and 128 hits per column, a tall cluster then a distant hit,
        merges with hits still queued (transitive ones too), an out-of-order
        column, full columns each followed by eight one-hit columns, at least
-       25 open clusters, and a drain of stored frames at full rate.
+       25 open clusters, and a drain of stored frames at full rate. Five
+       drains of review cases follow (section 1.4).
      - All records; ``DROP_ORDER``; the cluster flag and a non-zero
        ``DROP_CLUSTER`` for any ``ACC_COUNT`` from 12 to 24; ``DRAIN_CYCLES``
-       within 16 cycles of the words read.
+       within 16 cycles of the words read for the drain at full rate.
      - passes
    * - ``overflow`` (R7, R16)
      - A 520-hit front end, a silent front end, a front end that pauses past
@@ -129,10 +130,11 @@ the first column.
        which merges the new run into the cluster. The new run alternates
        above and below the cluster.
      - All records, and ``merge_cycles`` within the bound of section 1.3.
-     - fails: ``merge_cycles`` 2,692 against 2,064
+     - passes, ``merge_cycles`` 2,060
 
 The checks added to ``random``, ``timeouts`` and ``merges`` were each seen to
-fail once. The ``merges`` run fails on the RTL itself. A column stage whose
+fail once. The ``merges`` run failed on the RTL of commit e70b55a, whose step
+took extra cycles for merges and new runs. A column stage whose
 pending folds are not retargeted by a later merge in the same column passed
 every other run and failed the dense drains of ``random``. The new rounds of
 ``timeouts`` failed on copies of the hit reader with the two discard
@@ -146,7 +148,8 @@ two are held by the specification's limits, ``merge_cycles`` by the bound of
 section 1.3, and the window bounds give the idle power script its two
 windows. On commit b0860dc the workload printed
 ``drain_cycles`` 2,126 and the mbist run ``mbist_cycles`` 10,251. On commit
-e70b55a the merges run printed ``merge_cycles`` 2,692.
+e70b55a the merges run printed ``merge_cycles`` 2,692, and on the current RTL
+2,060, with ``drain_cycles`` 2,122.
 
 .. list-table:: Printed figures
    :header-rows: 1
@@ -229,6 +232,110 @@ cycle. At 12 hits per column on average, a step of up to about 12 cycles per
 column still passes. A pixel joins at most two clusters, so no frame can have
 more merges in a column than hits.
 
+1.4 Review cases
+----------------
+
+The last five drains of ``columns`` hold the cases of the design review
+record that name that run, and further column-stage cases written against
+the mutant survivors of section 3. Their frames come from
+tests/cases/gen_cases.py with a generator of their own, and every hit has its
+own time, so the time field of a record names the hit that was kept. The
+records are compared with the reference model one by one, as in every run.
+
+Lane 0 reads the charge-table fill (333) for even rows at any ToT, and class
+5 for odd rows, whose ToT 0 to 5 give 175 + 40 x ToT. Ties of the largest hit
+are built from these values. The other lanes see equal charges for every
+hit of the review frames except in the 140-hit frame.
+
+.. list-table:: Review cases in ``columns``
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Case
+     - Frame
+     - Expected
+   * - C2
+     - Sixteen one-row runs (rows 1, 3, ... 31 at column 40, and rows 0, 2,
+       ... 30 at column 100), of which two go on for one column while the
+       other 14 close. The next column's hit between the two merges them,
+       with the fold queued behind the 14 closes, and one hit per column
+       follows in the merged cluster for 11 to 18 columns. At column 40 the
+       upper run's largest hit (375) is larger than the lower run's, and
+       later hits of 375 tie with it. At column 100 both runs hold 333 and a
+       later 375 replaces the kept hit.
+     - At column 40 the record keeps the time of the upper run's 375 hit,
+       at column 100 that of the first later 375 hit. ``coff`` and ``row``
+       as for a fold made before the later hits.
+   * - C5
+     - A column of 140 hits (rows 0 to 63 twice, then rows 64 to 75), a
+       column of 130 hits with a hit of a lower column among them, and a
+       column of exactly 128 hits, each followed by more columns. The frame
+       is read once from the buffer before the drain and once while it
+       arrives.
+     - Rows 64 to 75 and the last two hits of the 130 dropped, 15 counts
+       in ``DROP_ORDER`` for each frame with the order flag, nothing
+       dropped from the 128-hit column, and the drain ends.
+   * - C10
+     - Column 0 with rows 0-1 and 10-20, column 1 with rows 2-9 and 15-20,
+       column 2 with row 20, column 3 with rows 20 and 100, and the same V
+       moved up by 16, 17, 30 and 60 rows.
+     - One cluster for the V with every hit of columns 2 and 3 in it, and
+       the run at row 100 as a cluster of its own.
+   * - C11
+     - Six one-row runs at rows 10, 14, 30, 34, 50 and 54 for the first
+       three columns, and at the end of the frame V merges at the same rows
+       in its last two columns. Three such frames are stored on lanes 0 to
+       2 and read back to back, and a fourth arrives on lane 3 during the
+       drain, before the next drain's stored frames.
+     - Six separate records for the first columns of every frame.
+   * - Free accumulators
+     - A merge at column 1 (rows 11-13 joining 10 and 14), a new run at
+       column 2, and a run at column 3 that merges it with cluster 2. All
+       charges are equal. A merge in the last column before a gap is
+       followed by new runs at the same rows.
+     - The merged-away accumulator 1 is not free at column 2, so the new
+       run takes 3 and the record keeps cluster 2's first hit. After the
+       gap the new runs stay apart.
+   * - Survivors
+     - Sixteen clusters apart for two columns, with every second one going
+       on in the third; chains that merge a top cluster into a middle one
+       and the middle one into a bottom one a column later, at rows 24 to
+       41 and 90 to 105; sixteen new runs with the highest label at the top,
+       merged by one run from a lower rank, at every tenth row.
+     - All records.
+   * - Scan carry
+     - Cluster A in the last pair of a block of eight pairs, and above it,
+       past three or more empty rows, a new run of rows 2p+2 to 2p+5 whose
+       zone starts in the upper row of pair p. Pairs p+1 and p+2 join, pair
+       p does not. p runs over pairs 17 to 22 and 41 to 46.
+     - A new cluster for each run, with no hit in A.
+   * - One pair with two labels
+     - Label 6 and label k (2, 3 and 7) at rows 2p-2 and 2p+1 of one
+       column, with p = 7 and 56, and a run at rows 2p-1 to 2p in the next.
+       Fillers at rows 30 and up hold the labels below, and the filler of
+       the lower of the two labels closes two columns before, so that the
+       new runs take labels 6 and k. Pair p alone holds both labels.
+     - One cluster for the three pixels.
+   * - Label 15 across the OR scan
+     - Fourteen fillers away from the zone and one cluster at the upper row
+       of pair t, then a new pixel at the upper row of pair b, which takes
+       label 15, and a run from row 2b+2 to 2t that merges them. (b, t) is
+       (47, 60), (47, 58), (15, 28), (31, 60), (3, 4) and (7, 12): at level
+       L of the segmented OR, pair t of an upper half takes pair b, the last
+       of the lower half.
+     - One cluster for each zone.
+
+The testbench reads a case file into 8192 words, and ``columns.hex`` now
+holds 8189. Further cases need a larger array in the testbench or a file of
+their own.
+
+One lane of each review drain sends its frame during the drain, which keeps
+the drain open past the SPI access that starts it and leaves the 16-cycle
+bound of ``DRAIN_CYCLES`` to the full-rate drain. In a trial with all four
+frames stored, four copies of the C2 frame took 41 cycles more than the
+words read and four copies of the C5 frame 63 cycles more. The
+specifications give no bound for such frames.
+
 2 Gate-level runs
 =================
 
@@ -250,55 +357,92 @@ below.
    Check           Bar                                                              Status
    =============== ================================================================ =========
    coverage        90% of the RTL's lines and branches over all runs together       passes
-   mutants         26 of 30 caught over all modules and 14 of 20 in control logic   26 and 19
+   mutants         26 of 30 caught over all modules and 14 of 20 in control logic   22 and 19
    =============== ================================================================ =========
 
 A mutant is caught when a run fails or hangs. Mutants run in CI from the first
 landing whose testbench passes, and coverage from RTL freeze on. A survivor is
 answered with a better test.
 
-The draw on commit e70b55a left the seven survivors below. Two are answered
-by the ``timeouts`` run, whose earlier form timed out lanes 0 and 1 only.
-The other five change nothing that the ports can show.
+The draw on commit e70b55a left seven survivors. Two of them, the discard
+mutants of the hit reader, are answered by the ``timeouts`` rounds, in which
+lanes 2 and 3 are timed out as well as lanes 0 and 1. The other five change
+nothing that the ports can show, for the reasons given for their
+counterparts in the table below.
 
-The mutant check needs every run to pass with no mutant on, so it cannot run
-while ``merges`` fails. The figures 26 and 19 come from the check run on the
-same draw with ``merges`` left out of the run list. It caught both discard
-mutants in ``timeouts`` and left the other five.
+The draw on the current RTL, with the same seed, is listed below. The check
+of the eleven runs before the review cases caught 22 of 30 mutants of the
+first set and 19 of 20 of the second. Mutants 10 and 31 are caught by
+``merges`` and ``random``. The review cases of ``columns`` were run against
+the four column-stage survivors (0, 1, 9 and 15) and caught none of them.
+The cases of the fifth review drain catch mutants 1, 9 and 15, each by one
+frame of that drain, on a bench built on the mutated netlist.
 
-.. list-table:: Survivors on commit e70b55a
+.. list-table:: Survivors on the current RTL
    :header-rows: 1
-   :widths: 30 70
+   :widths: 8 42 50
 
    * - Mutant
+     - Change
      - Answer
-   * - ``u_hit_reader`` discard skip of lane 2 compared with the idle state
-       instead of the request state
-     - ``timeouts`` rounds 2 and 3. The lane's clock runs on, so the discard
-       is released normally, and a word written between the time-out and
-       the discard is then left in the buffer and read into the next frame.
-       Before, only the lanes whose clocks stopped were timed out, and their
-       late release skips the words anyway.
-   * - ``u_hit_reader`` discard timer of lane 2 stopped in the release state
-     - ``timeouts`` round 1. Lane 2 acknowledges the discard and its clock
-       stops, so the acknowledge never falls, and the drain ends only when
-       the release wait runs out. With the timer stopped the drain never
-       ends.
-   * - ``u_hitbuf0`` collar write command without reset
+   * - 0
+     - ``u_closure`` Warshall step stuck at 1, so that two labels are always
+       joined
+     - Not caught. The frames of sixteen open clusters kept apart for two
+       columns, with every second one closing in the third, pass with the
+       mutant on, and so does a frame with all sixteen clusters open and
+       touched in each of three columns with no merge. The stuck term may
+       be one that no input reaches.
+   * - 1
+     - ``u_column`` one zone-set bit stuck at 0 in the adjacency (reported as
+       label 6 of pair 7)
+     - ``columns``, lane 1 of the fifth review drain: label 3 at row 110 and
+       label 6 at row 113, merged by a run at rows 111 and 112. The bit is
+       that of label 6 in pair 56, the mirror of pair 7. Merges through
+       more than one pair, as in the earlier frames, keep the labels in a
+       second pair's set.
+   * - 9
+     - ``u_scan_forward`` join of row 18 stuck at 1 in the block prefix
+     - ``columns``, lane 0 of the fifth review drain: the new run at rows
+       38 to 41 takes A's label at pair 20. The stuck term is row 18's join
+       as read by row 19, so a zone that joins pairs 19 and 20 but not 18
+       takes the carry of the block below.
+   * - 15
+     - ``u_zone_sets`` one OR of the segment scan, bit 15 stuck at 0
+     - ``columns``, lane 2 of the fifth review drain: label 15 at pair 47
+       merged with a label at pair 60 is lost at the level-4 node of pair
+       60. Found by running every node of the scan on the mutant.
+   * - 10
+     - ``u_cluster_acc`` bit 5 of the fold source's last column stuck at 0
+     - ``merges``, whose folds queue behind each other. The C2 frames of
+       ``columns`` do not catch it.
+   * - 31
+     - ``u_column`` code-map compare of pair 18 stuck
+     - ``random`` dense frames.
+   * - 11
+     - ``u_hitbuf0`` collar write command without reset
      - None. The BIST branch runs during reset and loads the command's
        cleared value, and the macro ignores the BIST port while its BIST
        enable is low.
-   * - ``u_hitbuf0`` read capture enable stuck at 1
+   * - 12
+     - ``u_hitbuf0`` read capture enable stuck at 1
      - None. The macro's read data changes only at a read, so capturing it
        in every cycle gives the capture row the same value.
-   * - ``u_clk_rst`` drain gate hold counter, bit 3 inverted
+   * - 14
+     - ``u_clk_rst`` drain gate hold counter, bit 3 inverted
      - None in the testbench. The counter then seldom reaches zero and the
        drain branch runs eight cycles in nine between drains, which only the
        idle power figure shows (section 4).
-   * - ``u_spi_slave`` read data shifted out in writes
+   * - 21
+     - ``u_spi_slave`` read data shifted out in writes
      - None. The core answers every write with zero data, so the shifted
        bits stay low.
-   * - ``u_olink_tx`` serialiser's ready word left out of the idle flag
+   * - 94, 106
+     - ``u_hit_reader`` discard skip and discard timer (control draw)
+     - ``timeouts`` rounds 1 to 3.
+   * - 96
+     - ``u_olink_tx`` serialiser's ready word left out of the idle flag
+       (control draw)
      - None. The flag then differs only in the cycle in which a word is
        ready but not yet sent with the FIFO empty. The last word of a drain
        is a CRC word that follows its trailer into the FIFO, so the
