@@ -486,8 +486,10 @@ of any value clears a counter; a count in the same cycle is lost.
 A write of ``BIST_CONTROL.START`` starts a March C- test on all ten macros,
 provided that no drain is active, the output FIFO is empty and the output link
 idle, and ``CONTROL.LINK_RESET`` is 0xF. Otherwise the start is refused,
-``BIST_STATUS.REFUSED`` is set and the status byte is ``A4``. A start clears
-``DONE``, ``FAIL``, ``REFUSED`` and ``FAIL_MASK``. At the end ``DONE`` is
+``BIST_STATUS.REFUSED`` is set, the status byte is ``A4`` and the results of
+the previous run stay. An accepted start clears ``DONE``, ``FAIL``,
+``REFUSED`` and ``FAIL_MASK``. A start written during a run is answered with
+``A4`` and has no other effect. At the end ``DONE`` is
 set, ``FAIL_MASK`` bit i is set for each failing macro (0 to 3 hit buffers,
 4 to 7 class memories, 8 charge table, 9 output FIFO), ``FAIL`` is their OR,
 and ``BIST_CYCLES`` holds the run's length. The contents of all ten macros

@@ -652,6 +652,14 @@ therefore get delay cells (R12). They have about 4.5 ns of setup slack, since
 data is valid 4.5 ns after an edge and is captured at the next edge 10 ns
 later.
 
+The falling-edge capture registers see the pad's falling edge, which the
+input pad delays 0.817 ns against 0.136 ns for the rising edge at the slow
+corner. With a branch like the rising-edge registers' they arrive about
+0.6 ns after the mean arrival of their clock's registers, at the port skew
+bound of 3% of the 20 ns period. Their clock inverter therefore drives them
+alone, sized up and placed beside them, and no buffer stands between
+(runs/r09_signoff.rst).
+
 7.3 Idle power
 --------------
 
@@ -739,9 +747,9 @@ and six I/O pairs). Their counts per side are listed below.
    ====== ======= ============ =========== =======
 
 The I/O cells are 80 um wide. The 27 pads of the north side take 2,160 um of
-a pad row of about 2,420 um between the corner cells. The pad list by group
-is given below. The order of the pads along each side follows the previous
-module board.
+a pad row of 2,665 um between the corner cells. The pad list by group is
+given below. The order of the pads within each side is the project's own,
+since no pad list of the previous module board was available.
 
 .. list-table:: Pad list by group
    :header-rows: 1
@@ -821,22 +829,23 @@ elements of the sequence are listed below.
    ======== ============= ===============
    Element  Address order Operations
    ======== ============= ===============
-   M0       either        w0
+   M0       up            w0
    M1       up            r0, w1
    M2       up            r1, w0
    M3       down          r0, w1
    M4       down          r1, w0
-   M5       either        r0
+   M5       up            r0
    ======== ============= ===============
 
 That is 10 operations per word at one operation per cycle, so the 1,024-word
 class memories set the run time at 10 x 1,024 = 10,240 cycles. The smaller
 macros follow the same address sequence and ignore addresses beyond their
-size. The collar stages and read capture add a few cycles of latency at each
-of the six elements, and the enables are held low for a cycle on each side of
-a ``BIST_EN`` change. Together these add some tens of cycles, and a run takes
-about 10,300 cycles against the specification's limit of under 40,000. This
-is a derived figure, not a measured one.
+size. The elements follow each other without a pause. The accepted start,
+the two cycles on each side of a ``BIST_EN`` change in which the enables are
+held low, and six cycles that bring the last reads through the collars add
+11 cycles, so a run takes 10,251 cycles against the specification's limit
+of under 40,000. The testbench's ``mbist`` run measures the same figure
+(README).
 
 Two-port macros are written through port A and read through port B, because
 the Liberty views give read arcs only from the functional clocks (R10). Each
@@ -845,9 +854,10 @@ BIST read is then timed from a ``B_CLK`` on ``core_clk``, and the hit buffers'
 ``A_BIST_CLK`` come from one clock net.
 
 A start is refused with an error status unless no drain is in progress, the
-output FIFO is empty and all links are held in reset (R8). The controller holds
-both memory enables low for a cycle on each side of a ``BIST_EN`` change and
-resets the FIFO pointers when it ends. Results are readable over SPI and on
+output FIFO is empty, the output link is idle and all links are held in
+reset (R8). The controller holds both memory enables low for a cycle on each
+side of a ``BIST_EN`` change, and the FIFO pointers are held at zero for the
+whole run. Results are readable over SPI and on
 ``scan_out[0]`` (done) and ``scan_out[1]`` (fail) while ``test_mode`` is low.
 
 10.2 Scan
