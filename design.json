@@ -96,7 +96,8 @@
       "+test=random",
       "+test=shapes",
       "+test=timeouts",
-      "+test=merges"
+      "+test=merges",
+      "+test=closure"
     ]
   },
   "spec": "doc/specification.rst",

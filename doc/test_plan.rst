@@ -13,14 +13,15 @@ testbench hands its stimulus to the model and compares the die's output words,
 status bytes and register values with the model's, word for word. Each run has
 a watchdog and ends with ``BENCH PASS`` only when all comparisons have matched.
 
-The testbench has eleven runs, within the twelve that sign-off allows. The
+The testbench has twelve runs, the most that sign-off allows. The
 first eight passed in the sign-off's bench check on commit b0860dc (seed 1),
-and with seeds 2 and 3 in a separate Verilator build. The ``shapes`` and
-``timeouts`` runs were added for the mutant check, and the ``merges`` run
-when the design specification made the column step one cycle for every
-column. All eleven pass on the current RTL, whose column step has the two
-stages of the design specification, section 5.3. In the sign-off's bench
-check they took 18.5 seconds together, with ``columns`` at 2.0 seconds.
+and with seeds 2 and 3 in a separate Verilator build. The ``shapes``,
+``timeouts`` and ``closure`` runs were added for the mutant check, and the
+``merges`` run when the design specification made the column step one cycle
+for every column. All twelve pass on the current RTL, whose column step has
+the two stages of the design specification, section 5.3. In the sign-off's
+bench check they took 20.2 seconds together, with ``columns`` at 2.0 seconds
+and ``closure`` at 1.8 seconds.
 
 1.1 Runs
 --------
@@ -131,6 +132,16 @@ the first column.
        above and below the cluster.
      - All records, and ``merge_cycles`` within the bound of section 1.3.
      - passes, ``merge_cycles`` 2,060
+   * - ``closure``
+     - Eight drains of four frames from tests/cases/closure.hex (section
+       1.5). Each frame opens sixteen clusters, one per column, so that the
+       cluster opened in column k takes label k, and then merges the eight
+       pairs of one round of a round-robin of the sixteen labels, which are
+       row neighbours. Fifteen frames merge a round's eight pairs in one
+       column, seventeen merge one pair per column while the other clusters
+       go on.
+     - All records, and the counters after each drain.
+     - passes
 
 The checks added to ``random``, ``timeouts`` and ``merges`` were each seen to
 fail once. The ``merges`` run failed on the RTL of commit e70b55a, whose step
@@ -327,7 +338,7 @@ hit of the review frames except in the 140-hit frame.
 
 The testbench reads a case file into 8192 words, and ``columns.hex`` now
 holds 8189. Further cases need a larger array in the testbench or a file of
-their own.
+their own, as the label-closure frames of section 1.5 have.
 
 One lane of each review drain sends its frame during the drain, which keeps
 the drain open past the SPI access that starts it and leaves the 16-cycle
@@ -335,6 +346,51 @@ bound of ``DRAIN_CYCLES`` to the full-rate drain. In a trial with all four
 frames stored, four copies of the C2 frame took 41 cycles more than the
 words read and four copies of the C5 frame 63 cycles more. The
 specifications give no bound for such frames.
+
+1.5 Label closure
+-----------------
+
+The ``closure`` run drains tests/cases/closure.hex as ``columns`` drains its
+file. The frames come from gen_cases.py with a generator of their own, so
+the other case files stay as they were. The file holds 6,940 words in 32
+frames and 8 drains. One lane of each drain sends during the drain and the
+other three are stored before it.
+
+Every frame opens sixteen one-row clusters four rows apart, one new cluster
+in each of columns 0 to 15, and every open cluster has one hit in each
+column. The cluster opened in column k therefore takes label k, and the
+order of the labels along the rows is chosen so that the two labels of
+each pair of one round of a round-robin of the sixteen labels are row
+neighbours, four rows apart, with the lower of the two drawn at random.
+A run over the three rows between the two merges them. In the fifteen
+frames that merge a round in one column, every one of the 120 pairs of
+labels is merged once while all sixteen labels are open; in the frames with
+one merge per column, the labels merged away in earlier columns are no
+longer open.
+
+.. list-table:: Frames of ``closure``
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Frames
+     - Merges
+     - Expected
+   * - Rounds 0 to 14, drains 0 to 3
+     - All eight pairs of the round merged in column 16, then one hit per
+       merged cluster in column 17.
+     - Eight cluster records, one for each pair.
+   * - Rounds 0 to 14, drains 3 to 7
+     - One pair per column from the bottom pair up, in columns 16 to 23,
+       with every other open cluster going on, then one hit per merged
+       cluster.
+     - Eight cluster records, one for each pair.
+   * - Rounds 0 and 1, drain 7
+     - As above, with the pairs in the reverse row order.
+     - Eight cluster records, one for each pair.
+
+The frames drop clusters only with fewer than sixteen accumulators, so the
+run does not require a non-zero ``DROP_CLUSTER`` at its end; the counters
+are checked against the records after each drain as in ``columns``.
 
 2 Gate-level runs
 =================
@@ -357,7 +413,7 @@ below.
    Check           Bar                                                              Status
    =============== ================================================================ =========
    coverage        90% of the RTL's lines and branches over all runs together       passes
-   mutants         26 of 30 caught over all modules and 14 of 20 in control logic   22 and 19
+   mutants         26 of 30 caught over all modules and 14 of 20 in control logic   26 and 18
    =============== ================================================================ =========
 
 A mutant is caught when a run fails or hangs. Mutants run in CI from the first
@@ -376,7 +432,10 @@ first set and 19 of 20 of the second. Mutants 10 and 31 are caught by
 ``merges`` and ``random``. The review cases of ``columns`` were run against
 the four column-stage survivors (0, 1, 9 and 15) and caught none of them.
 The cases of the fifth review drain catch mutants 1, 9 and 15, each by one
-frame of that drain, on a bench built on the mutated netlist.
+frame of that drain, and the ``closure`` run catches mutant 0, on a bench
+built on the mutated netlist. With the twelve runs the check catches 26 of
+30 mutants of the first set (survivors 11, 12, 14 and 21) and 18 of 20 of
+the second (survivors 96 and 104).
 
 .. list-table:: Survivors on the current RTL
    :header-rows: 1
@@ -386,13 +445,14 @@ frame of that drain, on a bench built on the mutated netlist.
      - Change
      - Answer
    * - 0
-     - ``u_closure`` Warshall step stuck at 1, so that two labels are always
-       joined
-     - Not caught. The frames of sixteen open clusters kept apart for two
-       columns, with every second one closing in the third, pass with the
-       mutant on, and so does a frame with all sixteen clusters open and
-       touched in each of three columns with no merge. The stuck term may
-       be one that no input reaches.
+     - ``u_closure`` one operand of one AND term of the Warshall steps stuck
+       at 1, so that a merge of two labels joins a third one
+     - ``closure``, the two frames of round 11: lane 3 of drain 2 (eight
+       merges in one column) and lane 2 of drain 6 (one merge per column)
+       each give seven cluster records for eight. The frames of sixteen
+       open clusters with no merge in ``columns`` do not catch it, since
+       the third label is joined only while a pair that holds the stuck
+       term's other two labels is merged.
    * - 1
      - ``u_column`` one zone-set bit stuck at 0 in the adjacency (reported as
        label 6 of pair 7)
@@ -448,6 +508,14 @@ frame of that drain, on a bench built on the mutated netlist.
        is a CRC word that follows its trailer into the FIFO, so the
        serialiser is still sending when it is ready, and during a drain a
        BIST start is refused anyway.
+   * - 104
+     - ``u_column`` older component map never updated (control draw)
+     - Not yet caught, though reachable. The merge of a column links a code
+       of the previous column to its cluster through the older map only
+       when that code names a cluster merged away two merges back. That
+       needs a V whose zone takes the merged-away label as its code,
+       followed at once by columns that carry it on while the steps run
+       back to back. No run has such a frame yet.
 
 Sign-off also checks equivalence, crossings, timing in the three modes at the
 slow and fast corners, the layout, the power grid, IR drop, DRC and LVS. Those

@@ -1209,7 +1209,10 @@ module yaffle_roc_tb;
   // Directed cases from a file
   // --------------------------------------------------------------------------
 
-  task automatic test_cases(string file);
+  // Some frames of columns.hex drop clusters at every allowed accumulator
+  // count, so DROP_CLUSTER may not stay 0 there. The frames of closure.hex
+  // drop only below 16 accumulators.
+  task automatic test_cases(string file, bit drops_at_every_count = 1);
     roc_tb_case_frame frames [$];
     int unsigned      drains;
     roc_link_frame    stored [4];
@@ -1230,7 +1233,7 @@ module yaffle_roc_tb;
     if (cluster_drops) begin
       reg_read(REG_DROP_CLUSTER, value);
       note($sformatf("DROP_CLUSTER %0d", value));
-      if (value == 0)
+      if (value == 0 && drops_at_every_count)
         fail("DROP_CLUSTER is 0 after a frame with more clusters than accumulators");
       reg_write(REG_DROP_CLUSTER, 16'h5555);
       reg_expect(REG_DROP_CLUSTER, 16'h0000, 16'hFFFF, "DROP_CLUSTER after a write");
@@ -1892,6 +1895,7 @@ module yaffle_roc_tb;
       "resets":      test_resets();
       "lane_resets": test_lane_resets();
       "columns":     test_cases("tests/cases/columns.hex");
+      "closure":     test_cases("tests/cases/closure.hex", 0);
       "merges":      test_merges();
       "overflow":    test_overflow();
       "memory":      test_memory();

@@ -508,6 +508,58 @@ def review_high_label(rng, nodes):
     return pixels.hits
 
 
+def round_robin(players=16):
+    """The rounds of a round-robin of players (players even): each round
+    pairs every player once, and every pair meets in one round."""
+    rounds = []
+    for number in range(players - 1):
+        pairs = [(players - 1, number)]
+        for step in range(1, players // 2):
+            pairs.append(((number + step) % (players - 1), (number - step) % (players - 1)))
+        rounds.append(pairs)
+    return rounds
+
+
+def closure_round(pixels, pairs, base, together):
+    """Sixteen one-row clusters four rows apart from row base, opened one
+    per column so that the cluster opened in column k takes label k. Pair
+    i of pairs sits at rows base + 8i and base + 8i + 4, and every open
+    cluster has one hit in each column. A run at rows base + 8i + 1 to
+    base + 8i + 3 merges pair i: all eight in one column when together is
+    set, else one pair per column with the other clusters going on."""
+    position = {}
+    for number, (low, high) in enumerate(pairs):
+        position[low] = base + 8 * number
+        position[high] = base + 8 * number + 4
+    for column in range(16):
+        pixels.add(column, sorted(position[label] for label in range(column + 1)))
+    middles = [base + 8 * number + 2 for number in range(len(pairs))]
+    if together:
+        for number in range(len(pairs)):
+            pixels.runs(16, [(middles[number] - 1, middles[number] + 1)])
+        pixels.add(17, middles)
+        return
+    for step in range(len(pairs)):
+        column = 16 + step
+        rows = []
+        for number, middle in enumerate(middles):
+            if number < step:
+                rows.append(middle)
+            elif number == step:
+                rows += [middle - 1, middle, middle + 1]
+            else:
+                rows += [middle - 2, middle + 2]
+        pixels.add(column, rows)
+    pixels.add(16 + len(pairs), middles)
+
+
+def review_closure(rng, pairs, together):
+    pixels = Pixels(rng)
+    pairs = [pair if rng.randrange(2) else pair[::-1] for pair in pairs]
+    closure_round(pixels, pairs, rng.randrange(0, ROWS - 62), together)
+    return pixels.hits
+
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
@@ -623,6 +675,31 @@ def main():
         [entry(lane, NORMAL, frame(rng, 0x0400 + 16 * number + lane, clusters(rng, 24)),
                text="small") for lane in range(4)]
         for number in range(3)
+    ])
+
+    # Label closure: every pair of the sixteen labels merged once with all
+    # sixteen open, a round's eight pairs in one column, and once more with
+    # one pair per column. Two rounds more with the pairs in the reverse
+    # row order fill the last drain.
+    closure = random.Random(20261223)
+    closure_frames = []
+    rounds = round_robin()
+    for together, numbers, reverse in ((True, range(15), False), (False, range(15), False),
+                                       (False, range(2), True)):
+        for number in numbers:
+            pairs = rounds[number][::-1] if reverse else rounds[number]
+            closure_frames.append((0x0800 + 0x40 * (2 * reverse + (not together)) + number,
+                                   review_closure(closure, pairs, together),
+                                   "round %d of sixteen labels, %s" % (
+                                       number, "eight merges in one column" if together
+                                       else "one merge per column, pairs reversed" if reverse
+                                       else "one merge per column")))
+    write_file("closure.hex", [
+        [entry(lane, NORMAL if lane == len(group) - 1 else EARLY,
+               frame(closure, ident, hits), text=text)
+         for lane, (ident, hits, text) in enumerate(group)]
+        for group in [closure_frames[first:first + 4]
+                      for first in range(0, len(closure_frames), 4)]
     ])
 
     write_file("merges.hex", [
