@@ -49,7 +49,7 @@ which keep the memory enables low for a cycle on each side of a ``BIST_EN``
 change, and six to bring the last reads through the collar comparators.
 ``BIST_CYCLES`` therefore reads 10,240 + 11 = 10,251 after every complete
 run, or 102.51 us at 100 MHz (derived from the RTL). ``FIGURE mbist_cycles``
-of the mbist testbench run gave 10,251 in run 06 at commit c2b55e8, against
+of the mbist testbench run gave 10,251 in run 10 at commit 181c506, against
 the specification's limit of under 40,000 cycles.
 
 1.3 Starting and reading a run
@@ -164,19 +164,19 @@ below.
 Every register of the die is a scan flop (``sg13g2_sdfrbpq_1`` or
 ``sg13g2_sdfrbpq_2``) on one of four chains. The chains and their pins are
 listed below. The lengths are read from the chain report of the stitch stage
-in the current layout, that of the sign-off run on commit 623a549, and equal
-those of run 06 (c2b55e8). Pad indices are those of the Yaffle-ROC pad list.
+in the layout of run 10 (commit 181c506, flow built at b55f7f4). Pad indices
+are those of the Yaffle-ROC pad list.
 
 .. table:: Scan chains
 
    ====== ==================== ===================== ====== ==============
    Chain  Input (north index)  Output (north index)  Flops  Lockup latches
    ====== ==================== ===================== ====== ==============
-   0      ``scan_in[0]`` (3)   ``scan_out[0]`` (22)  3,727  4
-   1      ``scan_in[1]`` (4)   ``scan_out[1]`` (23)  3,727  0
-   2      ``scan_in[2]`` (5)   ``scan_out[2]`` (24)  3,726  0
-   3      ``scan_in[3]`` (6)   ``scan_out[3]`` (25)  3,727  8
-   total                                             14,907 12
+   0      ``scan_in[0]`` (3)   ``scan_out[0]`` (22)  3,975  4
+   1      ``scan_in[1]`` (4)   ``scan_out[1]`` (23)  3,975  0
+   2      ``scan_in[2]`` (5)   ``scan_out[2]`` (24)  3,974  0
+   3      ``scan_in[3]`` (6)   ``scan_out[3]`` (25)  3,975  8
+   total                                             15,899 12
    ====== ==================== ===================== ====== ==============
 
 The stitch orders the flops by clock branch and then along a serpentine of
@@ -244,8 +244,8 @@ asynchronously, and it is held high during shift. The link clock pins and
 Shift runs at 25 MHz (40 ns), the period at which the shift mode is timed.
 ``scan_en`` is left free in that mode, so capture cycles are timed at the
 same rate. The tester drives its inputs 5 ns after a rising ``clk`` edge and
-strobes the outputs 5 ns before the next one. In run 06 (c2b55e8) the shift
-mode had 5.233 ns of setup slack at the slow corner and 0.063 ns of hold
+strobes the outputs 5 ns before the next one. In run 10 (181c506) the shift
+mode had 4.157 ns of setup slack at the slow corner and 0.043 ns of hold
 slack at the fast corner.
 
 In test mode every domain runs from ``clk``, but through branches of
@@ -311,4 +311,4 @@ Because the simulation has no delays, it proves the chain order and the
 half-cycle steps at latches and edges, and shift timing rests on the shift
 mode of sign-off. The check does not compare the four lengths, and the
 floorplan check in CI holds them to a spread of at most two registers. The
-check passed on all four chains in run 07 (2608149).
+check passed on all four chains in run 10 (181c506).

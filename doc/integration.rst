@@ -15,10 +15,10 @@ specification.
 
 The outline is derived in the Yaffle-ROC design specification, section 8.1,
 and was frozen with the RTL. The sizes below are read from the final DEF and
-database of the current layout, that of the sign-off run on commit 623a549,
-whose RTL and flow are those of run 07. The core and die areas equal those
-recorded for run 06 (c2b55e8). Coordinates have the die's lower left corner
-at the origin, and distances are measured inward from the die edge.
+database of the layout of run 10 (commit 181c506, flow built at b55f7f4).
+The core and die areas are those fixed at the RTL freeze. Coordinates have
+the die's lower left corner at the origin, and distances are measured inward
+from the die edge.
 
 .. table:: Outline
 
@@ -28,7 +28,8 @@ at the origin, and distances are measured inward from the die edge.
    die                              3,305.00 x 3,305.00 um (10.92 mm2)
    core                             2,583.84 x 2,581.74 um (6.67 mm2), from
                                     (360.00, 362.88) to (2,943.84, 2,944.62)
-   utilization                      52.03% (run 06, c2b55e8)
+   utilization                      58.81% at the floorplan (run 10,
+                                    181c506); 52.03% at the freeze
    seal ring space                  0 to 70 um from the edge
    bond pads                        70 to 140 um from the edge
    pad cells                        140 to 320 um from the edge, 80 um wide
@@ -99,8 +100,8 @@ fast corners.
      - output drivers and input receivers of the pad ring
 
 The core ring and grid are described in the Yaffle-ROC design specification,
-section 9. Static IR drop on the core grid was 1.85 mV, 0.15% of the
-typical-corner supply (run 06, c2b55e8).
+section 9. Static IR drop on the core grid was 2.91 mV on VDD and 2.38 mV
+on VSS, 0.24% and 0.20% of the typical-corner supply (run 10, 181c506).
 
 4 Board loads and drivers
 =========================
@@ -157,7 +158,7 @@ specification, section 2.1).
      - always, phase on ``scan_out[2]``
 
 Insertion from the ``clk`` pad to every core clock sink, macro clock pins
-included, was 2.279 to 2.812 ns at the slow corner in run 06 (c2b55e8). The
+included, was 2.709 to 3.307 ns at the slow corner in run 10 (181c506). The
 front-end controls change only after the ``clk`` edge at which
 ``scan_out[2]`` is high and are valid 12 ns after that edge.
 
@@ -237,21 +238,21 @@ about 0.11 s (derived).
 =======
 
 The power of each window is listed below at the typical corner (1.20 V,
-25 C). Standard-cell power is computed from the activity of the testbench's
-workload run between the window bounds that it prints (Yaffle-ROC design
-specification, section 7.3), and the whole die's power by sign-off on the
-same workload.
-
-.. Figures of this table are to be taken again from the next sign-off run.
+25 C). Standard-cell power is computed from the activity of a gate-level
+simulation of the routed netlist on the testbench's workload, with the
+extracted parasitics of the typical corner, between the window bounds that
+the testbench prints (Yaffle-ROC design specification, section 7.3). The
+RTL-activity figure of the same windows is 3.85%. The whole die's power is
+sign-off's, on the same workload.
 
 .. table:: Power by window
 
    =================================== ========= ======= =================
    Window                              Power     Corner  Run, commit
    =================================== ========= ======= =================
-   in-train, standard cells            3.626 mW  typical run 07, 2608149
-   sustained drain, standard cells     76.382 mW typical run 07, 2608149
-   in-train share of drain, limit 15%  4.75%     typical run 07, 2608149
+   in-train, standard cells            2.738 mW  typical run 10, 181c506
+   sustained drain, standard cells     71.652 mW typical run 10, 181c506
+   in-train share of drain, limit 15%  3.82%     typical run 10, 181c506
    workload, whole die                 46.3 mW   typical run 04, 5c92e03
    workload, pads alone                24.9 mW   typical run 04, 5c92e03
    =================================== ========= ======= =================
@@ -276,8 +277,8 @@ corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
    * - layout
      - ``yaffle_roc.gds``
      - final layout with the cells' layouts, the kit's seal ring and the
-       density fill, as sign-off checked it for DRC and LVS in run 07
-       (2608149)
+       density fill, as sign-off checked it for DRC and LVS in run 10
+       (181c506)
    * - abstract
      - ``yaffle_roc.lef``
      - outline, signal pins on Metal5 over the bond pads, and every occupied
