@@ -19,6 +19,9 @@ area in mm2; DRC counts the router's markers.
    05  19bc95e sign-off, FAIL    +0.084 / 0      +0.063   0        0   100,929 1.71 r05_signoff
    06  c2b55e8 sign-off, PASS    +0.084 / 0      +0.063   0        0   100,929 1.71 r05_signoff
    07  2608149 sign-off, PASS    +0.084 / 0      +0.063   0        0   100,929 1.71 r05_signoff
+   08  3d2d1cc sign-off, FAIL    +0.012 / 0      +0.075   0        0   150,945 2.21 r08_column_step
+   09  b55f7f4 GDS, sign-off cut +0.100 / 0      +0.125   0        0   150,125 2.20 r09_signoff
+   10  181c506 sign-off, PASS    +0.091 / 0      +0.043   0        0   150,125 2.20 r09_signoff
    === ======= ================= =============== ======== ======== === ======= ==== ===================
 
 Run 02 covers the column unit, accumulators and packer alone; the other runs
@@ -35,3 +38,13 @@ flow's own count on the same netlist). Run 05 failed on 54,088
 markers of the DRC deck, all in the project's fill, which the router's count
 does not see; runs 06 and 07 passed with none, and run 07 is the first in
 which the project's own checks passed too.
+
+Runs 08 to 10 carry the column step that labels every column in one cycle.
+Run 08 is a whole ``make signoff`` from a clean build. Run 09 rebuilt the
+flow from a clean build at b55f7f4 and stopped during sign-off when the
+machine's disk filled, so its setup and hold are the flow's own figures
+after the ECO stage. Run 10 is the sign-off command and the project's own
+checks at 181c506 on run 09's build, whose layout inputs are those of
+181c506: that commit changed only the testbench, its cases and documents.
+Run 09's setup and hold are the flow's figures after the ECO stage; run 10's
+are the sign-off command's worst slacks over the three modes and corners.
