@@ -291,10 +291,10 @@ the frozen design and its records; C-rows are review findings.
        to 40,000 cells estimated.
      - serious
      - Measured at synthesis: the column unit grew from 52,162 to 85,150
-       cells and the accumulators from 10,323 to 17,033. The die has 116,670
-       logic cells against the bound of 124,500, and fills the frozen outline
-       to 58.98%.
-     - sign-off ``size`` check, floorplan check, run 08
+       cells and the accumulators from 10,323 to 17,033. In run 10
+       (181c506) the die has 118,836 logic cells against the bound of
+       124,500, and fills the frozen outline to 58.81% at the floorplan.
+     - sign-off ``size`` check, floorplan check, runs 08 and 10
    * - C5
      - A frame with 144 hits in one column, which repeated pixels allow,
        fills the hit queue before the next column's first hit can complete

@@ -253,8 +253,8 @@ sign-off's, on the same workload.
    in-train, standard cells            2.738 mW  typical run 10, 181c506
    sustained drain, standard cells     71.652 mW typical run 10, 181c506
    in-train share of drain, limit 15%  3.82%     typical run 10, 181c506
-   workload, whole die                 46.3 mW   typical run 04, 5c92e03
-   workload, pads alone                24.9 mW   typical run 04, 5c92e03
+   workload, whole die                 47.16 mW  typical run 10, 181c506
+   workload, pads alone                24.86 mW  typical run 10, 181c506
    =================================== ========= ======= =================
 
 9 Hand-off views

@@ -959,18 +959,24 @@ design review record.
 12 Status
 =========
 
-The RTL is frozen at commit b0860dc: later RTL changes need a reason from a
-report, a review or a failing test. The design is signed off: a whole
-``make signoff`` from a clean build (run 07, commit 2608149) gave
-``SIGNOFF PASS``, and the project's own checks passed on it. Figures
-from runs are kept in runs/, which names the run and commit of each. Figures
-in this document that are not from a run are derived from the plan, the
-Yaffle-ROC interface specification or the kit's views, and those that rest on
-the SRAMs' Liberty views are estimates.
+The RTL was frozen at commit b0860dc, and the outline with it. The column
+step of section 5.3, which labels every column in one cycle, changed the RTL
+after that freeze, for the reason that the built step was not a single cycle
+in every column. It was reviewed before its RTL was written (Yaffle-ROC
+design review record, section 2), and the RTL is frozen again at commit
+0e7cb1e. It fits the first outline: a 2,583.84 x 2,581.74 um core and a
+3,305 um square die. Run 10 (sign-off command and the project's own checks
+at commit 181c506, on the build made from a clean checkout at b55f7f4) gave
+``SIGNOFF PASS`` with nothing pending, with 118,836 logic cells against the
+bound of 124,500 and 58.81% utilization of the frozen core at the floorplan.
+No single ``make signoff`` from a clean checkout of 181c506 and no release
+run were made. Figures from runs are kept in runs/, which names the run and
+commit of each. Figures in this document that are not from a run are derived
+from the plan, the Yaffle-ROC interface specification or the kit's views,
+and those that rest on the SRAMs' Liberty views are estimates.
 
-The built design departs from the plan in two places. It has about 83,000
-cells at ``ACC_COUNT`` = 16 against the planned 32,000, and no allowed value of
-``ACC_COUNT`` brings it nearer. The column step takes three more cycles for a
-merge and one more for each further new run in a column, so it is not a
-single cycle in every column; the hit queue absorbs these cycles and the drain
-figure is met.
+The built design departs from the plan in one place that stays open: a
+merged-away accumulator is free for new runs one column later than a
+cluster that closes (section 5.3 and the Yaffle-ROC interface
+specification, section 3.3), because the merge of a column runs in the
+cycle in which the next column is labelled.

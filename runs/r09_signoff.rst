@@ -1,6 +1,6 @@
-===================================================
+=====================================================
 Runs 09 and 10: sign-off of the two-stage column step
-===================================================
+=====================================================
 
 Run 09 is ``make signoff`` from a clean build at commit b55f7f4, with the
 fixes that run 08's failures called for. Its flow and its views finished,
