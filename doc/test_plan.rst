@@ -433,9 +433,9 @@ first set and 19 of 20 of the second. Mutants 10 and 31 are caught by
 the four column-stage survivors (0, 1, 9 and 15) and caught none of them.
 The cases of the fifth review drain catch mutants 1, 9 and 15, each by one
 frame of that drain, and the ``closure`` run catches mutant 0, on a bench
-built on the mutated netlist. With the twelve runs the check catches 26 of
-30 mutants of the first set (survivors 11, 12, 14 and 21) and 18 of 20 of
-the second (survivors 96 and 104).
+built on the mutated netlist. With the twelve runs the sign-off check of
+run 10 (181c506) caught 26 of 30 mutants of the first set (survivors 11,
+12, 14 and 21) and 18 of 20 of the second (survivors 96 and 104).
 
 .. list-table:: Survivors on the current RTL
    :header-rows: 1
