@@ -969,8 +969,9 @@ design review record, section 2), and the RTL is frozen again at commit
 at commit 181c506, on the build made from a clean checkout at b55f7f4) gave
 ``SIGNOFF PASS`` with nothing pending, with 118,836 logic cells against the
 bound of 124,500 and 58.81% utilization of the frozen core at the floorplan.
-Release 1.0 is judged by one ``make signoff`` with the release bars from a
-clean checkout of the release commit, tagged v1.0. Figures from runs are kept in runs/, which names the run and
+Release 1.0 is commit 03695f8 (tag v1.0). Run 11, one ``make signoff`` with
+the release bars from a clean checkout of that commit, gave ``SIGNOFF PASS``
+with the figures of run 10. Figures from runs are kept in runs/, which names the run and
 commit of each. Figures in this document that are not from a run are derived
 from the plan, the Yaffle-ROC interface specification or the kit's views,
 and those that rest on the SRAMs' Liberty views are estimates.

@@ -22,6 +22,7 @@ area in mm2; DRC counts the router's markers.
    08  3d2d1cc sign-off, FAIL    +0.012 / 0      +0.075   0        0   150,945 2.21 r08_column_step
    09  b55f7f4 GDS, sign-off cut +0.100 / 0      +0.125   0        0   150,125 2.20 r09_signoff
    10  181c506 sign-off, PASS    +0.091 / 0      +0.043   0        0   150,125 2.20 r09_signoff
+   11  03695f8 release, PASS     +0.091 / 0      +0.043   0        0   150,125 2.20 r11_release
    === ======= ================= =============== ======== ======== === ======= ==== ===================
 
 Run 02 covers the column unit, accumulators and packer alone; the other runs
@@ -48,3 +49,8 @@ checks at 181c506 on run 09's build, whose layout inputs are those of
 181c506: that commit changed only the testbench, its cases and documents.
 Run 09's setup and hold are the flow's figures after the ECO stage; run 10's
 are the sign-off command's worst slacks over the three modes and corners.
+
+Run 11 is ``make signoff`` with the release bars from a clean checkout of
+the release commit 03695f8 (tag v1.0). Its figures equal run 10's, and its
+final DEF and netlists have the same checksums as the build that run 10
+read.
