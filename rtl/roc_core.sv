@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module roc_core #(
-  parameter int ACC_COUNT = 16
+  parameter int ACC_COUNT = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
