@@ -73,11 +73,14 @@ foreach inst [$block getInsts] {
     set placed_area [expr {$placed_area + $area}]
   }
 }
-# The outline was frozen with the RTL, when the netlist filled the square
-# core to 52.03%; utilization is now taken against that outline
-set frozen_core_width  2583.84
-set frozen_core_height 2581.74
-set frozen_die         3305.00
+# Outline frozen with the RTL of ACC_COUNT 12: the smallest square core on
+# the site and row grid that holds that netlist at 52%
+set frozen_core_width  2679.36
+set frozen_core_height 2680.02
+set frozen_die         3403.00
+set target_utilization 52.0
+set site_width  0.48
+set row_height  3.78
 set die_box [$block getDieArea]
 set die_width [um [$die_box dx]]
 set die_height [um [$die_box dy]]
@@ -87,8 +90,17 @@ judge core_height_um [format %.2f $core_height] [expr {abs($core_height - $froze
   "frozen $frozen_core_height"
 judge die_um [format "%.2f x %.2f" $die_width $die_height] \
   [expr {abs($die_width - $frozen_die) < 0.01 && abs($die_height - $frozen_die) < 0.01}] "frozen $frozen_die"
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-judge utilization_pct [format %.2f $utilization] 1 "shown only, 52.03 at freeze"
+judge core_square_um [format %.2f [expr {abs($core_width - $core_height)}]] \
+  [expr {abs($core_width - $core_height) < $row_height}] "under one row"
+
+# Utilization may sit below 52% only by the grid's rounding: a core one
+# site narrower and one row lower would hold the cells above 52%
+set used [expr {$cell_area + $macro_area}]
+set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
+set one_step_less [expr {100.0 * $used / (($core_width - $site_width) * ($core_height - $row_height))}]
+judge utilization_pct [format %.2f $utilization] \
+  [expr {$utilization <= $target_utilization && $one_step_less > $target_utilization}] \
+  [format "%.1f, one grid step smaller %.2f" $target_utilization $one_step_less]
 set placed [expr {100.0 * ($placed_area + $macro_area) / ($core_width * $core_height)}]
 judge placed_utilization_pct [format %.2f $placed] 1 "shown only"
 

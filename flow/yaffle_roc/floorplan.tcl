@@ -18,11 +18,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Outline frozen with the RTL: the square core that held the netlist of that
-# freeze at 52% of cells and macros, on the site and row grid. Later RTL
-# must fit it, and the utilization below is taken against it.
-set core_width  2583.84
-set core_height 2581.74
+# Outline frozen with the RTL: the smallest square core on the site and row
+# grid that holds the netlist of that freeze (ACC_COUNT 12) at no more than
+# 52% of cells and macros. Later RTL must fit it, and the utilization below
+# is taken against it.
+set target_utilization 52.0
+set core_width  2679.36
+set core_height 2680.02
+report_figure derived_core_side_um \
+  [format %.2f [expr {sqrt(($cell_area + $macro_area) / ($target_utilization / 100.0))}]]
 
 # Pad ring, bond pads and seal ring take 320 um, the core ring 40 um more
 set margin 360.0
