@@ -17,18 +17,20 @@ shutter and power-pulse enables of the front ends from the train timing
 inputs.
 
 The die is one flat level in IHP SG13G2 with a ring of 87 pads. The core
-contains ten SRAM macros and about 83,000 standard cells, the planned size as
-corrected at trial synthesis (32,000 in the first plan), and runs at 100 MHz
-at the slow corner (1.08 V, 125 C). Ports, registers and data formats are
-defined in the Yaffle-ROC interface specification and are not repeated here.
+contains ten SRAM macros and about 111,000 standard cells, and runs at
+100 MHz at the slow corner (1.08 V, 125 C). Ports, registers and data
+formats are defined in the Yaffle-ROC interface specification and are not
+repeated here.
 
-The planned size is that of the design at its first RTL freeze with
-``ACC_COUNT`` = 16. The one-cycle column step of section 5.3 added logic to
-the column unit and the accumulators since then. The cells of each unit,
-from synthesis of that unit alone with the slow-corner library and a 10 ns
-clock, are listed below for the RTL of the first freeze (b0860dc) and of
-the present one. The whole die is counted by the sign-off command's size
-check, whose bound is 1.5 times the planned size.
+The planned size is corrected to the netlist of the present RTL freeze,
+111,176 cells at ``ACC_COUNT`` = 12 (section 1.3). The first plan gave
+32,000 cells, and trial synthesis 83,000 at ``ACC_COUNT`` = 16, the figure
+that the sign-off command's size check still takes as planned (its bound
+is 1.5 times that, 124,500). The one-cycle column step of section 5.3 added
+logic to the column unit and the accumulators after the first freeze. The
+cells of each unit at ``ACC_COUNT`` = 16, from synthesis of that unit alone
+with the slow-corner library and a 10 ns clock, are listed below for the RTL
+of the first freeze (b0860dc) and of the two-stage step (a9b6aab).
 
 .. table:: Cells by unit at synthesis
 
@@ -74,7 +76,7 @@ sign-off configuration use them.
    level and sign-off configuration        ``yaffle_roc``
    top module, with the pad cells          ``yaffle_roc``
    core module, inside the pad ring        ``roc_core``
-   open-cluster accumulators (parameter)   ``ACC_COUNT``, 16 planned, 12 to 24 allowed
+   open-cluster accumulators (parameter)   ``ACC_COUNT``, 12, from 12 to 24 allowed
    ======================================= ==========================================
 
 1.2 Data flow
@@ -102,6 +104,58 @@ A hit passes through these steps:
 
 Data flows from the links on the west and south edges to the output link on
 the east edge, and the floorplan follows that direction (section 8).
+
+1.3 Accumulator count
+---------------------
+
+The label closure and the zone label sets of the column step grow with
+``ACC_COUNT`` as its square, so the count now sets a large part of the die.
+The whole die was synthesized with the flow's own synthesis script at each
+allowed count from 12 to 24, and the column unit and the accumulators alone
+as in section 1 (run 12, recorded in runs/). The results are listed below. Cell
+area excludes pads and macros; the core side is that of a square core
+holding the cells, each flop counted as its scan twin, and the macros at
+52% (section 8.1).
+
+.. table:: Synthesis by accumulator count
+
+   ========= =========== ========== ========== ========== ======== ======== ========
+   ACC_COUNT Column unit Column     Accumu-    Accumu-    Die      Die cell Core
+             cells       area (um2) lators     lators     cells    area     side at
+                                    cells      area (um2)          (mm2)    52% (um)
+   ========= =========== ========== ========== ========== ======== ======== ========
+   12        76,020      1,066,653  14,452     217,620    111,176  1.611    2,679
+   16        87,631      1,186,594  18,184     274,691    126,990  1.789    2,747
+   20        109,697     1,406,294  21,958     336,700    154,450  2.082    2,852
+   24        130,065     1,620,697  25,606     396,043    179,736  2.363    2,949
+   ========= =========== ========== ========== ========== ======== ======== ========
+
+``ACC_COUNT`` is 12, the count with the fewest cells and so the nearest to
+the size that the requirements estimate. Every target that depends on the
+count holds there: every testbench run passes, four full hit buffers drain
+in 2,100 cycles (limit 2,600), the merge-heavy frame takes 2,060 cycles
+against its bound of 2,064 (one step cycle for each column), and setup at
+the slow corner at placement is met on every register path (+0.072 ns,
+at a class memory's read capture). At 16 the drain took 2,122 cycles.
+
+Fewer accumulators drop more clusters in frames that hold many open
+clusters at once. The clusters dropped (``DROP_CLUSTER``) in the
+testbench's frames are listed below.
+
+.. table:: Clusters dropped by accumulator count
+
+   ======================================= ========== ==========
+   Frames                                  12         16
+   ======================================= ========== ==========
+   ``workload`` run, three trains          0          0
+   ``random`` run, dense frames            0          0
+   ``columns`` run                         509        79
+   ``closure`` run, sixteen clusters each  580        0
+   ======================================= ========== ==========
+
+At 12 the frames of the ``closure`` run drop every new run beyond the
+twelfth open cluster, so that run merges pairs among twelve labels only
+(Yaffle-ROC test plan, section 1.5).
 
 2 Clocks and modes
 ==================
@@ -419,8 +473,8 @@ The first stage (labelling) works in row space:
    those clusters are merged away in the merge of the previous column or
    of this one.
 2. Each zone collects the set of labels of the previous-column rows that it
-   touches. Dropped rows are not sources. The sets give the 16 x 16 adjacency
-   of labels that share a zone (at ``ACC_COUNT`` = 16), and their union gives
+   touches. Dropped rows are not sources. The sets give the ``ACC_COUNT`` x
+   ``ACC_COUNT`` adjacency of labels that share a zone, and their union gives
    the touched labels. Both are registered for the second stage.
 3. A zone with real sources takes one of its own labels, the nearest source
    label along the zone. A zone with only dropped sources is dropped. The
@@ -435,7 +489,7 @@ The second stage (merging) works in label space, one cycle later:
 
 1. The adjacency is joined with the last two component maps, which link
    each label merged away in those merges to the label it merged into.
-2. Warshall's transitive closure over the 16 labels gives each label the
+2. Warshall's transitive closure over the ``ACC_COUNT`` labels gives each label the
    lowest label of its component. A component is touched if it holds a
    touched label.
 3. Open clusters in untouched components close. Every other open cluster of
@@ -513,9 +567,9 @@ Membership, allocation, merge order and the record fields follow the
 Yaffle-ROC interface specification, sections 3.3 and 3.4.
 
 The queue is read only while the output FIFO keeps a reserve for records that
-may close. The reserve is 1.5 words for each of the 16 accumulators, the 8
-record credits and 16 skip records, plus 12 framing words, which is 72 words
-at ``ACC_COUNT`` = 16. A full FIFO therefore stalls the drain and drops
+may close. The reserve is 1.5 words for each of the ``ACC_COUNT`` accumulators,
+the 8 record credits and 16 skip records, plus 12 framing words, which is
+66 words at ``ACC_COUNT`` = 12. A full FIFO therefore stalls the drain and drops
 nothing.
 
 5.4 Frame ends and errors
@@ -580,20 +634,20 @@ cycles are listed below.
    output link, one word in 4 cycles                        650
    absorbed in 2,600 cycles                                 1,162
    headers, trailers and CRC words, three per frame         -12
-   FIFO reserve held back by the flow control               -72
-   left for records                                         1,078
+   FIFO reserve held back by the flow control               -66
+   left for records                                         1,084
    ======================================================== ========
 
-The 1,078 words hold 34,496 bits, or 50.7 bits for each of 680 records, so
+The 1,084 words hold 34,688 bits, or 51.0 bits for each of 680 records, so
 records must average no more than 50 bits (R14). A record has 48 bits. The
-680 records take 1,020 words and leave 58 words of margin.
+680 records take 1,020 words and leave 64 words of margin.
 
 With 48-bit records the output FIFO still fills before the reads end, because
 the reads produce about 0.5 words per cycle and the link takes 0.25. The FIFO
-reaches its reserve, 440 usable words, after about 1,760 cycles, and from then
+reaches its reserve, 446 usable words, after about 1,780 cycles, and from then
 on the link sets the pace. The last of the 1,032 words is written after about
-(1,032 - 440) x 4 = 2,368 cycles, so ``drain_cycles`` is expected near 2,370,
-about 230 cycles under the limit. This is a derived bound. The workload's
+(1,032 - 446) x 4 = 2,344 cycles, so ``drain_cycles`` is expected near 2,340,
+about 260 cycles under the limit. This is a derived bound. The workload's
 clusters are not all of three pixels, and its measured figure is lower (see
 the README). Smaller clusters give more records, and four full frames of isolated
 hits would give 2,040 records and need about 10,500 cycles of the output link.
@@ -692,12 +746,39 @@ The outline is derived from the trial netlist as listed below.
    die side                                                 3.14 mm
    ======================================================== ===========
 
-The outline was frozen at RTL freeze (commit b0860dc) from the measured
-area. Synthesis gave 1.562 mm2 of standard cells with every flop counted as
-its scan twin, 36% above the planned 1.15 mm2, and with the macros' 1.902 mm2
-that fills 52% of a 2,581 um square core. The pad ring, bond pads and seal
-ring bring the die to 3,305 um square, 10.92 mm2 (runs/r03_first_layout.rst
-and runs/r04_closure.rst).
+The outline is fixed at each RTL freeze from the measured netlist. At the
+freeze of release 1.1 (``ACC_COUNT`` = 12) it is derived as listed below.
+Cell area is that of the synthesized netlist with every flop counted as its
+scan twin, as the floorplan stage and the floorplan check count it. The core
+is the smallest square on the grid of 0.48 um sites and 3.78 um rows that
+holds cells and macros at no more than 52%. The core starts 360 um inside the
+die on the site grid (360.00 um) and the row grid (362.88 um), and the die
+side is the core's far edge plus the 360 um margin, rounded up to a micron.
+
+.. table:: Outline at the release 1.1 freeze
+
+   ======================================================== ==================
+   Item                                                     Value
+   ======================================================== ==================
+   standard cells, flops as scan twins                      1,830,639 um2
+   macros                                                   1,902,216 um2
+   cells and macros                                         3,732,855 um2
+   square side at exactly 52%                               2,679.28 um
+   core width, 5,582 sites                                  2,679.36 um
+   core height, 709 rows                                    2,680.02 um
+   utilization of that core                                 51.98%
+   utilization one site narrower and one row lower          52.07%
+   die side, ceil(362.88 + 2,680.02 + 360)                  3,403 um
+   die area                                                 11.580 mm2
+   ======================================================== ==================
+
+The die-area goal of the locked limits, 12,054,784 um2, is the 52% outline
+of the same RTL at ``ACC_COUNT`` = 16 (a 3,471 um die), and the 3,403 um die
+lies 3.9% under it. The floorplan check holds the core to this outline and
+utilization to 52% within one grid step, and fails on the outline of release
+1.0 (a 2,583.84 x 2,581.74 um core at 58.81%, run 12).
+Release 1.0 had kept the outline of the first freeze (commit b0860dc), where
+the netlist of that RTL filled the core to 52.03%.
 
 8.2 Lanes
 ---------
@@ -715,8 +796,8 @@ about 60% density. Pin edges keep a halo of at most 10 um and the other edges
 Lanes 0, 1 and 2 stack along the west edge, with lane 2 at the bottom beside
 the west end of the south side, where the pads of link 2 sit. Lane 3 stands
 along the south edge east of the stack. With halos the stack takes about
-2,190 um of the 2,420 um core height, and the stack and lane 3 take about
-1,730 um of the south edge. Each receiver sits at its lane's channel mouth
+2,180 um of the 2,680 um core height, and the stack and lane 3 take about
+1,710 um of the south edge. Each receiver sits at its lane's channel mouth
 nearest its pads. Channel mouths between macros get soft blockages.
 
 8.3 Centre and edges
@@ -937,7 +1018,7 @@ design review record.
        in the estimates.
    * - R14
      - Records average no more than 50 bits, after 12 words of frame overhead
-       and a FIFO reserve of 72 words.
+       and a FIFO reserve of 66 words at ``ACC_COUNT`` = 12 (72 at 16).
    * - R15
      - The occupancy builder reads the hit queue through its own pointer, and
        the step waits while no label slot is free, so sparse columns after a
