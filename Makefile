@@ -39,7 +39,8 @@ floorplan_inputs := $(OUT)/synth/$(BLOCK).v flow/lib/macro.tcl \
                     flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pad.tcl
 scan_inputs      := $(OUT)/floorplan/$(BLOCK).odb flow/lib/scan.tcl flow/$(BLOCK)/scan.tcl
 pdn_inputs       := $(OUT)/scan/$(BLOCK).odb flow/$(BLOCK)/pdn.tcl
-gplace_inputs    := $(OUT)/pdn/$(BLOCK).odb flow/lib/place.tcl flow/$(BLOCK)/place.tcl $(SDC_FUNC)
+gplace_inputs    := $(OUT)/pdn/$(BLOCK).odb flow/lib/place.tcl flow/lib/macro.tcl flow/$(BLOCK)/place.tcl \
+                    $(SDC_FUNC)
 stitch_inputs    := $(OUT)/gplace/$(BLOCK).odb flow/lib/scan.tcl flow/$(BLOCK)/stitch.tcl
 dplace_inputs    := $(OUT)/stitch/$(BLOCK).odb flow/$(BLOCK)/detail.tcl $(SDC_FUNC)
 cts_inputs       := $(OUT)/dplace/$(BLOCK).odb flow/$(BLOCK)/clock.tcl $(SDC_FILES)

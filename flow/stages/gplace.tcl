@@ -4,6 +4,7 @@
 
 source flow/lib/flow.tcl
 source flow/lib/place.tcl
+source flow/lib/macro.tcl
 source flow/$::env(BLOCK)/setup.tcl
 
 load_stage pdn

@@ -6,11 +6,12 @@ set_routing_layers -signal $min_route-$max_route
 set_dont_use $dont_use
 
 # The kit's fanout limit of 8 binds the leaves. The skew bound keeps the
-# tree builder from spending skew on timing.
+# tree builder from spending skew on timing. Gates are not copied, so that
+# each link's falling-edge capture registers keep one clock inverter.
 clock_tree_synthesis -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -max_skew 0.2 -apply_ndr none
+  -max_skew 0.2 -apply_ndr none -no_gate_clones
 
 # The falling-edge capture registers of each link take the edge that the
 # input pad delays about 0.7 ns more than the rising one at the slow corner,

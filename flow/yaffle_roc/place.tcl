@@ -18,9 +18,31 @@ foreach lane {0 1 2 3} {
   lappend root_cells [place_by_pad u_core.u_clk_rst.u_buf_capture$lane.u_cell u_pad_link${lane}_clk 2]
 }
 lappend root_cells [place_by_pad u_core.u_clk_rst.u_mux_spi.u_cell u_pad_spi_sclk 0]
+
 detailed_placement
 foreach inst $root_cells {
   $inst setPlacementStatus FIRM
+}
+
+# The DDR capture registers of each link stand in a block at the mouth of
+# its lane channel nearest its pads: the west mouth for links 0 and 1, the
+# east one for links 2 and 3, whose pads lie south. Left to placement they
+# spread towards their own data pads, and the falling-edge register farthest
+# from its clock inverter came 0.77 ns after the mean arrival of its link
+# clock, over the port skew bound of 0.6 ns.
+set pin_halo 10.0
+set block_width [dbu [expr {2 * (16.8 + 0.96)}]]
+foreach {lane mouth} {0 west 1 west 2 east 3 east} {
+  set class [[find_macro u_classmem$lane] getBBox]
+  set y [expr {[$class yMax] + [dbu [expr {$pin_halo + 2 * 3.78}]]}]
+  if {$mouth eq "west"} {
+    set x [expr {[$class xMin] + [dbu 2.0]}]
+  } else {
+    set x [expr {[$class xMax] - $block_width - [dbu 2.0]}]
+  }
+  set columns [list [insts_matching "u_core.u_link_rx$lane.fall_*"] \
+                    [insts_matching "u_core.u_link_rx$lane.rise_*"]]
+  place_columns $columns $x $y
 }
 
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
