@@ -172,11 +172,11 @@ are those of the Yaffle-ROC pad list.
    ====== ==================== ===================== ====== ==============
    Chain  Input (north index)  Output (north index)  Flops  Lockup latches
    ====== ==================== ===================== ====== ==============
-   0      ``scan_in[0]`` (3)   ``scan_out[0]`` (22)  3,975  4
-   1      ``scan_in[1]`` (4)   ``scan_out[1]`` (23)  3,975  0
-   2      ``scan_in[2]`` (5)   ``scan_out[2]`` (24)  3,974  0
-   3      ``scan_in[3]`` (6)   ``scan_out[3]`` (25)  3,975  8
-   total                                             15,899 12
+   0      ``scan_in[0]`` (3)   ``scan_out[0]`` (22)  3,761  4
+   1      ``scan_in[1]`` (4)   ``scan_out[1]`` (23)  3,761  0
+   2      ``scan_in[2]`` (5)   ``scan_out[2]`` (24)  3,760  0
+   3      ``scan_in[3]`` (6)   ``scan_out[3]`` (25)  3,761  8
+   total                                             15,043 12
    ====== ==================== ===================== ====== ==============
 
 The stitch orders the flops by clock branch and then along a serpentine of
@@ -267,13 +267,13 @@ listed below.
    ``scan_lockup_0_1`` SPI, falling             link 1 capture, falling
    ``scan_lockup_0_2`` link 1 capture, falling  link 2 capture, falling
    ``scan_lockup_0_3`` link 2 capture, falling  link 3 capture, falling
-   ``scan_lockup_3_0`` drain                    ``fe_clk``
-   ``scan_lockup_3_1`` ``fe_clk``               always-on
-   ``scan_lockup_3_2`` always-on                link 0
+   ``scan_lockup_3_0`` drain                    always-on
+   ``scan_lockup_3_1`` always-on                ``fe_clk``
+   ``scan_lockup_3_2`` ``fe_clk``               link 0
    ``scan_lockup_3_3`` link 0                   BIST
-   ``scan_lockup_3_4`` BIST                     link 3
-   ``scan_lockup_3_5`` link 3                   link 1
-   ``scan_lockup_3_6`` link 1                   link 2
+   ``scan_lockup_3_4`` BIST                     link 1
+   ``scan_lockup_3_5`` link 1                   link 3
+   ``scan_lockup_3_6`` link 3                   link 2
    ``scan_lockup_3_7`` link 2                   SPI, rising
    =================== ======================== ========================
 

@@ -392,6 +392,14 @@ The frames drop clusters only with fewer than sixteen accumulators, so the
 run does not require a non-zero ``DROP_CLUSTER`` at its end; the counters
 are checked against the records after each drain as in ``columns``.
 
+The die has twelve accumulators (``ACC_COUNT`` = 12), so these frames do
+drop clusters: the run ends with ``DROP_CLUSTER`` at 580 (0 at 16). The
+clusters opened after the twelfth find no free accumulator, and the merges
+that the run makes are those among the twelve labels that are open. The
+run therefore no longer merges each of the 120 pairs of sixteen labels, and
+pairs that hold a label from 12 to 15 are not exercised. This is a known
+weakness of the run at the present count.
+
 2 Gate-level runs
 =================
 
