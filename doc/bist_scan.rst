@@ -49,7 +49,7 @@ which keep the memory enables low for a cycle on each side of a ``BIST_EN``
 change, and six to bring the last reads through the collar comparators.
 ``BIST_CYCLES`` therefore reads 10,240 + 11 = 10,251 after every complete
 run, or 102.51 us at 100 MHz (derived from the RTL). ``FIGURE mbist_cycles``
-of the mbist testbench run gave 10,251 in run 10 at commit 181c506, against
+of the mbist testbench run gave 10,251 in run 14, against
 the specification's limit of under 40,000 cycles.
 
 1.3 Starting and reading a run
@@ -164,7 +164,7 @@ below.
 Every register of the die is a scan flop (``sg13g2_sdfrbpq_1`` or
 ``sg13g2_sdfrbpq_2``) on one of four chains. The chains and their pins are
 listed below. The lengths are read from the chain report of the stitch stage
-in the layout of run 10 (commit 181c506, flow built at b55f7f4). Pad indices
+in the layout of run 14 (flow built at commit 4f93803). Pad indices
 are those of the Yaffle-ROC pad list.
 
 .. table:: Scan chains
@@ -311,4 +311,4 @@ Because the simulation has no delays, it proves the chain order and the
 half-cycle steps at latches and edges, and shift timing rests on the shift
 mode of sign-off. The check does not compare the four lengths, and the
 floorplan check in CI holds them to a spread of at most two registers. The
-check passed on all four chains in run 10 (181c506).
+check passed on all four chains in run 14.

@@ -294,7 +294,9 @@ the frozen design and its records; C-rows are review findings.
        cells and the accumulators from 10,323 to 17,033. In run 10
        (181c506) the die has 118,836 logic cells against the bound of
        124,500, and fills the frozen outline to 58.81% at the floorplan.
-     - sign-off ``size`` check, floorplan check, runs 08 and 10
+       Release 1.1 sets ``ACC_COUNT`` to 12 (111,176 cells at synthesis)
+       and derives the outline again at 52% (51.98%, 3,403 um die).
+     - sign-off ``size`` check, floorplan check, runs 08, 10 and 12
    * - C5
      - A frame with 144 hits in one column, which repeated pixels allow,
        fills the hit queue before the next column's first hit can complete

@@ -15,8 +15,8 @@ specification.
 
 The outline is derived in the Yaffle-ROC design specification, section 8.1,
 and was frozen with the RTL. The sizes below are read from the final DEF and
-database of the layout of run 10 (commit 181c506, flow built at b55f7f4).
-The core and die areas are those fixed at the RTL freeze. Coordinates have
+database of the layout of run 14 (flow built at commit 4f93803). The core
+and die areas are those fixed at the RTL freeze of release 1.1. Coordinates have
 the die's lower left corner at the origin, and distances are measured inward
 from the die edge.
 
@@ -25,11 +25,11 @@ from the die edge.
    ================================ ==========================================
    Item                             Value
    ================================ ==========================================
-   die                              3,305.00 x 3,305.00 um (10.92 mm2)
-   core                             2,583.84 x 2,581.74 um (6.67 mm2), from
-                                    (360.00, 362.88) to (2,943.84, 2,944.62)
-   utilization                      58.81% at the floorplan (run 10,
-                                    181c506); 52.03% at the freeze
+   die                              3,403.00 x 3,403.00 um (11.58 mm2)
+   core                             2,679.36 x 2,680.02 um (7.18 mm2), from
+                                    (360.00, 362.88) to (3,039.36, 3,042.90)
+   utilization                      51.98% at the floorplan, the outline's
+                                    value at the freeze
    seal ring space                  0 to 70 um from the edge
    bond pads                        70 to 140 um from the edge
    pad cells                        140 to 320 um from the edge, 80 um wide
@@ -51,10 +51,10 @@ supply pads.
    ====== ===== ====== ===== ===== ========== ===========================
    Side   Pads  Signal Core  I/O   Pitch (um) First to last centre (um)
    ====== ===== ====== ===== ===== ========== ===========================
-   north  27    19     4     4     98         x = 378 to 2,926
-   east   24    16     4     4     109        y = 389 to 2,896
-   south  18    12     4     2     144        x = 424 to 2,872
-   west   18    12     4     2     144        y = 424 to 2,872
+   north  27    19     4     4     101        x = 381 to 3,007
+   east   24    16     4     4     113        y = 393 to 2,992
+   south  18    12     4     2     149        x = 429 to 2,962
+   west   18    12     4     2     149        y = 429 to 2,962
    total  87    59     16    12
    ====== ===== ====== ===== ===== ========== ===========================
 
@@ -158,7 +158,7 @@ specification, section 2.1).
      - always, phase on ``scan_out[2]``
 
 Insertion from the ``clk`` pad to every core clock sink, macro clock pins
-included, was 2.709 to 3.307 ns at the slow corner in run 10 (181c506). The
+included, was 2.354 to 2.811 ns at the slow corner in run 14. The
 front-end controls change only after the ``clk`` edge at which
 ``scan_out[2]`` is high and are valid 12 ns after that edge.
 

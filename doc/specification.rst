@@ -1040,22 +1040,27 @@ design review record.
 12 Status
 =========
 
-The RTL was frozen at commit b0860dc, and the outline with it. The column
-step of section 5.3, which labels every column in one cycle, changed the RTL
-after that freeze, for the reason that the built step was not a single cycle
-in every column. It was reviewed before its RTL was written (Yaffle-ROC
-design review record, section 2), and the RTL is frozen again at commit
-0e7cb1e. It fits the first outline: a 2,583.84 x 2,581.74 um core and a
-3,305 um square die. Run 10 (sign-off command and the project's own checks
-at commit 181c506, on the build made from a clean checkout at b55f7f4) gave
-``SIGNOFF PASS`` with nothing pending, with 118,836 logic cells against the
-bound of 124,500 and 58.81% utilization of the frozen core at the floorplan.
-Release 1.0 is commit 03695f8 (tag v1.0). Run 11, one ``make signoff`` with
-the release bars from a clean checkout of that commit, gave ``SIGNOFF PASS``
-with the figures of run 10. Figures from runs are kept in runs/, which names the run and
-commit of each. Figures in this document that are not from a run are derived
-from the plan, the Yaffle-ROC interface specification or the kit's views,
-and those that rest on the SRAMs' Liberty views are estimates.
+The RTL was first frozen at commit b0860dc, and the outline with it. The
+column step of section 5.3, which labels every column in one cycle, changed
+the RTL after that freeze, for the reason that the built step was not a
+single cycle in every column. It was reviewed before its RTL was written
+(Yaffle-ROC design review record, section 2). Release 1.0 (commit 03695f8)
+closed that step inside the first outline at 58.81% utilization, against
+the 52% of section 8.1.
+
+Release 1.1 sets ``ACC_COUNT`` to 12 (section 1.3), freezes the RTL again at
+commit e878840 and derives the outline from that netlist at 52%: a
+2,679.36 x 2,680.02 um core and a 3,403 um square die (section 8.1). No other
+RTL change went in. Figures from runs are kept in runs/, which names the run
+and commit of each. Figures in this document that are not from a run are
+derived from the plan, the Yaffle-ROC interface specification or the kit's
+views, and those that rest on the SRAMs' Liberty views are estimates.
+
+At 12 the testbench, which is locked for this release, catches 23 of the 30
+mutants of the sign-off draw against the bar of 26, because its ``closure``
+and ``columns`` frames were written for sixteen open clusters. That miss
+stays open until the testbench can take frames for twelve, and the die is
+not signed off while it stands.
 
 The built design departs from the plan in one place that stays open: a
 merged-away accumulator is free for new runs one column later than a

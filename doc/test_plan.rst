@@ -443,9 +443,20 @@ The cases of the fifth review drain catch mutants 1, 9 and 15, each by one
 frame of that drain, and the ``closure`` run catches mutant 0, on a bench
 built on the mutated netlist. With the twelve runs the sign-off check of
 run 10 (181c506) caught 26 of 30 mutants of the first set (survivors 11,
-12, 14 and 21) and 18 of 20 of the second (survivors 96 and 104).
+12, 14 and 21) and 18 of 20 of the second (survivors 96 and 104), at
+``ACC_COUNT`` 16.
 
-.. list-table:: Survivors on the current RTL
+At ``ACC_COUNT`` 12 (release 1.1) the same draw catches 23 of 30 of the
+first set, below the bar of 26, and 19 of 20 of the second (run 14 and the
+CI run of the same commit). Mutants 1, 15 and 30 survive there besides 11,
+12, 14 and 21, and 96 survives in the second set. Mutant 1 holds a zone-set bit
+at 0 in the adjacency, 15 a bit of the zone sets' segment OR, and 30 a
+window-code comparison. The frames that
+caught them at 16 open sixteen clusters, and at 12 every cluster beyond the
+twelfth is dropped. The testbench is locked for release 1.1, so the miss
+stands in tb/pending until frames for twelve open clusters can be added.
+
+.. list-table:: Survivors at ``ACC_COUNT`` 16 (release 1.0)
    :header-rows: 1
    :widths: 8 42 50
 
