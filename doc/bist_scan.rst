@@ -244,9 +244,9 @@ asynchronously, and it is held high during shift. The link clock pins and
 Shift runs at 25 MHz (40 ns), the period at which the shift mode is timed.
 ``scan_en`` is left free in that mode, so capture cycles are timed at the
 same rate. The tester drives its inputs 5 ns after a rising ``clk`` edge and
-strobes the outputs 5 ns before the next one. In run 10 (181c506) the shift
-mode had 4.157 ns of setup slack at the slow corner and 0.043 ns of hold
-slack at the fast corner.
+strobes the outputs 5 ns before the next one. In run 14 the shift mode had
+9.766 ns of setup slack at the slow corner at its worst register and
+0.076 ns of hold slack at the fast corner.
 
 In test mode every domain runs from ``clk``, but through branches of
 different insertion delay. Where a chain passes from one branch to another

@@ -100,8 +100,8 @@ fast corners.
      - output drivers and input receivers of the pad ring
 
 The core ring and grid are described in the Yaffle-ROC design specification,
-section 9. Static IR drop on the core grid was 2.91 mV on VDD and 2.38 mV
-on VSS, 0.24% and 0.20% of the typical-corner supply (run 10, 181c506).
+section 9. Static IR drop on the core grid was 1.47 mV on VDD and 1.27 mV
+on VSS, 0.12% and 0.11% of the typical-corner supply (run 14).
 
 4 Board loads and drivers
 =========================
@@ -242,7 +242,7 @@ The power of each window is listed below at the typical corner (1.20 V,
 simulation of the routed netlist on the testbench's workload, with the
 extracted parasitics of the typical corner, between the window bounds that
 the testbench prints (Yaffle-ROC design specification, section 7.3). The
-RTL-activity figure of the same windows is 3.85%. The whole die's power is
+RTL-activity figure of the same windows is 4.30%. The whole die's power is
 sign-off's, on the same workload.
 
 .. table:: Power by window
@@ -250,11 +250,11 @@ sign-off's, on the same workload.
    =================================== ========= ======= =================
    Window                              Power     Corner  Run, commit
    =================================== ========= ======= =================
-   in-train, standard cells            2.738 mW  typical run 10, 181c506
-   sustained drain, standard cells     71.652 mW typical run 10, 181c506
-   in-train share of drain, limit 15%  3.82%     typical run 10, 181c506
-   workload, whole die                 47.16 mW  typical run 10, 181c506
-   workload, pads alone                24.86 mW  typical run 10, 181c506
+   in-train, standard cells            2.728 mW  typical run 14
+   sustained drain, standard cells     68.024 mW typical run 14
+   in-train share of drain, limit 15%  4.01%     typical run 14
+   workload, whole die                 46.17 mW  typical run 14
+   workload, pads alone                24.86 mW  typical run 14
    =================================== ========= ======= =================
 
 9 Hand-off views
@@ -277,8 +277,7 @@ corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
    * - layout
      - ``yaffle_roc.gds``
      - final layout with the cells' layouts, the kit's seal ring and the
-       density fill, as sign-off checked it for DRC and LVS in run 10
-       (181c506)
+       density fill, as sign-off checked it for DRC and LVS in run 14
    * - abstract
      - ``yaffle_roc.lef``
      - outline, signal pins on Metal5 over the bond pads, and every occupied

@@ -23,6 +23,9 @@ area in mm2; DRC counts the router's markers.
    09  b55f7f4 GDS, sign-off cut +0.100 / 0      +0.125   0        0   150,125 2.20 r09_signoff
    10  181c506 sign-off, PASS    +0.091 / 0      +0.043   0        0   150,125 2.20 r09_signoff
    11  03695f8 release, PASS     +0.091 / 0      +0.043   0        0   150,125 2.20 r11_release
+   12  e878840 synthesis, place  +0.072 / 0      n/a      n/a      n/a 111,176 1.61 r12_sizing
+   13  f8bb70c sign-off, stopped +0.113 / 0      +0.059   0        0   111,176 n/a  r13_first_signoff
+   14  4f93803 sign-off, partial +0.182 / 0      +0.076   0        0   111,176 1.61 r14_release
    === ======= ================= =============== ======== ======== === ======= ==== ===================
 
 Run 02 covers the column unit, accumulators and packer alone; the other runs
@@ -54,3 +57,13 @@ Run 11 is ``make signoff`` with the release bars from a clean checkout of
 the release commit 03695f8 (tag v1.0). Its figures equal run 10's, and its
 final DEF and netlists have the same checksums as the build that run 10
 read.
+
+Runs 12 to 14 belong to release 1.1, with ``ACC_COUNT`` 12 and the outline
+derived at 52%. Run 12's setup is the worst register path of ``core_clk``
+at placement with ideal clocks, its cells and area those of synthesis.
+Run 13's setup and hold are the flow's own figures after the ECO stage, and
+its cells those of synthesis; its sign-off run was stopped during LVS after
+the clock and mutant checks had failed. Run 14's setup and hold are the
+sign-off command's worst register slacks over the three modes and corners,
+and its cells and area those of synthesis.
+
