@@ -25,9 +25,11 @@ item, which those bars do not allow.
          power, clocks, constrained, sdc, macros, routing, gatesim, ir
    OPEN  mutants      1 of 2 items passed
          fail all: 76.667 % (at least 85), 23 of 30 caught
+   PASS  rtl          7 of 7 items passed, 6384 s
+   PASS  drc          3 of 3 items passed, 6434 s
 
-When these figures were written, the command was still running its DRC,
-LVS, RTL comparison, exception, goals and record checks, so the run had no
+When these figures were written, the command was still running its LVS,
+exception, goals and record checks, so the run had no
 verdict yet; with the mutant item pending it can end no better than
 ``SIGNOFF OPEN``, and runs/signoff.csv was not yet rewritten by it.
 
