@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 83000                        # planned size corrected at trial synthesis (32,000 before)
+cells = 83000                        # trial synthesis; its bound of 124,500 holds the 111,176 of release 1.1
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -130,9 +130,8 @@ max    = 39999
 # Outline, fixed at RTL freeze
 # ----------------------------------------------------------------------------
 
-# Ceiling while the outline is derived again at 52%: the square core that holds
-# the netlist of the two-stage column step at ACC_COUNT 16 (3,471 um die), with
-# a micron of rounding
+# The 52% outline of the RTL frozen for release 1.1 (ACC_COUNT 12): a
+# 2,679.36 x 2,680.02 um core in a 3,403 um square die
 [[goal]]
 figure = "die_area_um2"
-max    = 12054784                    # 3,472 um square
+max    = 11581000                    # 3,403 um square, under 0.1 um of rounding
