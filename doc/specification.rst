@@ -730,24 +730,8 @@ testbench's workload run, between the window bounds that it prints.
 8.1 Core and die
 ----------------
 
-The outline is derived from the trial netlist as listed below.
-
-.. table:: Core and die size
-
-   ======================================================== ===========
-   Item                                                     Value
-   ======================================================== ===========
-   standard cells after scan and hold repair                1.15 mm2
-   macros                                                   1.902 mm2
-   cells and macros                                         3.052 mm2
-   core area at 52% utilization                             5.87 mm2
-   square core side                                         2.42 mm
-   pad ring, bond pads and seal ring, each side             0.36 mm
-   die side                                                 3.14 mm
-   ======================================================== ===========
-
-The outline is fixed at each RTL freeze from the measured netlist. At the
-freeze of release 1.1 (``ACC_COUNT`` = 12) it is derived as listed below.
+The outline is fixed at each RTL freeze from the measured netlist, and is
+derived as listed below for the freeze of release 1.1 (``ACC_COUNT`` = 12).
 Cell area is that of the synthesized netlist with every flop counted as its
 scan twin, as the floorplan stage and the floorplan check count it. The core
 is the smallest square on the grid of 0.48 um sites and 3.78 um rows that
@@ -772,13 +756,9 @@ side is the core's far edge plus the 360 um margin, rounded up to a micron.
    die area                                                 11.580 mm2
    ======================================================== ==================
 
-The die-area goal of the locked limits, 12,054,784 um2, is the 52% outline
-of the same RTL at ``ACC_COUNT`` = 16 (a 3,471 um die), and the 3,403 um die
-lies 3.9% under it. The floorplan check holds the core to this outline and
-utilization to 52% within one grid step, and fails on the outline of release
-1.0 (a 2,583.84 x 2,581.74 um core at 58.81%, run 12).
-Release 1.0 had kept the outline of the first freeze (commit b0860dc), where
-the netlist of that RTL filled the core to 52.03%.
+The die-area goal is at most 11,581,000 um2, the 3,403 um die. The floorplan
+check holds the core to this outline and utilization to 52% within one grid
+step.
 
 8.2 Lanes
 ---------
