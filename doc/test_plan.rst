@@ -19,9 +19,16 @@ and with seeds 2 and 3 in a separate Verilator build. The ``shapes``,
 ``timeouts`` and ``closure`` runs were added for the mutant check, and the
 ``merges`` run when the design specification made the column step one cycle
 for every column. All twelve pass on the current RTL, whose column step has
-the two stages of the design specification, section 5.3. In the sign-off's
-bench check they took 20.2 seconds together, with ``columns`` at 2.0 seconds
-and ``closure`` at 1.8 seconds.
+the two stages of the design specification, section 5.3. The sign-off check
+of the working tree on top of 62e74ef, with its output in
+/var/cache/yaffle/so-tb (run so-tb below), ran its design, bench, coverage
+and mutant checks. In its bench check the twelve runs took 39.99 seconds
+together, with ``columns`` at 4.1 seconds, ``closure`` at 4.4 seconds and
+``shapes`` at 7.9 seconds, while the coverage and mutant builds ran beside
+them. Built outside sign-off with its Verilator command line and run one
+after the other on a quieter machine, the twelve runs took 32.3
+seconds before the drains of section 1.6 were added and 33.9 seconds with
+them, with ``closure`` going from 2.9 to 4.0 seconds.
 
 1.1 Runs
 --------
@@ -139,8 +146,12 @@ the first column.
        pairs of one round of a round-robin of the sixteen labels, which are
        row neighbours. Fifteen frames merge a round's eight pairs in one
        column, seventeen merge one pair per column while the other clusters
-       go on.
-     - All records, and the counters after each drain.
+       go on. A probe drain then finds the die's accumulator count N, and a
+       drain of pool edges and drains of frames built for N follow
+       (section 1.6).
+     - All records, and the counters after each drain. One count N for all
+       four probe frames, and for the pool edges the planned records,
+       trailer flags and ``DROP_CLUSTER``.
      - passes
 
 The checks added to ``random``, ``timeouts`` and ``merges`` were each seen to
@@ -160,7 +171,9 @@ section 1.3, and the window bounds give the idle power script its two
 windows. On commit b0860dc the workload printed
 ``drain_cycles`` 2,126 and the mbist run ``mbist_cycles`` 10,251. On commit
 e70b55a the merges run printed ``merge_cycles`` 2,692, and on the current RTL
-2,060, with ``drain_cycles`` 2,122.
+2,060, with ``drain_cycles`` 2,122. In run so-tb (section 1) the workload
+printed ``drain_cycles`` 2,100, the merges run ``merge_cycles`` 2,060 and the
+mbist run ``mbist_cycles`` 10,251.
 
 .. list-table:: Printed figures
    :header-rows: 1
@@ -397,8 +410,138 @@ drop clusters: the run ends with ``DROP_CLUSTER`` at 580 (0 at 16). The
 clusters opened after the twelfth find no free accumulator, and the merges
 that the run makes are those among the twelve labels that are open. The
 run therefore no longer merges each of the 120 pairs of sixteen labels, and
-pairs that hold a label from 12 to 15 are not exercised. This is a known
-weakness of the run at the present count.
+pairs that hold a label from 12 to 15 are not exercised. The drains of
+section 1.6 follow in the same run and are built for the die's count.
+
+1.6 Frames sized to the accumulator count
+-----------------------------------------
+
+``ACC_COUNT`` may be 12 to 24, and the testbench learns the die's count N
+from the ports. After the drains of closure.hex the ``closure`` run drains
+four probe frames, then four pool edges, then frames that it builds for N.
+No case file holds these frames. Their hits are drawn with random ToT and
+time, and each frame is compared with the model at N alone.
+
+Each probe frame opens more one-row clusters than 24 accumulators hold, so
+that its records match the model at one count only. The run takes N from
+lane 0 and fails unless every lane matches that count and no other. The
+counters check after the drain then holds ``DROP_CLUSTER`` to the model's
+drops at N. The probes are listed below.
+
+.. list-table:: Probe frames
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Lane
+     - Frame
+     - Drops
+   * - 0
+     - 32 runs at rows 0, 4, ... 124 of column 0
+     - 32 - N
+   * - 1
+     - 26 runs at rows 1, 6, ... 126 of columns 10 and 11, so that the runs
+       of column 11 touch dropped pixels
+     - 2 x (26 - N)
+   * - 2
+     - 13 runs at rows 0, 8, ... 96 of column 0 that go on in column 1,
+       with 13 new runs at rows 4, 12, ... 100 there
+     - 26 - N
+   * - 3
+     - 25 runs at rows 2, 7, ... 122 of column 127
+     - 25 - N
+
+The pool edges use one-row clusters at rows 2, 6, 10, ... 4N - 2, one per
+accumulator, and a new run between two of them needs an accumulator of its
+own. Their records and drops are planned in the testbench and checked
+against the model, against the received trailer of each lane (flag bit and
+record count) and against ``DROP_CLUSTER``, which is cleared before the
+drain and must read 5 after it.
+
+.. list-table:: Pool edges
+   :header-rows: 1
+   :widths: 8 56 12 12 12
+
+   * - Lane
+     - Frame
+     - Records
+     - Drops
+     - Flag
+   * - 0
+     - N clusters for three columns, and one more new run in column 1
+     - N
+     - 1
+     - set
+   * - 1
+     - N clusters, of which one misses column 1 and closes. Its
+       accumulator is taken by a new run in column 2, and a new run in
+       column 3 is dropped. After a gap, N - 1 clusters and two new runs in
+       one column, of which the lower takes the last accumulator.
+     - 2N + 1
+     - 2
+     - set
+   * - 2
+     - N clusters, of which the first two merge in column 1. New runs in
+       columns 1 and 2 are dropped, since the accumulator merged away is
+       not free in the column after its merge, and the new run of column 3
+       takes it.
+     - N
+     - 2
+     - set
+   * - 3
+     - N clusters for three columns and nothing more
+     - N
+     - 0
+     - clear
+
+The frames built for N are listed below. Each case ends with an empty
+column, so that every accumulator is free for the next case, and the cases
+are packed into frames of at most 500 hits, four frames a drain. At 12
+accumulators they fill 7 frames, at 16 they fill 12 and at 24 they fill 29.
+
+.. list-table:: Frames built for N accumulators
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Cases
+     - Frame
+     - Reaches
+   * - All pairs
+     - One case for each round of a round-robin of the N labels, with one
+       label alone in each round when N is odd, so that every pair of
+       labels is merged once while all N labels are open. Pair i lies at
+       rows b + 8i and b + 8i + 4 with b drawn for the round, and the lower
+       row of each pair is drawn. The labels open in as few columns as keep
+       each column's new labels in row order. A run over the three rows
+       between each pair merges all pairs in one column, and each merged
+       cluster goes on for four columns at the row of the label merged
+       away.
+     - The label closure and the code maps for every pair of labels.
+   * - Carried labels
+     - Each label from 1 to N - 1 opens at row 2p, one column after a
+       cluster at row 2p - 4 and fillers that hold the labels below it. A
+       run from row 2p - 3 to 2p merges the two, and the cluster then goes
+       on at row 2p + 1 for six columns, for p = 61 and p = 2.
+     - The window codes of pair p, whose code names the label merged away
+       for longer than the two maps hold it.
+   * - OR scan nodes
+     - Label 7 and label N - 1 open at the upper row of pair b after fillers
+       and a cluster at the upper row of pair t, and a run from row 2b + 2
+       to 2t merges them. (b, t) is (47, 60), (47, 58), (15, 28), (31, 60),
+       (3, 4) and (7, 12).
+     - The node of level L of the zone sets' OR scan at which pair t of an
+       upper half takes pair b, the last of its lower half. Pair t alone
+       holds both labels.
+   * - Highest label pairs
+     - Label N - 1 with each other label k, held by pair p alone for p = 56
+       and p = 7. Fillers hold labels 0 to N - 2, the filler of k closes,
+       new runs at rows 2p - 2 and 2p + 1 take k and N - 1, and a run at
+       rows 2p - 1 and 2p merges them.
+     - Every adjacency term of label N - 1 in pairs 56 and 7.
+
+All twelve runs pass on copies of the RTL with ``ACC_COUNT`` set to 16 and
+to 24, built and run with the sign-off's Verilator command line outside
+sign-off. The probe found 16 and 24 accumulators there, and no frame showed
+a difference between the model and the RTL at 12, 16 or 24.
 
 2 Gate-level runs
 =================
@@ -420,8 +563,8 @@ below.
    =============== ================================================================ =========
    Check           Bar                                                              Status
    =============== ================================================================ =========
-   coverage        90% of the RTL's lines and branches over all runs together       passes
-   mutants         26 of 30 caught over all modules and 14 of 20 in control logic   26 and 18
+   coverage        90% of the RTL's lines and branches over all runs together       98.8, 97.0
+   mutants         26 of 30 caught over all modules and 14 of 20 in control logic   26 and 19
    =============== ================================================================ =========
 
 A mutant is caught when a run fails or hangs. Mutants run in CI from the first
@@ -453,8 +596,69 @@ CI run of the same commit). Mutants 1, 15 and 30 survive there besides 11,
 at 0 in the adjacency, 15 a bit of the zone sets' segment OR, and 30 a
 window-code comparison. The frames that
 caught them at 16 open sixteen clusters, and at 12 every cluster beyond the
-twelfth is dropped. The testbench is locked for release 1.1, so the miss
-stands in tb/pending until frames for twelve open clusters can be added.
+twelfth is dropped, so none of the frames reached them there.
+
+The drains of section 1.6 answer these three. Mutant 1 holds bit 11 of pair
+56's zone set at 0 in the adjacency term of labels 4 and 11 alone, mutant 15
+holds bit 7 at 0 at the output of the level-4 node of pair 60 in the zone
+sets' OR scan, and mutant 30 holds bit 4 of pair 61's window code at 1 in
+its comparison with label 9, so that a code of 9 there is never mapped.
+Each was run on a bench built on the mutated netlist, and each failed the
+``closure`` run in one sized frame: mutant 1 a frame of highest label pairs
+(one record too many), mutant 15 a frame of OR scan nodes (one record too
+many) and mutant 30 the frame of labels carried at pair 61 (a record split).
+The ``closure`` run with no mutant on passed on the same netlist.
+
+In run so-tb (section 1) the same draw caught 26 of 30 mutants of the
+first set and 19 of 20 of the second, at ``ACC_COUNT`` 12. The coverage
+check of that run reached 98.8% of the RTL's lines (1,989 of
+2,013) and 97.0% of its branches (848 of 874). The survivors are listed
+below.
+
+.. list-table:: Survivors at ``ACC_COUNT`` 12 (release 1.1)
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 1
+     - ``u_column`` zone-set bit 95 (label 11 of pair 56) stuck at 0 in
+       the adjacency term of labels 4 and 11
+     - ``closure``, highest label pairs at pair 56 with label 4.
+   * - 15
+     - ``u_zone_sets`` bit 7 of the OR at level 4 of pair 60 stuck at 0
+     - ``closure``, OR scan node (47, 60) with label 7.
+   * - 30
+     - ``u_column`` bit 4 of pair 61's window code stuck at 1 in the
+       comparison with label 9
+     - ``closure``, label 9 carried at pair 61.
+   * - 11
+     - ``u_hitbuf0`` collar write command without reset
+     - None. The command register loads a cleared command at the first
+       clock after reset, and the macro reads its BIST write pin only while
+       the BIST enable, which is reset, is high.
+   * - 12
+     - ``u_hitbuf0`` read capture enable stuck at 1
+     - None. The macro's read data changes only at a read, so capturing it
+       in every cycle gives the capture row the same value.
+   * - 14
+     - ``u_clk_rst`` drain gate hold counter, bit 3 inverted
+     - None in the testbench. The drain clock branch then runs eight
+       cycles in nine between drains, which only the idle power figure
+       shows (section 4).
+   * - 21
+     - ``u_spi_slave`` read data shifted out in writes
+     - None. The register block answers every write with zero data
+       (``spi_rdata`` is 0 when ``spi_write`` is set), so the shifted bits
+       stay low.
+   * - 96
+     - ``u_olink_tx`` ready word left out of the idle flag (control draw)
+     - None. The flag feeds only the BIST interlock, which also needs the
+       drain to have ended. It then differs only in a cycle in which a word
+       is ready, the serialiser idle and the FIFO empty, and after a drain
+       no word enters the FIFO, whose last word is the CRC word that
+       follows its trailer while the serialiser is still sending.
 
 .. list-table:: Survivors at ``ACC_COUNT`` 16 (release 1.0)
    :header-rows: 1

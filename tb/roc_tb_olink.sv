@@ -30,6 +30,12 @@ module roc_tb_olink (
   int unsigned  cluster_high    = 0;
   bit           cluster_unknown = 0;
 
+  // Last frame of each lane: its trailer, the accumulator count of the
+  // alternative that it matched first, and how many alternatives matched
+  logic [31:0]  last_trailer [4];
+  int unsigned  matched_count [4];
+  int unsigned  matched_alternatives [4];
+
   // Receiver state
   int unsigned  cycle = 0;
   logic [31:0]  word;
@@ -136,6 +142,12 @@ module roc_tb_olink (
       message = compare_frame(item.alternatives[a], frame_words, item.lane_reset);
       if (message == "") begin
         frames_checked[lane]++;
+        last_trailer[lane]         = frame_words[frame_words.size() - 2];
+        matched_count[lane]        = item.alternatives[a].acc_count;
+        matched_alternatives[lane] = 1;
+        for (int b = a + 1; b < item.alternatives.size(); b++)
+          if (compare_frame(item.alternatives[b], frame_words, item.lane_reset) == "")
+            matched_alternatives[lane]++;
         count_clusters(item, a);
         message = unpack_frame(frame_words, records);
         records_total += records.size();

@@ -173,6 +173,9 @@ module yaffle_roc_tb;
   int unsigned     expected_drop_overflow;
   bit              cluster_drops;
 
+  // Accumulator count from the probe drain
+  int unsigned     accumulators = 12;
+
   // Drain timing
   realtime         drain_start_time;
   realtime         drain_end_time;
@@ -1852,6 +1855,391 @@ module yaffle_roc_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Frames sized to the die's accumulator count
+  // --------------------------------------------------------------------------
+
+  // Model at the die's count alone
+  function automatic void expect_sized(int unsigned lane, roc_link_frame frame, string name,
+                                       output roc_frame_result result);
+    roc_tb_expect item;
+    item       = new();
+    item.name  = name;
+    frame.lane = lane;
+    result     = model_frame(frame, drains_done, memories, accumulators);
+    item.alternatives.push_back(result);
+    if (result.drop_cluster != 0)
+      cluster_drops = 1;
+    expected_drop_order    += result.drop_order;
+    expected_drop_overflow += result.drop_overflow;
+    if (expected_drop_overflow > 65535)
+      expected_drop_overflow = 65535;
+    u_olink.push(lane, item);
+  endfunction
+
+  // Each case ends with an empty column, which closes its clusters and
+  // frees every accumulator for the next case.
+  task automatic sized_place(inout roc_tb_pixel_frame frame, inout roc_tb_pixel_frame frames [$],
+                             input int unsigned hits, input int unsigned width,
+                             output int unsigned column);
+    if (frame.next_column + width > 128 || frame.hits + hits > 500) begin
+      frames.push_back(frame);
+      frame = new();
+    end
+    column            = frame.next_column;
+    frame.next_column = frame.next_column + width;
+  endtask
+
+  task automatic sized_drains(roc_tb_pixel_frame frames [$], string name, logic [15:0] ident);
+    roc_link_frame     drain_frames [4];
+    roc_tb_pixel_frame empty;
+    roc_frame_result   result;
+    logic [31:0]       words [$];
+    empty = new();
+    for (int first = 0; first < frames.size(); first += 4) begin
+      for (int f = 0; f < 4; f++) begin
+        if (first + f < frames.size())
+          frames[first + f].link_words(random, ident + 16'(first + f), words);
+        else
+          empty.link_words(random, ident + 16'(first + f), words);
+        drain_frames[f] = link_frame(f, words);
+        expect_sized(f, drain_frames[f], $sformatf("%s %0d", name, first + f), result);
+      end
+      start_drain_spi();
+      send_frames(drain_frames);
+      wait_drain_end();
+      wait_output();
+      wait_links_idle();
+      check_counters();
+    end
+  endtask
+
+  // Each probe opens more one-row clusters than 24 accumulators hold, so
+  // its records match the model at one count alone. The lanes must agree,
+  // and DROP_CLUSTER must then equal the model's drops at that count.
+  task automatic probe_accumulators();
+    roc_tb_pixel_frame probes [4];
+    roc_link_frame     frames [4];
+    logic [31:0]       words [$];
+
+    foreach (probes[f])
+      probes[f] = new();
+    for (int k = 0; k < 32; k++)
+      probes[0].run(0, 4 * k, 4 * k);
+    for (int k = 0; k < 26; k++) begin
+      probes[1].run(10, 1 + 5 * k, 1 + 5 * k);
+      probes[1].run(11, 1 + 5 * k, 1 + 5 * k);
+    end
+    for (int k = 0; k < 13; k++) begin
+      probes[2].run(0, 8 * k, 8 * k);
+      probes[2].run(1, 8 * k, 8 * k);
+      probes[2].run(1, 8 * k + 4, 8 * k + 4);
+    end
+    for (int k = 0; k < 25; k++)
+      probes[3].run(127, 2 + 5 * k, 2 + 5 * k);
+
+    for (int f = 0; f < 4; f++) begin
+      probes[f].link_words(random, 16'(16'h0900 + f), words);
+      frames[f] = link_frame(f, words);
+      u_olink.matched_count[f] = 0;
+      expect_frame(f, frames[f], $sformatf("accumulator probe %0d", f));
+    end
+    start_drain_spi();
+    send_frames(frames);
+    wait_drain_end();
+    wait_output();
+    wait_links_idle();
+    check_counters();
+
+    // Count agreed by all lanes
+    accumulators = u_olink.matched_count[0];
+    for (int f = 0; f < 4; f++)
+      if (u_olink.matched_count[f] != accumulators || u_olink.matched_alternatives[f] != 1)
+        fail($sformatf("accumulator probe %0d matches %0d counts, the first %0d, against %0d on lane 0",
+                       f, u_olink.matched_alternatives[f], u_olink.matched_count[f], accumulators));
+    if (accumulators < 12 || accumulators > 24) begin
+      fail($sformatf("no accumulator count from the probe drain (%0d)", accumulators));
+      accumulators = 12;
+    end
+    note($sformatf("the die has %0d accumulators", accumulators));
+  endtask
+
+  // Pool edges, one frame per lane. The planned drops and records are
+  // checked against the model, the trailers and DROP_CLUSTER.
+  task automatic pool_edges();
+    roc_tb_pixel_frame cases [4];
+    roc_link_frame     frames [4];
+    roc_frame_result   result;
+    logic [31:0]       words [$];
+    int                row [24];
+    int                count;
+    int                closing;
+    int unsigned       records [4];
+    int unsigned       drops [4];
+
+    count   = accumulators;
+    closing = count / 3;
+    for (int k = 0; k < count; k++)
+      row[k] = 2 + 4 * k;
+    foreach (cases[f])
+      cases[f] = new();
+
+    // Full pool and one more run
+    for (int c = 0; c < 3; c++)
+      for (int k = 0; k < count; k++)
+        cases[0].run(c, row[k], row[k]);
+    cases[0].run(1, row[count / 2] + 2, row[count / 2] + 2);
+    records[0] = count;
+    drops[0]   = 1;
+
+    // A closed accumulator taken again two columns later, then two new
+    // runs for the last free accumulator
+    for (int k = 0; k < count; k++)
+      for (int c = 0; c < 5; c++)
+        if (k != closing || c != 1)
+          cases[1].run(c, row[k], row[k]);
+    cases[1].run(3, row[count - 2] + 2, row[count - 2] + 2);
+    for (int k = 0; k < count - 1; k++)
+      for (int c = 6; c < 9; c++)
+        cases[1].run(c, row[k], row[k]);
+    cases[1].run(7, row[1] + 2, row[1] + 2);
+    cases[1].run(7, row[count - 3] + 2, row[count - 3] + 2);
+    cases[1].run(8, row[1] + 2, row[1] + 2);
+    records[1] = 2 * count + 1;
+    drops[1]   = 2;
+
+    // Accumulator held for a column after its merge
+    for (int c = 0; c < 5; c++)
+      for (int k = 2; k < count; k++)
+        cases[2].run(c, row[k], row[k]);
+    cases[2].run(0, row[0], row[0]);
+    cases[2].run(0, row[1], row[1]);
+    cases[2].run(1, row[0], row[1]);
+    for (int c = 2; c < 5; c++)
+      cases[2].run(c, row[0], row[0]);
+    cases[2].run(1, row[5] + 2, row[5] + 2);
+    cases[2].run(2, row[7] + 2, row[7] + 2);
+    cases[2].run(3, row[9] + 2, row[9] + 2);
+    cases[2].run(4, row[9] + 2, row[9] + 2);
+    records[2] = count;
+    drops[2]   = 2;
+
+    // Full pool alone
+    for (int c = 0; c < 3; c++)
+      for (int k = 0; k < count; k++)
+        cases[3].run(c, row[k], row[k]);
+    records[3] = count;
+    drops[3]   = 0;
+
+    // Expected frames
+    reg_write(REG_DROP_CLUSTER, 16'h0000);
+    for (int f = 0; f < 4; f++) begin
+      cases[f].link_words(random, 16'(16'h0910 + f), words);
+      frames[f] = link_frame(f, words);
+      expect_sized(f, frames[f], $sformatf("pool edge %0d", f), result);
+      if (result.drop_cluster != drops[f] || result.records.size() != records[f] ||
+          result.trailer[22] != (drops[f] != 0))
+        fail($sformatf("pool edge %0d: the model gives %0d records, %0d drops, flag %b",
+                       f, result.records.size(), result.drop_cluster, result.trailer[22]));
+      u_olink.last_trailer[f] = 32'h0;
+    end
+    // Drain and trailers
+    start_drain_spi();
+    send_frames(frames);
+    wait_drain_end();
+    wait_output();
+    wait_links_idle();
+    for (int f = 0; f < 4; f++)
+      if (u_olink.last_trailer[f][31:28] != 4'b1110 ||
+          u_olink.last_trailer[f][22] != (drops[f] != 0) ||
+          u_olink.last_trailer[f][15:0] != 16'(records[f]))
+        fail($sformatf("pool edge %0d: trailer %08h for %0d records and %0d drops", f,
+                       u_olink.last_trailer[f], records[f], drops[f]));
+    reg_expect(REG_DROP_CLUSTER, 16'(drops[0] + drops[1] + drops[2] + drops[3]), 16'hFFFF,
+               "DROP_CLUSTER after the pool edges");
+    check_counters();
+  endtask
+
+  // Every pair of labels merged once while all labels are open, one round
+  // of a round-robin per case. The labels open in as few columns as keep
+  // each column's new labels in row order. Each merged cluster goes on at
+  // the row of the label merged away, so that its code must be mapped.
+  task automatic all_pairs(inout roc_tb_pixel_frame frame, inout roc_tb_pixel_frame frames [$]);
+    int players;
+    players = accumulators + accumulators % 2;
+    for (int round = 0; round < players - 1; round++) begin
+      int          first [$];
+      int          second [$];
+      int          row [24];
+      int          opened [24];
+      int          bottoms [$];
+      int          merged_rows [$];
+      int          alone;
+      int          base;
+      int          columns;
+      int          hits;
+      int unsigned column;
+
+      // Pairs of the round
+      first.push_back(players - 1);
+      second.push_back(round);
+      for (int step = 1; step < players / 2; step++) begin
+        first.push_back((round + step) % (players - 1));
+        second.push_back((round + players - 1 - step) % (players - 1));
+      end
+
+      // Pair i at rows base + 8i and base + 8i + 4, the lower row drawn
+      base  = int'(random.below(128 - 8 * (players / 2 - 1) - 4));
+      alone = -1;
+      foreach (first[i]) begin
+        int below;
+        int above;
+        below = random.below(2) ? first[i] : second[i];
+        above = below == first[i] ? second[i] : first[i];
+        if (above >= int'(accumulators)) begin
+          row[below] = base + 8 * i;
+          alone      = row[below];
+        end else if (below >= int'(accumulators)) begin
+          row[above] = base + 8 * i;
+          alone      = row[above];
+        end else begin
+          row[below] = base + 8 * i;
+          row[above] = base + 8 * i + 4;
+          bottoms.push_back(base + 8 * i);
+          merged_rows.push_back(row[below > above ? below : above]);
+        end
+      end
+
+      // Opening column of each label
+      opened[0] = 0;
+      for (int label = 1; label < int'(accumulators); label++)
+        opened[label] = opened[label - 1] + (row[label] < row[label - 1] ? 1 : 0);
+      columns = opened[accumulators - 1] + 1;
+      hits    = 7 * bottoms.size() + (alone >= 0 ? 5 : 0);
+      for (int label = 0; label < int'(accumulators); label++)
+        hits += columns - opened[label];
+
+      // Opening, merge and carry columns
+      sized_place(frame, frames, hits, columns + 6, column);
+      for (int c = 0; c < columns; c++)
+        for (int label = 0; label < int'(accumulators); label++)
+          if (opened[label] <= c)
+            frame.run(column + c, row[label], row[label]);
+      foreach (bottoms[i])
+        frame.run(column + columns, bottoms[i] + 1, bottoms[i] + 3);
+      for (int c = columns; c < columns + 5; c++) begin
+        if (alone >= 0)
+          frame.run(column + c, alone, alone);
+        if (c > columns)
+          foreach (merged_rows[i])
+            frame.run(column + c, merged_rows[i], merged_rows[i]);
+      end
+    end
+  endtask
+
+  // The highest label and each other label, held by pair p alone. The
+  // other label's filler closes, so that the new runs at rows 2p - 2 and
+  // 2p + 1 take the two labels.
+  task automatic highest_pairs(inout roc_tb_pixel_frame frame, inout roc_tb_pixel_frame frames [$]);
+    int          highest;
+    int          pairs [2] = '{56, 7};
+    int unsigned column;
+    highest = accumulators - 1;
+    foreach (pairs[p])
+      for (int other = 0; other < highest; other++) begin
+        int top;
+        top = 2 * pairs[p] + 1;
+        sized_place(frame, frames, 3 * highest + 2, 5, column);
+        for (int k = 0; k < highest; k++) begin
+          frame.run(column, 30 + 3 * k, 30 + 3 * k);
+          if (k != other) begin
+            frame.run(column + 1, 30 + 3 * k, 30 + 3 * k);
+            frame.run(column + 2, 30 + 3 * k, 30 + 3 * k);
+          end
+        end
+        frame.run(column + 2, top - 3, top - 3);
+        frame.run(column + 2, top, top);
+        frame.run(column + 3, top - 2, top - 1);
+      end
+  endtask
+
+  // Label 7 and the highest label across nodes of the zone sets' OR scan,
+  // where pair t of an upper half takes pair b, the last of its lower half.
+  // The label opens at the upper row of pair b, and pair t alone holds it
+  // with the label of the cluster at its upper row.
+  task automatic scan_nodes(inout roc_tb_pixel_frame frame, inout roc_tb_pixel_frame frames [$]);
+    int          labels [2];
+    int          bottoms [6] = '{47, 47, 15, 31, 3, 7};
+    int          tops [6]    = '{60, 58, 28, 60, 4, 12};
+    int unsigned column;
+    labels = '{7, accumulators - 1};
+    foreach (labels[l])
+      foreach (bottoms[n]) begin
+        int low;
+        int high;
+        int fillers [$];
+        low  = 2 * bottoms[n] + 1;
+        high = 2 * tops[n] + 1;
+        for (int r = 0; r < 128 && fillers.size() < labels[l] - 1; r += 3)
+          if (r < low - 2 || r > high + 2)
+            fillers.push_back(r);
+        sized_place(frame, frames, 3 * labels[l] + high - low - 1, 4, column);
+        foreach (fillers[k])
+          for (int c = 0; c < 3; c++)
+            frame.run(column + c, fillers[k], fillers[k]);
+        frame.run(column, high, high);
+        frame.run(column + 1, high, high);
+        frame.run(column + 1, low, low);
+        frame.run(column + 2, low + 1, high - 1);
+      end
+  endtask
+
+  // Each label merged away at row 2p into the cluster at row 2p - 4, then
+  // carried on by pair p alone for six columns, longer than the two maps
+  // that its code passes.
+  task automatic carried_labels(inout roc_tb_pixel_frame frame, inout roc_tb_pixel_frame frames [$]);
+    int          pairs [2] = '{61, 2};
+    int unsigned column;
+    foreach (pairs[p])
+      for (int label = 1; label < int'(accumulators); label++) begin
+        int lower;
+        int fillers [$];
+        lower = 2 * pairs[p];
+        for (int r = 0; r < 128 && fillers.size() < label - 1; r += 4)
+          if (r < lower - 6 || r > lower + 2)
+            fillers.push_back(r);
+        sized_place(frame, frames, 2 * label + 11, 10, column);
+        foreach (fillers[k]) begin
+          frame.run(column, fillers[k], fillers[k]);
+          frame.run(column + 1, fillers[k], fillers[k]);
+        end
+        frame.run(column, lower - 4, lower - 4);
+        frame.run(column + 1, lower - 4, lower - 4);
+        frame.run(column + 1, lower, lower);
+        frame.run(column + 2, lower - 3, lower);
+        for (int c = 3; c < 9; c++)
+          frame.run(column + c, lower + 1, lower + 1);
+      end
+  endtask
+
+  task automatic test_closure();
+    roc_tb_pixel_frame frames [$];
+    roc_tb_pixel_frame frame;
+
+    test_cases("tests/cases/closure.hex", 0);
+    probe_accumulators();
+    pool_edges();
+
+    frame = new();
+    all_pairs(frame, frames);
+    carried_labels(frame, frames);
+    scan_nodes(frame, frames);
+    highest_pairs(frame, frames);
+    frames.push_back(frame);
+    note($sformatf("closure: %0d frames for %0d accumulators", frames.size(), accumulators));
+    sized_drains(frames, "sized", 16'h0920);
+  endtask
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -1885,6 +2273,7 @@ module yaffle_roc_tb;
       "workload":    watchdog_us = 3000.0;
       "mbist":       watchdog_us = 2000.0;
       "shapes":      watchdog_us = 3000.0;
+      "closure":     watchdog_us = 5000.0;
       default:       watchdog_us = 2000.0;
     endcase
     note($sformatf("test %s, seed %0d, clk period %.3f ns", test_name, seed, period));
@@ -1895,7 +2284,7 @@ module yaffle_roc_tb;
       "resets":      test_resets();
       "lane_resets": test_lane_resets();
       "columns":     test_cases("tests/cases/columns.hex");
-      "closure":     test_cases("tests/cases/closure.hex", 0);
+      "closure":     test_closure();
       "merges":      test_merges();
       "overflow":    test_overflow();
       "memory":      test_memory();
