@@ -253,6 +253,21 @@ the frozen design and its records; C-rows are review findings.
        worst slack then agreed with sign-off's within 12 ps in every mode at
        both corners. Each stage's timing prints its worst paths.
      - run 08 record, flow against sign-off slack
+   * - S5
+     - At ``ACC_COUNT`` = 12 the testbench caught 23 of the 30 mutants of
+       the sign-off draw, against the bar of 26. Its ``closure`` and
+       ``columns`` frames were written for sixteen open clusters, so every
+       cluster beyond the twelfth was dropped, and the merges of labels 12
+       to 15 no longer reached the zone-set, scan and window-code logic
+       that survivors 1, 15 and 30 change.
+     - serious
+     - The ``closure`` run learns the die's accumulator count from the
+       output of probe frames, then drains the pool edges (a full pool and
+       one more run) and frames built for that count: every pair of the
+       labels merged with the others open, labels carried at pairs 61 and
+       2, nodes of the zone sets' OR scan, and the highest label against
+       every other in one pair.
+     - ``closure``, sign-off ``mutants`` (26 of 30 and 19 of 20 at 12, run 15)
    * - C1
      - A step that reads the component map, builds the zone label sets and
        the 16 x 16 adjacency, closes it by four squarings and encodes the

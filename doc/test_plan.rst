@@ -19,16 +19,14 @@ and with seeds 2 and 3 in a separate Verilator build. The ``shapes``,
 ``timeouts`` and ``closure`` runs were added for the mutant check, and the
 ``merges`` run when the design specification made the column step one cycle
 for every column. All twelve pass on the current RTL, whose column step has
-the two stages of the design specification, section 5.3. The sign-off check
-of the working tree on top of 62e74ef, with its output in
-/var/cache/yaffle/so-tb (run so-tb below), ran its design, bench, coverage
-and mutant checks. In its bench check the twelve runs took 39.99 seconds
-together, with ``columns`` at 4.1 seconds, ``closure`` at 4.4 seconds and
-``shapes`` at 7.9 seconds, while the coverage and mutant builds ran beside
-them. Built outside sign-off with its Verilator command line and run one
-after the other on a quieter machine, the twelve runs took 32.3
-seconds before the drains of section 1.6 were added and 33.9 seconds with
-them, with ``closure`` going from 2.9 to 4.0 seconds.
+the two stages of the design specification, section 5.3. In the bench
+check of sign-off run 15 (commit 7018ceb) the twelve runs took 57.3 seconds
+together, with ``shapes`` at 13.6 seconds and ``closure`` at 6.0 seconds,
+while the checks that ran beside it were building. Built outside sign-off
+with its Verilator command line and run one after the other with nothing
+else running, the twelve runs took 32.3 seconds before the drains of
+section 1.6 were added and 33.9 seconds with them, with ``closure`` going
+from 2.9 to 4.0 seconds. Sign-off asks for under 40 seconds.
 
 1.1 Runs
 --------
@@ -167,13 +165,13 @@ mutants of section 3 placed in each lane in turn.
 
 The testbench prints the figures below as ``FIGURE NAME N`` lines. The first
 two are held by the specification's limits, ``merge_cycles`` by the bound of
-section 1.3, and the window bounds give the idle power script its two
-windows. On commit b0860dc the workload printed
-``drain_cycles`` 2,126 and the mbist run ``mbist_cycles`` 10,251. On commit
-e70b55a the merges run printed ``merge_cycles`` 2,692, and on the current RTL
-2,060, with ``drain_cycles`` 2,122. In run so-tb (section 1) the workload
-printed ``drain_cycles`` 2,100, the merges run ``merge_cycles`` 2,060 and the
-mbist run ``mbist_cycles`` 10,251.
+section 1.3, and the window bounds give the idle power script its two windows.
+On commit b0860dc the workload printed ``drain_cycles`` 2,126 and the mbist
+run ``mbist_cycles`` 10,251. On commit e70b55a the merges run printed
+``merge_cycles`` 2,692, and at ``ACC_COUNT`` 16 (release 1.0) 2,060, with
+``drain_cycles`` 2,122. In run 15 the workload printed ``drain_cycles`` 2,100,
+the merges run ``merge_cycles`` 2,060 and the mbist run ``mbist_cycles``
+10,251.
 
 .. list-table:: Printed figures
    :header-rows: 1
@@ -609,11 +607,10 @@ Each was run on a bench built on the mutated netlist, and each failed the
 many) and mutant 30 the frame of labels carried at pair 61 (a record split).
 The ``closure`` run with no mutant on passed on the same netlist.
 
-In run so-tb (section 1) the same draw caught 26 of 30 mutants of the
-first set and 19 of 20 of the second, at ``ACC_COUNT`` 12. The coverage
-check of that run reached 98.8% of the RTL's lines (1,989 of
-2,013) and 97.0% of its branches (848 of 874). The survivors are listed
-below.
+In sign-off run 15 (commit 7018ceb) the same draw caught 26 of 30 mutants of
+the first set and 19 of 20 of the second, at ``ACC_COUNT`` 12. The coverage
+check of that run reached 98.8% of the RTL's lines (1,989 of 2,013) and 97.0%
+of its branches (848 of 874). The survivors are listed below.
 
 .. list-table:: Survivors at ``ACC_COUNT`` 12 (release 1.1)
    :header-rows: 1
