@@ -26,6 +26,7 @@ area in mm2; DRC counts the router's markers.
    12  e878840 synthesis, place  +0.072 / 0      n/a      n/a      n/a 111,176 1.61 r12_sizing
    13  f8bb70c sign-off, stopped +0.113 / 0      +0.059   0        0   111,176 n/a  r13_first_signoff
    14  4f93803 sign-off, partial +0.182 / 0      +0.076   0        0   111,176 1.61 r14_release
+   15  7018ceb sign-off, PASS    +0.182 / 0      +0.076   0        0   111,176 1.61 r15_release
    === ======= ================= =============== ======== ======== === ======= ==== ===================
 
 Run 02 covers the column unit, accumulators and packer alone; the other runs
@@ -67,3 +68,9 @@ the clock and mutant checks had failed. Run 14's setup and hold are the
 sign-off command's worst register slacks over the three modes and corners,
 and its cells and area those of synthesis.
 
+Run 15 is the sign-off command with ``--record`` at commit 7018ceb, whose
+testbench adds the frames sized to the accumulator count, on a layout
+rebuilt from the flow scripts of 4f93803 after the trials of its record;
+its final DEF and netlist equal run 14's byte for byte. Its setup and hold
+are the sign-off command's worst slacks over the three modes and corners,
+and its cells and area those of synthesis.

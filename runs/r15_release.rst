@@ -5,7 +5,7 @@ Run 15: release 1.1 sign-off
 Run 15 covers the work that release 1.1 still needed after run 14: four
 placements of the root clock cells beside their pads, tried and measured on
 the layout of run 14, and testbench frames sized from the accumulator count.
-Its sign-off results are in the sections that follow the trials.
+Its sign-off results follow the trials.
 
 1 Root clock cells
 ==================
@@ -110,3 +110,145 @@ therefore keeps layout R. The flow was taken back to the placement script of
 run 14, and the rebuilt final DEF and netlist are byte for byte those of run
 14. The root clock cells stay east of the centre, where the legaliser puts
 them, and the item stays open.
+
+2 Testbench frames at the accumulator count
+===========================================
+
+The ``closure`` run now learns the die's accumulator count N from the
+output of four probe frames, each of which opens more one-row clusters
+than 24 accumulators hold, so that its records match the model at one
+count only. It then drains four pool edges (N clusters and one more run,
+an accumulator closed and taken again, a merged-away accumulator held for
+a column, and a full pool with nothing more), with the trailer flags and
+``DROP_CLUSTER`` checked, and frames built for N: every pair of the N labels
+merged while all are open, labels carried at pairs 61 and 2, nodes of the
+zone sets' OR scan, and label N - 1 against every other label in pairs 56
+and 7 (Yaffle-ROC test plan, section 1.6). No case file holds these frames.
+
+The bench of 1.0 stands whole inside the new one. The diff against the
+bench of commit 1235c74 is listed below.
+
+.. code-block:: text
+
+   $ git diff --stat 1235c74 -- tb tests/cases
+    tb/pending          |   0
+    tb/roc_tb_olink.sv  |  12 ++
+    tb/yaffle_roc_tb.sv | 391 ++++++++++++++++++++++++++++++++++++++++++-
+    3 files changed, 402 insertions(+), 1 deletion(-)
+
+The one changed line that is not an addition is the dispatch of the
+``closure`` run, from ``test_cases("tests/cases/closure.hex", 0)`` to
+``test_closure()``, so that the new drains follow the drains of
+closure.hex in the same run. The new task makes that call first, unchanged,
+since the bench may hold no more than its twelve runs. tb/pending, which
+came after 1235c74, is empty. No case
+file and no line of the generator changed.
+
+The new frames were also run outside sign-off on copies of the RTL with
+``ACC_COUNT`` set to 16 and to 24, built with the sign-off's Verilator command
+line. All twelve runs passed at both counts, and the probes found 16 and 24.
+The frames built for N fill 7 frames at 12, 12 at 16 and 29 at 24, where the
+``closure`` run took 22 seconds. No disagreement between the model and the
+RTL was found at 12, 16 or 24.
+
+Survivors 1, 15 and 30 of the draw were each run on a bench built on the
+mutated netlist, and each failed ``closure`` in one sized frame, which passed
+with no mutant on.
+
+3 Sign-off with the record
+==========================
+
+Run 15 is ``signoff run -j 8 --record signoff/yaffle_roc.toml`` at commit
+7018ceb, started at 03:42 UTC on the layout rebuilt in the working build
+folder (section 1) and left to end. It took 142 minutes, LVS last, and
+rewrote runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 6810 s
+   PASS  ir           2 of 2 items passed, 7013 s
+   PASS  rtl          7 of 7 items passed, 7492 s
+   PASS  drc          3 of 3 items passed, 7527 s
+   PASS  lvs          27 of 27 items passed, 8534 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS yaffle_roc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check (lock, design, size, structure, placement, bench, equiv,
+antenna, crossings, coverage, grid, parasitics, electrical, slack, corners,
+macros, exceptions, constrained, clocks, sdc, routing, gatesim, power)
+passed as well. The mutant check caught 26 of 30 (86.7%) and 19 of 20
+(95%); LVS compared 408,845 instances, 132,122 nets and 63 ports with no
+open or short; the die-area goal read 11,580,409 um2 against 11,581,000.
+The bench check noted that the twelve runs took 57 s together, beside
+the other checks' builds, against the 40 s that it asks for.
+
+4 Release 1.0 against release 1.1
+=================================
+
+The table below compares release 1.0 (run 11, ``ACC_COUNT`` 16) with run
+15. The insertion, idle-power and scan figures of 1.1 are run 14's, on the
+same layout.
+
+.. table:: Release 1.0 against release 1.1
+
+   ================================== ====================== ======================
+   Figure                             Release 1.0 (run 11)   Release 1.1 (run 15)
+   ================================== ====================== ======================
+   ``ACC_COUNT``                      16                     12
+   cells at synthesis, sign-off count 126,952                111,138
+   std-cell area, placed (mm2)        2.204                  1.979
+   core (um)                          2,583.84 x 2,581.74    2,679.36 x 2,680.02
+   die area (mm2)                     10.923                 11.580
+   utilization at the floorplan       58.81%                 51.98%
+   worst setup (ns)                   +0.091 func slow       +0.182 func slow
+   worst hold (ns)                    +0.043 shift fast      +0.076 shift fast
+   link port skew, worst (ns)         0.536 (link 3)         0.521 (link 3)
+   clock slew, typical (ps)           148.9                  133.8
+   insertion, slow (ns)               2.709 to 3.307         2.354 to 2.811
+   power on the workload (mW)         47.16                  46.17
+   idle power (% of drain)            3.82                   4.01
+   IR drop, VDD (mV)                  2.91                   1.47
+   wire length (m)                    10.24                  9.74
+   drain / merge / MBIST (cycles)     2,122 / 2,060 / 10,251 2,100 / 2,060 / 10,251
+   coverage, lines / branches (%)     98.81 / 97.03          98.8 / 97.0
+   mutants, all / control             26 of 30 / 18 of 20    26 of 30 / 19 of 20
+   ================================== ====================== ======================
+
+5 Worst paths
+=============
+
+The worst setup and hold path of each mode at the slow and fast corners,
+from the sign-off command's timing reports, are listed below. The mbist
+mode's worst paths are those of func, since BIST adds no path that binds.
+
+.. table:: Worst paths of run 15
+
+   ===== ====== ===== ======== ===================================================================
+   Mode  Corner Check Slack    Path
+   ===== ====== ===== ======== ===================================================================
+   func  slow   setup +0.182   ``u_column.window_code[36][2]`` to ``u_column.merge_adjacency[2][3]``
+   func  slow   hold  +0.384   ``u_link_rx1.u_sync_rptr.g_bit[5]`` stage 1 to stage 2
+   func  fast   setup +3.567   ``scan_lockup_3_0`` to ``u_pulse_ctrl.u_sync_train.g_bit[1]`` stage 1
+   func  fast   hold  +0.131   ``u_link_rx1.u_sync_rptr.g_bit[5]`` stage 1 to stage 2
+   mbist slow   setup +0.182   as func
+   mbist fast   hold  +0.131   as func
+   shift slow   setup +3.868   ``u_spi_slave.spi_miso`` to the ``spi_miso`` port
+   shift slow   hold  +0.267   ``u_link_rx1.wptr_gray[3]`` to ``u_hit_reader.u_sync_wptr.g_bit[13]``
+   shift fast   setup +10.198  ``u_spi_slave.spi_miso`` to the ``spi_miso`` port
+   shift fast   hold  +0.076   ``u_hit_reader.rptr_gray[17]`` to ``u_link_rx1.u_sync_rptr.g_bit[7]``
+   ===== ====== ===== ======== ===================================================================
+
+6 Failed or not checked
+=======================
+
+Trials A to D of section 1 failed their purpose and are not kept; the root
+clock cells stay where the legaliser puts them. The release run, ``make
+signoff SIGNOFF_ARGS=--release`` from a clean checkout, was not made: run
+15 alone took 142 minutes on this machine, and with the flow, the GDS fill
+(31 minutes in this session) and the project's own checks the release run
+did not fit in the time left. The project's own checks were not run again
+on this layout, which is byte for byte run 14's, where all of them passed.
+The kit's extra DRC rules were not run. Macros, pads and bond pads are black
+boxes to the decks. The SRAMs' fast view is characterised at -55 C and
+stands in at -40 C. The twelve bench runs exceed the 40 s that sign-off
+asks for when other builds run beside them (57 s here, 33.9 s alone).
