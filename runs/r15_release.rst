@@ -186,8 +186,8 @@ the other checks' builds, against the 40 s that it asks for.
 =================================
 
 The table below compares release 1.0 (run 11, ``ACC_COUNT`` 16) with run
-15. The insertion, idle-power and scan figures of 1.1 are run 14's, on the
-same layout.
+15. The insertion and idle-power figures of 1.1 are the project's own
+checks on run 15's layout.
 
 .. table:: Release 1.0 against release 1.1
 
@@ -246,8 +246,11 @@ clock cells stay where the legaliser puts them. The release run, ``make
 signoff SIGNOFF_ARGS=--release`` from a clean checkout, was not made: run
 15 alone took 142 minutes on this machine, and with the flow, the GDS fill
 (31 minutes in this session) and the project's own checks the release run
-did not fit in the time left. The project's own checks were not run again
-on this layout, which is byte for byte run 14's, where all of them passed.
+did not fit in the time left. The project's own checks (``make check-own``) ran on
+this layout after the sign-off and passed: four chains of 3,761, 3,761,
+3,760 and 3,761 flops shifted with no mismatch, no control output unknown
+after reset, insertion 2.354 to 2.811 ns at the slow corner, idle power
+4.01% of the drain (4.30% from RTL activity), and the pad list.
 The kit's extra DRC rules were not run. Macros, pads and bond pads are black
 boxes to the decks. The SRAMs' fast view is characterised at -55 C and
 stands in at -40 C. The twelve bench runs exceed the 40 s that sign-off
