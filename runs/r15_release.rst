@@ -111,6 +111,20 @@ run 14, and the rebuilt final DEF and netlist are byte for byte those of run
 14. The root clock cells stay east of the centre, where the legaliser puts
 them, and the item stays open.
 
+After run 15, the placement script was rewritten to put the twelve cells
+at their layout R positions directly: the cells found by name, their sites
+given as offsets from one point, fixed before global placement, with the
+legaliser call left out. The twelve cells landed exactly where layout R has
+them, but the final DEF and netlist differed from run 14's. The legaliser
+call does more than move the twelve: on the still unplaced design it gives
+every cell a start, packed row by row from the south-west of the core, and
+global placement begins from that start. Without it global placement
+begins from another start and makes a different layout. Fixing the twelve
+first and then calling the legaliser did not help either: with those sites
+taken, the start of the other cells moved as well. The present code
+was therefore kept, its comment now says where the cells end and why, and
+the rebuilt final DEF and netlist again equal run 14's byte for byte.
+
 2 Testbench frames at the accumulator count
 ===========================================
 
@@ -179,7 +193,7 @@ macros, exceptions, constrained, clocks, sdc, routing, gatesim, power)
 passed as well. The mutant check caught 26 of 30 (86.7%) and 19 of 20
 (95%); LVS compared 408,845 instances, 132,122 nets and 63 ports with no
 open or short; the die-area goal read 11,580,409 um2 against 11,581,000.
-The bench check noted that the twelve runs took 57 s together, beside
+The bench check noted that the twelve runs took 57.3 s together, beside
 the other checks' builds, against the 40 s that it asks for.
 
 4 Release 1.0 against release 1.1
@@ -254,4 +268,5 @@ after reset, insertion 2.354 to 2.811 ns at the slow corner, idle power
 The kit's extra DRC rules were not run. Macros, pads and bond pads are black
 boxes to the decks. The SRAMs' fast view is characterised at -55 C and
 stands in at -40 C. The twelve bench runs exceed the 40 s that sign-off
-asks for when other builds run beside them (57 s here, 33.9 s alone).
+asks for when other builds run beside them (57.3 s in this run's bench
+check, 33.9 s built outside sign-off at 7018ceb and run alone).

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Puts a cell just inside the core where the pad faces it, step sites along
-# the edge, and fixes it so that global placement builds around it
+# the edge, and marks it placed
 proc place_by_pad {cell pad step} {
   set block [ord::get_db_block]
   set inst [$block findInst $cell]

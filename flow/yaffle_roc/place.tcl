@@ -5,9 +5,15 @@
 set_routing_layers -signal $min_route-$max_route
 set_dont_use $dont_use
 
-# Root gates of the core clock stand beside the clock pad, so that the
-# gated branches start where the clock enters. The link and SPI test
-# multiplexers stand beside their own clock pads to keep those trees small.
+# The root gates of the core clock, the link and SPI test multiplexers and
+# the link capture buffers start beside their clock pads. The legaliser
+# below also gives every unplaced cell a start, packed row by row from the
+# south-west of the core, and these twelve end where that packing ends, at
+# about (2,550, 1,880) um east of the core centre, where they are fixed. Release
+# 1.1 keeps this because run 15's trials with the cells fixed beside their
+# pads made link 3's port skew or the core clock insertion delay worse, and
+# a start without the legaliser gives a different placement of the whole
+# design.
 set root_cells {}
 set step 0
 foreach gate {drain bist fe} {
