@@ -23,8 +23,8 @@ the two stages of the design specification, section 5.3. In the bench
 check of sign-off run 15 (commit 7018ceb) the twelve runs took 57.3 seconds
 together, with ``shapes`` at 13.6 seconds and ``closure`` at 6.0 seconds,
 while the checks that ran beside it were building. Built outside sign-off
-with its Verilator command line and run one after the other with nothing
-else running, the twelve runs took 32.3 seconds before the drains of
+with its Verilator command line at commit 7018ceb and run one after the
+other with nothing else running, the twelve runs took 32.3 seconds before the drains of
 section 1.6 were added and 33.9 seconds with them, with ``closure`` going
 from 2.9 to 4.0 seconds. Sign-off asks for under 40 seconds.
 

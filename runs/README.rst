@@ -55,7 +55,7 @@ Run 09's setup and hold are the flow's figures after the ECO stage; run 10's
 are the sign-off command's worst slacks over the three modes and corners.
 
 Run 11 is ``make signoff`` with the release bars from a clean checkout of
-the release commit 03695f8 (tag v1.0). Its figures equal run 10's, and its
+the release commit 03695f8. Its figures equal run 10's, and its
 final DEF and netlists have the same checksums as the build that run 10
 read.
 
