@@ -1048,6 +1048,10 @@ section 7 plans. Placements beside the pads raised the core clock's
 insertion over its limit or the link port skew to within 13 ps of its
 bound, so the layout keeps them where they are (the record of run 15).
 
+Release 1.1 is commit 5c14d8f. Its release run, run 16, rebuilt every
+result from a clean checkout and ended ``SIGNOFF PASS`` with the release
+bars, and the project's own checks passed.
+
 The built design also departs from the plan in a second place that stays open:
 a merged-away accumulator is free for new runs one column later than a cluster
 that closes (section 5.3 and the Yaffle-ROC interface specification, section

@@ -27,6 +27,7 @@ area in mm2; DRC counts the router's markers.
    13  f8bb70c sign-off, stopped +0.113 / 0      +0.059   0        0   111,176 n/a  r13_first_signoff
    14  4f93803 sign-off, partial +0.182 / 0      +0.076   0        0   111,176 1.61 r14_release
    15  7018ceb sign-off, PASS    +0.182 / 0      +0.076   0        0   111,176 1.61 r15_release
+   16  5c14d8f release, PASS     +0.182 / 0      +0.076   0        0   111,176 1.61 r16_release
    === ======= ================= =============== ======== ======== === ======= ==== ===================
 
 Run 02 covers the column unit, accumulators and packer alone; the other runs
@@ -74,3 +75,7 @@ rebuilt from the flow scripts of 4f93803 after the trials of its record;
 its final DEF and netlist equal run 14's byte for byte. Its setup and hold
 are the sign-off command's worst slacks over the three modes and corners,
 and its cells and area those of synthesis.
+
+Run 16 is ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+the release commit 5c14d8f, the release run of release 1.1. Its figures
+equal run 15's, and its final DEF and netlist have the checksums of run 14's.
