@@ -32,7 +32,7 @@ XPROP_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
 
 OWN_CHECKS := check-scan check-xprop check-insertion check-idle-power check-padlist
 
-.PHONY: check-own $(OWN_CHECKS) padlist
+.PHONY: check-own $(OWN_CHECKS) padlist power-breakdown
 
 # Every check runs, and the summary names those that failed
 check-own:
@@ -110,6 +110,24 @@ check-idle-power:
 	  --setup flow/$(BLOCK)/setup.tcl --pnr "$(PNR)" --sdc $(SDC_FUNC) --cell-lib $(IDLE_CELL_LIB) \
 	  --limit-pct $(IDLE_LIMIT_PCT) --work $(CHECK_DIR)/power --threads $(THREADS) \
 	  --timeout $(CHECK_TIMEOUT)
+
+# Drain power by group, unit and register bank, from the activity and dump
+# that check-idle-power left
+BREAKDOWN_DIR  := $(CHECK_DIR)/power/breakdown
+BREAKDOWN_RC    = $(if $(filter route eco final,$(notdir $(patsubst %/,%,$(dir $(IDLE_ODB))))),extract,placement)
+
+power-breakdown:
+	@test -f $(CHECK_DIR)/power/gates/activity_drain.txt \
+	  || { echo "BREAKDOWN ERROR no drain activity: run check-idle-power first"; exit 1; }
+	@mkdir -p $(BREAKDOWN_DIR)
+	LAYOUT_ODB=$(IDLE_ODB) POWER_SETUP=flow/$(BLOCK)/setup.tcl POWER_CORNER=typ POWER_WINDOW=drain \
+	POWER_SDC=$(SDC_FUNC) POWER_WORK=$(BREAKDOWN_DIR) POWER_ACTIVITY_KIND=nets \
+	POWER_ACTIVITY=$(CHECK_DIR)/power/gates/activity_drain.txt POWER_PARASITICS=$(BREAKDOWN_RC) \
+	  timeout $(CHECK_TIMEOUT) $(PNR) checks/power_breakdown.tcl > $(BREAKDOWN_DIR)/cells.log 2>&1 \
+	  || { tail -20 $(BREAKDOWN_DIR)/cells.log; exit 1; }
+	$(CHECK_PYTHON) checks/power_breakdown.py --cells $(BREAKDOWN_DIR)/cells_drain.tsv \
+	  --dump $(CHECK_DIR)/power/gates/drain.vcd --workload-log $(CHECK_DIR)/power/gates/workload.log \
+	  --out $(BREAKDOWN_DIR)
 
 # ----------------------------------------------------------------------------
 # Pad list by group and pad sides

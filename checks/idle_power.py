@@ -118,12 +118,11 @@ def bit_names(path, name, width, range_text):
     return [f"{path}.{name}[{lsb + step * index}]" for index in range(width)]
 
 
-def read_dump(path, bounds):
-    """Transitions and high time of each bit under the DUT, per window."""
+def read_header(stream, path):
+    """Bit names under the DUT of each code, and ns per tick."""
     variables = {}
     scope = []
     ticks = None
-    stream = open(path)
     for line in stream:
         words = line.split()
         if not words:
@@ -151,6 +150,13 @@ def read_dump(path, bounds):
             break
     if ticks is None or not variables:
         raise CheckError(f"no timescale or no signal under {'.'.join(DUT_SCOPE)} in {path}")
+    return variables, ticks
+
+
+def read_dump(path, bounds):
+    """Transitions and high time of each bit under the DUT, per window."""
+    stream = open(path)
+    variables, ticks = read_header(stream, path)
 
     spans = {window: (start / ticks, end / ticks) for window, (start, end) in bounds.items()}
     value = {code: 0 for code in variables}
