@@ -378,3 +378,72 @@ the frozen design and its records; C-rows are review findings.
      - minor
      - Operations leave in step order, ascending only within a step.
      - ``random`` dense frames
+
+3 Register clock gates
+======================
+
+Release 1.2 gives the largest register banks of the drain branch clock
+gates of their own (Yaffle-ROC design specification, section 7.4). The
+change was specified first and reviewed before its RTL was written, by a
+reviewer who had no part in it and read only the requirements and the
+changed specification, with the kit's Liberty views for the figures. The
+rows below hold the review's findings.
+
+.. list-table:: Findings on the register clock gates
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan let each gate take the place of a leaf buffer. One
+       ``sg13g2_slgcp_1`` drives the 35 clock pins of a queue word in 0.63
+       to 0.76 ns at the slow corner against 0.25 ns for a buffer, which
+       puts the gated registers at 3.48 to 3.59 ns from the pad, and a
+       slot's 320 pins (0.88 pF) are over the gate's 0.3 pF limit.
+     - serious
+     - The gate drives a small tree of its own, built behind it by the tree
+       builder, and is budgeted as one more stage on the path of the
+       registers that it gates (0.3 ns, total 3.4 ns).
+     - ``make check-insertion`` at the slow corner; sign-off ``clocks``,
+       ``slack`` and ``electrical``
+   * - G2
+     - With ``test_mode`` alone as the test enable every gate is open in
+       capture, so no pattern can find a gate enable stuck low. A queue word
+       that is never written returns a stale hit every 144 hits.
+     - serious
+     - The test enable is ``test_mode`` and ``scan_en`` together: open in
+       shift, the functional enable in capture, low in the functional and
+       MBIST modes.
+     - sign-off ``slack`` in the shift mode, ``make check-scan``
+   * - G3
+     - An accumulator's gate that opens on a list of events of its own can
+       miss a write that the RTL makes on another condition, such as a clear
+       at a close, and equivalence checking of the gated RTL against its
+       netlist would not see it.
+     - serious
+     - Each gate's enable is the bank's write condition in the RTL, one
+       signal for the gate and the data select. A closed accumulator is not
+       cleared: its next first hit loads it while its ungated ``live`` flag
+       is low.
+     - the testbench on the RTL and on the netlist (sign-off ``bench`` and
+       ``gatesim``), ``merges`` and ``closure``
+   * - G4
+     - Without the hold multiplexers of the gated banks the cells fill the
+       frozen outline to about 50.5%, and the floorplan check, which held
+       utilization to 52% within one grid step, fails.
+     - minor
+     - The outline of release 1.1 is kept. The floorplan check holds the
+       core to it and utilization to at most 52%, and reports the figure
+       (specification, section 8.1).
+     - floorplan check in CI
+   * - G5
+     - The idle rule is 15% of the drain figure, so lowering the drain
+       figure from 68.0 to about 49 mW lowers the in-train power allowed
+       from 10.2 to about 7.3 mW.
+     - minor
+     - Both windows are measured again on the gated netlist.
+     - ``make check-idle-power``

@@ -686,10 +686,14 @@ below.
    root clock gate                0.3
    trunk to the centre            1.0
    leaf tree                      1.2
-   total                          3.1
+   register clock gate            0.3
+   total                          3.4
    limit                          3.5
-   margin                         0.4
+   margin                         0.1
    ============================== ==========
+
+The register clock gate of section 7.4 stands only on the path to the
+registers that it gates. The other sinks have 0.4 ns of margin.
 
 ``fe_clk`` is made by a clock gate on ``core_clk`` whose enable toggles each
 cycle. ``olink_clk`` is forwarded from the always-on branch.
@@ -724,6 +728,56 @@ What remains is the always-on branch, the root of the tree up to the gates and
 leakage. The power of both windows is computed from the activity of the
 testbench's workload run, between the window bounds that it prints.
 
+7.4 Register clock gates
+------------------------
+
+During a drain most registers on the drain branch keep their value in most
+cycles, yet each takes the full clock on its clock pin. In the gate-level
+drain window of release 1.1 (run 15's layout, typical corner) the register
+clock pins draw 31.2 mW and the clock tree 25.8 mW of the 68.0 mW of
+standard-cell power, while the largest register banks change in a few
+percent of the cycles. The banks below therefore take a clock gate of their
+own, on the write enable that the RTL already has.
+
+.. table:: Register clock gates
+
+   ============================== ========== ========= ======================================= ==============
+   Registers                      Flops      Gates     Gate open in the cycle where            Words changed
+   ============================== ========== ========= ======================================= ==============
+   hit queue word (head and data) 35 x 144   144       the queue writes that word              0.6%
+   label codes of a slot          320 x 4    4         the merging stage writes that slot      3.2%
+   accumulator sums and maxima    137 x 12   12        a hit adds to that accumulator or a     3 to 7%
+                                                       fold writes it
+   ============================== ========== ========= ======================================= ==============
+
+The last column gives the share of drain cycles in which a word of the bank
+changes (run 15's layout). Each gate is a ``roc_clock_gate`` on the drain
+branch, so it stops with that branch during a train. Its enable is the
+bank's write condition in the RTL, one signal for the gate and the data
+select, and the registers behind it keep no hold path. An accumulator's
+gate opens for a hit or a fold, and the hit's value already includes a fold
+into the same accumulator in its cycle. A closed accumulator needs no clear,
+since its next first hit loads it while its ``live`` flag, which is not
+gated, is low.
+
+The test enable of every register clock gate is ``test_mode`` and
+``scan_en`` together. The gates are then open in scan shift, so the chains
+shift through the gated registers, and follow their enables in capture, so
+that scan reaches the enable logic. In the functional and MBIST modes both
+are held low. The enable is decoded from registers of the same branch and
+must reach the gate a cycle ahead of its clock edge, less the gate's setup,
+which the timer's clock-gating checks cover in every mode.
+
+The gate's output drives a small tree of its own, which the tree builder
+places behind it, since one ``sg13g2_slgcp_1`` is too weak to drive the 35
+clock pins of a queue word at the budget's delay, and the 320 of a slot not
+at all. The gate therefore adds a stage on the path of the registers that it
+gates (section 7.1). The saving expected is the gated registers' clock pin
+power and most of their leaf tree, less the power of the gates, about 160
+gates clocked every drain cycle. The idle rule is a ratio, so a lower drain
+figure lowers the in-train power allowed, and both windows are measured
+again on the gated netlist.
+
 8 Floorplan
 ===========
 
@@ -756,9 +810,11 @@ side is the core's far edge plus the 360 um margin, rounded up to a micron.
    die area                                                 11.580 mm2
    ======================================================== ==================
 
-The die-area goal is at most 11,581,000 um2, the 3,403 um die. The floorplan
-check holds the core to this outline and utilization to 52% within one grid
-step.
+The die-area goal is at most 11,581,000 um2, the 3,403 um die. Release 1.2
+keeps this outline, which chip integration holds as a LEF view, although its
+register clock gates remove the hold multiplexers of the gated banks. The
+floorplan check holds the core to this outline and the utilization of the
+synthesized netlist to at most 52%, and reports the figure.
 
 8.2 Lanes
 ---------
