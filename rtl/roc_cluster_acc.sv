@@ -6,6 +6,7 @@ module roc_cluster_acc #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_test_enable,
   // labelled hits
   input  logic        acc_hit_valid,
   input  logic [4:0]  acc_hit_index,
@@ -297,9 +298,26 @@ module roc_cluster_acc #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < ACC_COUNT; index++) begin
-      if (product_hit && product_index == 5'(index)) begin
+  // Each accumulator has a clock gate of its own, open in the cycles in
+  // which a hit or a fold writes it. The hit takes priority, as it carries
+  // the fold of its own cycle.
+  logic [ACC_COUNT-1:0] acc_hit;
+  logic [ACC_COUNT-1:0] acc_fold;
+  logic [ACC_COUNT-1:0] acc_clk;
+
+  for (genvar index = 0; index < ACC_COUNT; index++) begin : g_accumulator
+    assign acc_hit[index]  = product_hit && (product_index == 5'(index));
+    assign acc_fold[index] = fold_now && (product_target == 5'(index));
+
+    roc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (acc_hit[index] || acc_fold[index]),
+      .test_enable (gate_test_enable),
+      .gated_clk   (acc_clk[index])
+    );
+
+    always_ff @(posedge acc_clk[index]) begin
+      if (acc_hit[index]) begin
         sum_charge[index]  <= new_charge;
         sum_row[index]     <= new_row;
         sum_column[index]  <= new_column;
@@ -308,7 +326,7 @@ module roc_cluster_acc #(
         max_charge[index]  <= new_max;
         max_time[index]    <= new_time;
         max_column[index]  <= new_max_column;
-      end else if (fold_now && product_target == 5'(index)) begin
+      end else begin
         sum_charge[index]  <= fold_charge;
         sum_row[index]     <= fold_row;
         sum_column[index]  <= fold_column;

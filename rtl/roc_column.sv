@@ -7,6 +7,7 @@ module roc_column #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_test_enable,
   // calibrated items
   input  logic        cal_item_valid,
   input  logic [1:0]  cal_item_kind,
@@ -175,10 +176,24 @@ module roc_column #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_enable) begin
-      queue_head[write_pointer] <= write_word[34:26];
-      queue_data[write_pointer] <= write_word[25:0];
+  // Each word has a clock gate of its own and takes the clock only in the
+  // cycle in which the queue writes it
+  logic [QUEUE_DEPTH-1:0] word_write;
+  logic [QUEUE_DEPTH-1:0] word_clk;
+
+  for (genvar word = 0; word < QUEUE_DEPTH; word++) begin : g_queue_word
+    assign word_write[word] = write_enable && (write_pointer == 8'(word));
+
+    roc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_write[word]),
+      .test_enable (gate_test_enable),
+      .gated_clk   (word_clk[word])
+    );
+
+    always_ff @(posedge word_clk[word]) begin
+      queue_head[word] <= write_word[34:26];
+      queue_data[word] <= write_word[25:0];
     end
   end
 
@@ -1144,12 +1159,28 @@ module roc_column #(
       if (step_column && step_slot == 2'(slot)) begin
         slot_column[slot] <= column_number[slot];
       end
-      if (merge_valid && merge_kind == MERGE_COLUMN && merge_slot == 2'(slot)) begin
-        slot_label[slot] <= window_code;
-      end
       if (pending_valid && pending_slot == 2'(slot)) begin
         slot_map[slot] <= both_maps;
       end
+    end
+  end
+
+  // The codes of each slot have a clock gate of their own
+  logic [SLOTS-1:0] label_write;
+  logic [SLOTS-1:0] label_clk;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_label
+    assign label_write[slot] = merge_valid && (merge_kind == MERGE_COLUMN) && (merge_slot == 2'(slot));
+
+    roc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (label_write[slot]),
+      .test_enable (gate_test_enable),
+      .gated_clk   (label_clk[slot])
+    );
+
+    always_ff @(posedge label_clk[slot]) begin
+      slot_label[slot] <= window_code;
     end
   end
 

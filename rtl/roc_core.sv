@@ -567,12 +567,19 @@ module roc_core #(
   logic [31:0] fifo_wr_data;
   logic        fifo_wr_last;
 
+  // Register clock gates open in scan shift, and follow their enables in
+  // capture so that scan reaches the enable logic
+  logic gate_test_enable;
+
+  assign gate_test_enable = test_mode && scan_en;
+
   roc_column #(
     .ACC_COUNT    (ACC_COUNT),
     .RECORD_DEPTH (RECORD_DEPTH)
   ) u_column (
     .clk             (clk_drain),
     .rst_n           (rst_core_n),
+    .gate_test_enable (gate_test_enable),
     .cal_item_valid  (cal_item_valid),
     .cal_item_kind   (cal_item_kind),
     .cal_item_lane   (cal_item_lane),
@@ -602,6 +609,7 @@ module roc_core #(
   ) u_cluster_acc (
     .clk             (clk_drain),
     .rst_n           (rst_core_n),
+    .gate_test_enable (gate_test_enable),
     .acc_hit_valid   (acc_hit_valid),
     .acc_hit_index   (acc_hit_index),
     .acc_hit_row     (acc_hit_row),
@@ -803,9 +811,8 @@ module roc_core #(
   // Scan ports
   // ---------------------------------------------------------------------------
   // Scan insertion puts the four chains between scan_in and scan_out and
-  // takes scan_en as the shift enable, so scan_en has no load here. Until
-  // then each scan output carries its scan input in test mode and a status
-  // bit otherwise.
+  // takes scan_en as the shift enable. Until then each scan output carries
+  // its scan input in test mode and a status bit otherwise.
   logic [3:0] status_out;
 
   assign status_out = {1'b0, fe_phase, bist_fail, bist_done};
