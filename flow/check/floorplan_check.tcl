@@ -73,13 +73,12 @@ foreach inst [$block getInsts] {
     set placed_area [expr {$placed_area + $area}]
   }
 }
-# Outline frozen with the RTL of ACC_COUNT 12: the smallest square core on
-# the site and row grid that holds that netlist at 52%
+# Outline frozen with the RTL of release 1.1 (ACC_COUNT 12): the smallest
+# square core on the site and row grid that held that netlist at 52%
 set frozen_core_width  2679.36
 set frozen_core_height 2680.02
 set frozen_die         3403.00
 set target_utilization 52.0
-set site_width  0.48
 set row_height  3.78
 set die_box [$block getDieArea]
 set die_width [um [$die_box dx]]
@@ -93,14 +92,12 @@ judge die_um [format "%.2f x %.2f" $die_width $die_height] \
 judge core_square_um [format %.2f [expr {abs($core_width - $core_height)}]] \
   [expr {abs($core_width - $core_height) < $row_height}] "under one row"
 
-# Utilization may sit below 52% only by the grid's rounding: a core one
-# site narrower and one row lower would hold the cells above 52%
+# Release 1.2 keeps the outline of release 1.1, whose cells it must fit at
+# no more than 52%; fewer cells leave the utilization lower
 set used [expr {$cell_area + $macro_area}]
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
-set one_step_less [expr {100.0 * $used / (($core_width - $site_width) * ($core_height - $row_height))}]
-judge utilization_pct [format %.2f $utilization] \
-  [expr {$utilization <= $target_utilization && $one_step_less > $target_utilization}] \
-  [format "%.1f, one grid step smaller %.2f" $target_utilization $one_step_less]
+judge utilization_pct [format %.2f $utilization] [expr {$utilization <= $target_utilization}] \
+  [format "at most %.1f on the release 1.1 outline" $target_utilization]
 set placed [expr {100.0 * ($placed_area + $macro_area) / ($core_width * $core_height)}]
 judge placed_utilization_pct [format %.2f $placed] 1 "shown only"
 

@@ -62,8 +62,9 @@ proc scan_flops {} {
   return $flops
 }
 
-# Clock domain of a flop: the net behind buffers and inverters that drives
-# its clock pin, and whether that net's rising edge clocks it
+# Clock domain of a flop: the net behind buffers, inverters and clock gates
+# that drives its clock pin, and whether that net's rising edge clocks it.
+# The gates are open in shift, so a gated register shares its root's domain.
 proc clock_domain {inst} {
   set net [[$inst findITerm CLK] getNet]
   set inverted 0
@@ -73,6 +74,10 @@ proc clock_domain {inst} {
       break
     }
     set master [[$driver getInst] getMaster]
+    if {[string match sg13g2_slgcp_* [$master getName]]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+      continue
+    }
     set input [[$driver getInst] findITerm A]
     if {$input == "NULL" || ![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} [$master getName] - kind]} {
       break
