@@ -18,9 +18,9 @@ cp -r "$stages" "$work/in/st"
 
 # Scan outputs left the reference; they and their pads also leave a copy of
 # the netlist, and the pads, which the RTL keeps, leave the reference. The
-# scan enable pad becomes a wire in the netlist and leaves the reference,
-# where nothing reads it, so that the held port reaches the scan flops
-# rather than the free output of a box.
+# scan enable pad becomes a wire in both, so that the held port reaches the
+# scan flops and the clock gates' test enable rather than the free output
+# of a box.
 python3 - "$netlist" "$work/in/net.v" "$work/ref.v" "$work/in/ref.v" <<'PYTHON'
 import re
 import sys
@@ -44,7 +44,7 @@ rest = enable_pad.sub(enable_wire, scan_out_pads.sub("", rest), count=1)
 open(sys.argv[2], "w").write(header + ");" + rest)
 
 reference = open(sys.argv[3]).read()
-open(sys.argv[4], "w").write(enable_pad.sub("", scan_out_pads.sub("", reference), count=1))
+open(sys.argv[4], "w").write(enable_pad.sub(enable_wire, scan_out_pads.sub("", reference), count=1))
 PYTHON
 
 libs=$(sed "s/.*/'&'/" "$work/libs.txt" | paste -sd, -)
