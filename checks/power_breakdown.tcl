@@ -100,9 +100,9 @@ foreach inst $unnamed {
 # Power of every cell, then of the registers with their outputs held
 # ----------------------------------------------------------------------------
 
-# With every register output held, a register's internal power is that of
-# its clock and data pins alone. Every net has its own annotation, so the
-# held outputs change nothing downstream in the second pass.
+# With every register pin but the clock held, a register's internal power is
+# that of its clock pin alone. Every net has its own annotation, so the held
+# pins change nothing elsewhere in the second pass.
 set rows {}
 set registers {}
 foreach inst [$block getInsts] {
@@ -126,7 +126,7 @@ foreach inst [$block getInsts] {
 
 foreach inst $registers {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm getSigType] ni {POWER GROUND} && [[$iterm getMTerm] getName] ne "CLK"} {
       set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
       set_power_activity -pins $pin -density 0 -duty 0
     }
