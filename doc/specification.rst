@@ -1108,6 +1108,9 @@ Release 1.1 is commit 5c14d8f. Its release run, run 16, rebuilt every
 result from a clean checkout and ended ``SIGNOFF PASS`` with the release
 bars, and the project's own checks passed.
 
+The RTL after release 1.1 carries the register clock gates of section 7.4,
+for release 1.2, which has not been signed off (the record of run 17).
+
 The built design also departs from the plan in a second place that stays open:
 a merged-away accumulator is free for new runs one column later than a cluster
 that closes (section 5.3 and the Yaffle-ROC interface specification, section

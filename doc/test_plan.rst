@@ -657,6 +657,46 @@ of its branches (848 of 874). The survivors are listed below.
        no word enters the FIFO, whose last word is the CRC word that
        follows its trailer while the serialiser is still sending.
 
+The register clock gates of release 1.2 (Yaffle-ROC design specification,
+section 7.4) changed the RTL, and with it the sign-off draw. On the gated RTL
+(commit 53e3cbd, ``signoff run --only coverage,mutants``) the draw caught 24
+of 30 mutants of the first set, below the bar of 26, and the coverage check
+passed. The bench is locked for this work, so no frame was added, and the
+mutant item stands in tb/pending. The survivors are listed below. Mutants 11,
+12 and 14 are those of release 1.1, 22 is the same SPI path as 21 there, and
+97 is the same idle flag as 96. Two are new.
+
+.. list-table:: Survivors on the gated RTL (release 1.2 work)
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 8
+     - ``u_column.u_start_count``, bit 6 of one sum of the new-start prefix
+       count stuck at 0
+     - None in the locked bench. Bit 6 is set only when 64 or more new runs
+       start in one column, that is one occupied row in every pair of a
+       column, which no frame holds. A frame with such a column would catch
+       it through ``DROP_CLUSTER``.
+   * - 18
+     - the clock of hit queue word 93's gate inverted
+     - None in a zero-delay run. The word is then written at the falling
+       edge of the cycle in which its enable is high, when the write bus
+       already holds that cycle's word, so it stores the same value half a
+       cycle early. Only timing tells the two apart: the write bus then has
+       half a period, which the sign-off timing of the layout would report.
+   * - 11, 12, 14
+     - as at ``ACC_COUNT`` 12 below
+     - As below.
+   * - 22
+     - ``u_spi_slave`` read data shifted out in writes
+     - As mutant 21 below.
+   * - 97
+     - ``u_olink_tx`` ready word left out of the idle flag (control draw)
+     - As mutant 96 below.
+
 .. list-table:: Survivors at ``ACC_COUNT`` 16 (release 1.0)
    :header-rows: 1
    :widths: 8 42 50

@@ -28,6 +28,7 @@ area in mm2; DRC counts the router's markers.
    14  4f93803 sign-off, partial +0.182 / 0      +0.076   0        0   111,176 1.61 r14_release
    15  7018ceb sign-off, PASS    +0.182 / 0      +0.076   0        0   111,176 1.61 r15_release
    16  5c14d8f release, PASS     +0.182 / 0      +0.076   0        0   111,176 1.61 r16_release
+   17  7f00cde routed, ECO       +0.101 / 0      +0.136   0        0   92,874  n/a  r17_power
    === ======= ================= =============== ======== ======== === ======= ==== ===================
 
 Run 02 covers the column unit, accumulators and packer alone; the other runs
@@ -79,3 +80,8 @@ and its cells and area those of synthesis.
 Run 16 is ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
 the release commit 5c14d8f, the release run of release 1.1. Its figures
 equal run 15's, and its final DEF and netlist have the checksums of run 14's.
+
+Run 17 is the first layout of release 1.2, with the register clock gates,
+built at 7f00cde. Its setup and hold are the flow's own figures after the
+ECO stage and its cells those of synthesis; no sign-off run has been made on
+it.
