@@ -1108,8 +1108,13 @@ Release 1.1 is commit 5c14d8f. Its release run, run 16, rebuilt every
 result from a clean checkout and ended ``SIGNOFF PASS`` with the release
 bars, and the project's own checks passed.
 
-The RTL after release 1.1 carries the register clock gates of section 7.4,
-for release 1.2, which has not been signed off (the record of run 17).
+Release 1.2 gives the hit queue words, the label slots and the accumulators
+register clock gates of their own (section 7.4), for the reason that the
+drain power breakdown of release 1.1 found those banks clocked in every
+drain cycle while written in few of them (the record of run 17). The plan
+was reviewed before its RTL was written (Yaffle-ROC design review record,
+section 3). The RTL is frozen again at commit 53e3cbd, with no other change,
+and the outline of release 1.1 is kept (section 8.1).
 
 The built design also departs from the plan in a second place that stays open:
 a merged-away accumulator is free for new runs one column later than a cluster
