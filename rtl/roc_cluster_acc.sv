@@ -300,7 +300,8 @@ module roc_cluster_acc #(
 
   // Each accumulator has a clock gate of its own, open in the cycles in
   // which a hit or a fold writes it. The hit takes priority, as it carries
-  // the fold of its own cycle.
+  // the fold of its own cycle. The fields are registers of the generate
+  // block, since arrays written on twelve clocks would be read as memories.
   logic [ACC_COUNT-1:0] acc_hit;
   logic [ACC_COUNT-1:0] acc_fold;
   logic [ACC_COUNT-1:0] acc_clk;
@@ -316,26 +317,44 @@ module roc_cluster_acc #(
       .gated_clk   (acc_clk[index])
     );
 
+    logic [24:0] stored_charge;
+    logic [31:0] stored_row;
+    logic [31:0] stored_column;
+    logic [6:0]  stored_last;
+    logic [3:0]  stored_count;
+    logic [15:0] stored_max;
+    logic [9:0]  stored_time;
+    logic [6:0]  stored_max_column;
+
     always_ff @(posedge acc_clk[index]) begin
       if (acc_hit[index]) begin
-        sum_charge[index]  <= new_charge;
-        sum_row[index]     <= new_row;
-        sum_column[index]  <= new_column;
-        last_column[index] <= product_column;
-        hit_count[index]   <= new_count;
-        max_charge[index]  <= new_max;
-        max_time[index]    <= new_time;
-        max_column[index]  <= new_max_column;
+        stored_charge     <= new_charge;
+        stored_row        <= new_row;
+        stored_column     <= new_column;
+        stored_last       <= product_column;
+        stored_count      <= new_count;
+        stored_max        <= new_max;
+        stored_time       <= new_time;
+        stored_max_column <= new_max_column;
       end else begin
-        sum_charge[index]  <= fold_charge;
-        sum_row[index]     <= fold_row;
-        sum_column[index]  <= fold_column;
-        hit_count[index]   <= fold_count;
-        max_charge[index]  <= fold_max;
-        max_time[index]    <= fold_time;
-        max_column[index]  <= fold_max_column;
+        stored_charge     <= fold_charge;
+        stored_row        <= fold_row;
+        stored_column     <= fold_column;
+        stored_count      <= fold_count;
+        stored_max        <= fold_max;
+        stored_time       <= fold_time;
+        stored_max_column <= fold_max_column;
       end
     end
+
+    assign sum_charge[index]  = stored_charge;
+    assign sum_row[index]     = stored_row;
+    assign sum_column[index]  = stored_column;
+    assign last_column[index] = stored_last;
+    assign hit_count[index]   = stored_count;
+    assign max_charge[index]  = stored_max;
+    assign max_time[index]    = stored_time;
+    assign max_column[index]  = stored_max_column;
   end
 
   // ---------------------------------------------------------------------------

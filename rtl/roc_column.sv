@@ -109,7 +109,6 @@ module roc_column #(
   localparam logic       MARK_START = 1'b1;
   localparam logic       MARK_END   = 1'b0;
 
-  // Kept as two arrays, each under the synthesis memory limit
   logic [8:0]  queue_head [QUEUE_DEPTH];
   logic [25:0] queue_data [QUEUE_DEPTH];
   logic [7:0]  write_pointer;
@@ -177,7 +176,9 @@ module roc_column #(
   end
 
   // Each word has a clock gate of its own and takes the clock only in the
-  // cycle in which the queue writes it
+  // cycle in which the queue writes it. The words are registers of their
+  // generate blocks, since an array written on 144 clocks would be read as
+  // one memory with as many write clocks.
   logic [QUEUE_DEPTH-1:0] word_write;
   logic [QUEUE_DEPTH-1:0] word_clk;
 
@@ -191,10 +192,14 @@ module roc_column #(
       .gated_clk   (word_clk[word])
     );
 
+    logic [34:0] entry;
+
     always_ff @(posedge word_clk[word]) begin
-      queue_head[word] <= write_word[34:26];
-      queue_data[word] <= write_word[25:0];
+      entry <= write_word;
     end
+
+    assign queue_head[word] = entry[34:26];
+    assign queue_data[word] = entry[25:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1179,9 +1184,13 @@ module roc_column #(
       .gated_clk   (label_clk[slot])
     );
 
+    logic [4:0] code [PAIRS];
+
     always_ff @(posedge label_clk[slot]) begin
-      slot_label[slot] <= window_code;
+      code <= window_code;
     end
+
+    assign slot_label[slot] = code;
   end
 
   // Records toward the accumulator stream: written by the merging stage,
