@@ -29,6 +29,7 @@ area in mm2; DRC counts the router's markers.
    15  7018ceb sign-off, PASS    +0.182 / 0      +0.076   0        0   111,176 1.61 r15_release
    16  5c14d8f release, PASS     +0.182 / 0      +0.076   0        0   111,176 1.61 r16_release
    17  7f00cde routed, ECO       +0.101 / 0      +0.136   0        0   92,874  n/a  r17_power
+   18  90ccb80 sign-off, FAIL    +0.191 / 0      +0.043   0        0   92,836  1.89 r18_signoff
    === ======= ================= =============== ======== ======== === ======= ==== ===================
 
 Run 02 covers the column unit, accumulators and packer alone; the other runs
@@ -85,3 +86,10 @@ Run 17 is the first layout of release 1.2, with the register clock gates,
 built at 7f00cde. Its setup and hold are the flow's own figures after the
 ECO stage and its cells those of synthesis; no sign-off run has been made on
 it.
+
+Run 18 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+90ccb80 on run 17's layout, rebuilt byte for byte. Every check passed but
+the rtl check, which could not read the gated arrays of the RTL as
+registers, and the mutant item, which stands open. Its setup and hold are
+the sign-off command's worst slacks over the three modes and corners, its
+cells and area the sign-off command's synthesis and placed figures.
