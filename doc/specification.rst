@@ -1113,8 +1113,12 @@ register clock gates of their own (section 7.4), for the reason that the
 drain power breakdown of release 1.1 found those banks clocked in every
 drain cycle while written in few of them (the record of run 17). The plan
 was reviewed before its RTL was written (Yaffle-ROC design review record,
-section 3). The RTL is frozen again at commit 53e3cbd, with no other change,
-and the outline of release 1.1 is kept (section 8.1).
+section 3). The RTL is frozen again at commit 911f2b1, and the outline of
+release 1.1 is kept (section 8.1). That commit changed the gated RTL of
+53e3cbd in form only, for the reason that the sign-off command's RTL check
+read each gated array as one memory with many write clocks and could not
+map it (the record of run 18). Each gated word is now a register of its
+generate block.
 
 The built design also departs from the plan in a second place that stays open:
 a merged-away accumulator is free for new runs one column later than a cluster
