@@ -658,35 +658,38 @@ of its branches (848 of 874). The survivors are listed below.
        follows its trailer while the serialiser is still sending.
 
 The register clock gates of release 1.2 (Yaffle-ROC design specification,
-section 7.4) changed the RTL, and with it the sign-off draw. On the gated RTL
-(commit 53e3cbd, ``signoff run --only coverage,mutants``) the draw caught 24
-of 30 mutants of the first set, below the bar of 26, and the coverage check
-passed. The bench is locked for this work, so no frame was added, and the
-mutant item stands in tb/pending. The survivors are listed below. Mutants 11,
-12 and 14 are those of release 1.1, 22 is the same SPI path as 21 there, and
-97 is the same idle flag as 96. Two are new.
+section 7.4) changed the RTL, and with it the sign-off draw. On the frozen
+RTL of release 1.2 (commit 911f2b1, ``signoff run --only mutants``) the draw
+caught 25 of 30 mutants of the first set, below the bar of 26, and 19 of 20
+of the control set. The sign-off command proved one further mutant
+equivalent and drew another in its place: bit 6 of one sum of the new-start
+prefix count stuck at 0, which no column can set. The bench is locked for
+this work, so no frame was added, and the mutant item stands in tb/pending.
+Mutants 11, 12 and 14 are those of release 1.1, 22 is the same SPI path as
+21 there, and 97 is the same idle flag as 96. Mutant 18 is new, and it is
+the one that takes the draw below the bar.
 
-.. list-table:: Survivors on the gated RTL (release 1.2 work)
+.. list-table:: Survivors on the RTL of release 1.2
    :header-rows: 1
    :widths: 8 42 50
 
    * - Mutant
      - Change
      - Answer
-   * - 8
-     - ``u_column.u_start_count``, bit 6 of one sum of the new-start prefix
-       count stuck at 0
-     - None in the locked bench. Bit 6 is set only when 64 or more new runs
-       start in one column, that is one occupied row in every pair of a
-       column, which no frame holds. A frame with such a column would catch
-       it through ``DROP_CLUSTER``.
    * - 18
      - the clock of hit queue word 93's gate inverted
-     - None in a zero-delay run. The word is then written at the falling
-       edge of the cycle in which its enable is high, when the write bus
-       already holds that cycle's word, so it stores the same value half a
-       cycle early. Only timing tells the two apart: the write bus then has
-       half a period, which the sign-off timing of the layout would report.
+     - None in a zero-delay run of the locked bench. The word's gate then
+       opens on the falling edge of the cycle in which its enable is high,
+       when the write bus already holds that cycle's word, so the word
+       stores the same value half a cycle early. The two differ only if a
+       stage uses the word in the cycle in which it is written. The
+       occupancy builder and the take stage read only entries counted as
+       written (``build_count``, ``queue_count``), and an entry returns to
+       the hit reader's credit (``queue_space``) only after its take, so no
+       stage uses a word in its write cycle. Only timing tells
+       them apart: the write bus then has half a period, which sign-off
+       timing of the layout would report. A bench with an assertion on the
+       gated clock's edge against the core clock would catch it.
    * - 11, 12, 14
      - as at ``ACC_COUNT`` 12 below
      - As below.
@@ -696,6 +699,10 @@ mutant item stands in tb/pending. The survivors are listed below. Mutants 11,
    * - 97
      - ``u_olink_tx`` ready word left out of the idle flag (control draw)
      - As mutant 96 below.
+
+On the first gated RTL (commit 53e3cbd) the draw caught 24 of 30, with the
+prefix-count mutant above as an undecided survivor; that RTL was changed in
+form only before the freeze (the record of run 18).
 
 .. list-table:: Survivors at ``ACC_COUNT`` 16 (release 1.0)
    :header-rows: 1
