@@ -30,6 +30,7 @@ area in mm2; DRC counts the router's markers.
    16  5c14d8f release, PASS     +0.182 / 0      +0.076   0        0   111,176 1.61 r16_release
    17  7f00cde routed, ECO       +0.101 / 0      +0.136   0        0   92,874  n/a  r17_power
    18  90ccb80 sign-off, FAIL    +0.191 / 0      +0.043   0        0   92,836  1.89 r18_signoff
+   19  911f2b1 sign-off, stopped +0.032 / 0      +0.124   0        0   92,972  n/a  r18_signoff
    === ======= ================= =============== ======== ======== === ======= ==== ===================
 
 Run 02 covers the column unit, accumulators and packer alone; the other runs
@@ -93,3 +94,8 @@ the rtl check, which could not read the gated arrays of the RTL as
 registers, and the mutant item, which stands open. Its setup and hold are
 the sign-off command's worst slacks over the three modes and corners, its
 cells and area the sign-off command's synthesis and placed figures.
+
+Run 19 is the same command from a clean checkout of 911f2b1, the frozen RTL
+of release 1.2. It was stopped during sign-off at the end of the session,
+after ten checks had passed. Its setup and hold are the flow's own figures
+after the ECO stage, and its cells those of synthesis.

@@ -58,7 +58,25 @@ declared in its generate block, and the module-level arrays are wires
 assigned from them (commit 911f2b1). The function is unchanged. On the new
 RTL the same elaboration leaves no memory, the bench passed its twelve runs
 (drain 2,100, merge-heavy 2,060, MBIST 10,251 cycles), and synthesis gives
-92,972 cells against 92,874. Run 19 rebuilds and signs off that RTL.
+92,972 cells against 92,874.
+
+Run 19 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+911f2b1. Its flow met setup and hold after the ECO stage (+0.032 and
++0.124 ns, the flow's own figures), its floorplan check read 49.79% on the
+release 1.1 outline, and equivalence of the stitched netlist and the early
+sign-off run passed. It was stopped during sign-off at the end of the
+session, 66 minutes into the sign-off command, with these checks passed and
+the rest not finished:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv, placement, antenna, grid,
+         crossings, bench (20 of 20)
+
+The rtl check had read the RTL without error and was in its proof when the
+run stopped. Its runs/signoff.csv was not kept. A separate ``signoff run
+--only mutants`` on 911f2b1 caught 25 of 30 and 19 of 20 (Yaffle-ROC test
+plan, section 3).
 
 3 Release 1.1 against the gated layout
 ======================================
@@ -138,10 +156,13 @@ differently in the new placement. Its cause was not traced further.
 4 What failed or went unchecked
 ===============================
 
-* The rtl check failed on the RTL of 53e3cbd, as section 2 describes; run
-  19 takes the changed RTL through the whole sign-off.
-* The mutant check catches 24 of 30 of the first set, below 26, and stands
-  in tb/pending (Yaffle-ROC test plan, section 3).
+* The rtl check failed on the RTL of 53e3cbd, as section 2 describes. No
+  sign-off run has finished on the changed RTL of 911f2b1 (run 19 was
+  stopped), so its timing, power, IR, DRC, LVS, rtl and gate-level checks
+  and its record are not measured yet.
+* The mutant check catches 24 of 30 of the first set on 53e3cbd and 25 of
+  30 on 911f2b1, below 26, and stands in tb/pending (Yaffle-ROC test plan,
+  section 3).
 * The bench check noted that its twelve runs took 51 s in all, beside the
   other checks, against the 40 s that it asks for (a note, not a failure).
 * The kit's extra DRC rules were not run (as in release 1.1).
