@@ -65,7 +65,7 @@ Run 19 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
 +0.124 ns, the flow's own figures), its floorplan check read 49.79% on the
 release 1.1 outline, and equivalence of the stitched netlist and the early
 sign-off run passed. It was stopped during sign-off at the end of the
-session, 66 minutes into the sign-off command, with these checks passed and
+session, 75 minutes into the sign-off command, with these checks passed and
 the rest not finished:
 
 .. code-block:: text
