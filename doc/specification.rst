@@ -778,6 +778,27 @@ gates clocked every drain cycle. The idle rule is a ratio, so a lower drain
 figure lowers the in-train power allowed, and both windows are measured
 again on the gated netlist.
 
+7.5 Clock gate outputs
+----------------------
+
+Every clock gate of the core is one kit cell ``sg13g2_slgcp_1`` behind a
+``roc_clock_gate``. There are 163 of them: the drain, BIST and ``fe_clk``
+gates at the root and the 160 register clock gates of section 7.4. Each
+gate's clock input comes from ``clk`` at the pad, through the root gate
+for the register gates, and its enable is latched while that clock is low.
+In every mode the output of each gate therefore rises only at a rising
+edge of ``clk`` at the pad, and it is low while ``clk`` is low. A gated
+register changes only at such an edge.
+
+The drain gate opens in the cycle of a request: a drain start, an SPI memory
+access, an MBIST start or a change of a ``LINK_RESET`` bit. It stays open
+while a drain, a memory access or MBIST is in progress and for 15 more
+cycles after the last such cycle, so its output stops at most 16 cycles
+after it. It then has no rising edge until the next request. In a train
+that begins after the previous drain has ended, with no SPI memory access
+or MBIST run inside it, the drain branch is therefore stopped from
+``train_start`` to ``train_end``.
+
 8 Floorplan
 ===========
 
