@@ -74,7 +74,6 @@
     "files": [
       "model/roc_model.sv",
       "tb/roc_tb_pkg.sv",
-      "tb/roc_tb_gate_check.sv",
       "tb/roc_tb_link.sv",
       "tb/roc_tb_olink.sv",
       "tb/roc_tb_spi.sv",

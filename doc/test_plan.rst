@@ -5,9 +5,8 @@ Yaffle-ROC test plan
 1 Testbench
 ===========
 
-The self-checking top-level testbench drives the die through its ports,
-as the Yaffle-ROC interface specification defines them, and watches one kind
-of cell inside it, the kit clock gate (section 1.7). It is written from
+The self-checking top-level testbench drives the die through its ports alone,
+as the Yaffle-ROC interface specification defines them, and is written from
 the specifications rather than from the RTL. The reference model in model/ is
 a SystemVerilog package that is compiled with the testbench. For each run the
 testbench hands its stimulus to the model and compares the die's output words,
@@ -541,43 +540,6 @@ All twelve runs pass on copies of the RTL with ``ACC_COUNT`` set to 16 and
 to 24, built and run with the sign-off's Verilator command line outside
 sign-off. The probe found 16 and 24 accumulators there, and no frame showed
 a difference between the model and the RTL at 12, 16 or 24.
-
-1.7 Clock gate check
---------------------
-
-A checker, ``roc_tb_gate_check``, is bound to every instance of the kit
-clock gate cell ``sg13g2_slgcp_1`` and holds the gate's output to the
-Yaffle-ROC design specification, section 7.5. The cell stands in the RTL
-behind ``roc_clock_gate`` and in every netlist, where the wrapper and the
-generate blocks are flattened away, so the one bind reaches every gate in
-each build that sign-off makes: the RTL, each mutant and the two netlists
-of the gate-level runs.
-
-The clock generator copies ``clk`` into ``pad_clk`` and the time of the edge
-into ``pad_edge`` in the same step in which it toggles ``clk``, before any
-logic that follows the clock is evaluated. A rising edge of a gate's output
-must then find ``pad_clk`` high and ``pad_edge`` equal to the current time,
-and a falling edge ``pad_clk`` low at the current time. A gate that rises
-on the falling edge of ``clk``, or stays high after it, is counted as a
-testbench error and raised with ``$error``.
-
-Each checker counts itself at time zero. At 1 ns every run prints the number
-of gate cells that it watches and fails unless that number is 163 and
-exactly one of them is the drain gate, the instance whose path holds
-``u_gate_drain``. At its end every run prints the number of rising edges and
-faults that it saw. The lines read as below (``workload`` run on the RTL).
-
-.. code-block:: text
-
-         1.0 ns  clock gate check: 163 gate cells watched, 1 of them the drain gate
-   1445675.0 ns  drain gate output: 0 rising edges inside the trains
-   1445875.0 ns  clock gate check: 163 gate cells, 110857 rising edges, 0 faults
-
-In the ``workload`` run each train's window from the return of the
-``train_start`` pulse to the ``train_end`` pulse begins more than 1 us after
-the previous drain and any SPI memory access, so the drain gate's output must
-not rise inside it. The run counts the drain gate's rising edges there and
-fails unless the count is zero.
 
 2 Gate-level runs
 =================

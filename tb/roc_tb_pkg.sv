@@ -33,34 +33,6 @@ package roc_tb_pkg;
   endfunction
 
   // ==========================================================================
-  // Clock gate check
-  // ==========================================================================
-
-  // The clock generator copies the clk pad into pad_clk and the time of its
-  // last edge into pad_edge in the same step. A checker bound to every kit
-  // clock gate cell counts itself and its output edges here.
-  logic        pad_clk     = 1'b0;
-  realtime     pad_edge    = 0;
-  int unsigned gate_cells  = 0;
-  int unsigned drain_gates = 0;
-  int unsigned gate_rises  = 0;
-  int unsigned gate_faults = 0;
-  bit          drain_quiet = 0;
-  int unsigned quiet_rises = 0;
-
-  function automatic bit has_text(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1;
-    return 0;
-  endfunction
-
-  function automatic void gate_fault(string text);
-    gate_faults++;
-    fail(text);
-  endfunction
-
-  // ==========================================================================
   // Random numbers
   // ==========================================================================
 

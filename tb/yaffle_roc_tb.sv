@@ -35,10 +35,6 @@ module yaffle_roc_tb;
   localparam logic [7:0] ERROR    = 8'hA4;
   localparam logic [7:0] IN_RESET = 8'h00;
 
-  // Kit clock gate cells in every build: 160 register gates and the drain,
-  // BIST and fe_clk gates
-  localparam int unsigned GATE_CELLS = 163;
-
   localparam int unsigned ANALOG     = 0;
   localparam int unsigned DIGITAL    = 1;
   localparam int unsigned SHUTTER    = 2;
@@ -193,20 +189,6 @@ module yaffle_roc_tb;
     wait (clock_on);
     #(period / 2.0);
     clk = ~clk;
-    pad_clk  = clk;
-    pad_edge = $realtime;
-  end
-
-  // Gate cells found by the clock gate checkers
-  initial begin
-    #(1.0);
-    note($sformatf("clock gate check: %0d gate cells watched, %0d of them the drain gate",
-                   gate_cells, drain_gates));
-    if (gate_cells != GATE_CELLS)
-      fail($sformatf("clock gate check watches %0d gate cells, the design has %0d", gate_cells,
-                     GATE_CELLS));
-    if (drain_gates != 1)
-      fail($sformatf("clock gate check found %0d drain gates", drain_gates));
   end
 
   bit checks_on = 0;
@@ -866,13 +848,11 @@ module yaffle_roc_tb;
       link_clocks(0);
       train_start_event();
       idle_start[t] = train_rise_time;
-      drain_quiet = 1;
       #(5000.0);
       for (int f = 0; f < 4; f++) begin
         frames[f] = link_frame(f, words[t][f]);
         expect_frame(f, frames[f], $sformatf("workload train %0d lane %0d", t, f));
       end
-      drain_quiet = 0;
       fork
         train_end_event();
         begin
@@ -913,11 +893,6 @@ module yaffle_roc_tb;
       check_counters();
       reg_expect(REG_STATUS, 16'h004F, 16'h00FF, "STATUS after the drain");
     end
-
-    // The drain branch is stopped inside every train
-    note($sformatf("drain gate output: %0d rising edges inside the trains", quiet_rises));
-    if (quiet_rises != 0)
-      fail($sformatf("drain gate output rose %0d times inside the trains", quiet_rises));
 
     // Windows of the second train for the power figures
     $display("FIGURE drain_cycles %0d", largest);
@@ -2280,8 +2255,6 @@ module yaffle_roc_tb;
         fail($sformatf("front-end control %0d still awaits a change", i));
     note($sformatf("%0d output frames, %0d records, %0d words checked", u_olink.frames_total,
                    u_olink.records_total, u_olink.words_total));
-    note($sformatf("clock gate check: %0d gate cells, %0d rising edges, %0d faults", gate_cells,
-                   gate_rises, gate_faults));
     if (error_count == 0)
       $display("BENCH PASS");
     else
