@@ -30,7 +30,7 @@ XPROP_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
                $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-OWN_CHECKS := check-scan check-xprop check-insertion check-idle-power check-padlist
+OWN_CHECKS := check-scan check-xprop check-gates check-insertion check-idle-power check-padlist
 
 .PHONY: check-own $(OWN_CHECKS) padlist power-breakdown
 
@@ -73,6 +73,16 @@ check-xprop:
 	 if [ $$status -ne 0 ] || ! grep -q '^XPROP PASS' $(CHECK_DIR)/xprop/xprop.log; then \
 	   echo "CHECK xprop FAIL: see $(CHECK_DIR)/xprop/xprop.log"; exit 1; fi; \
 	 echo "CHECK xprop PASS"
+
+# ----------------------------------------------------------------------------
+# Clock gate outputs against the clk pad, every testbench run on the RTL
+# ----------------------------------------------------------------------------
+
+check-gates:
+	@echo "== check-gates"
+	@mkdir -p $(CHECK_DIR)/gates
+	$(CHECK_PYTHON) checks/gate_check.py --work $(CHECK_DIR)/gates --threads $(THREADS) \
+	  --timeout $(CHECK_TIMEOUT)
 
 # ----------------------------------------------------------------------------
 # Core clock insertion at every corner

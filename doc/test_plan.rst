@@ -541,6 +541,32 @@ to 24, built and run with the sign-off's Verilator command line outside
 sign-off. The probe found 16 and 24 accumulators there, and no frame showed
 a difference between the model and the RTL at 12, 16 or 24.
 
+1.7 Clock gate outputs
+----------------------
+
+The Yaffle-ROC design specification, section 7.5, states that the output of
+every clock gate rises only at a rising edge of ``clk`` at the pad and is low
+while ``clk`` is low, and that the drain branch is stopped inside a train
+that begins after the previous drain. The testbench sees only the ports, so
+these rules are checked by a project script (section 4) that builds the
+testbench inside a harness of its own, ``gate_tb``, and binds a checker to
+every instance of the kit clock gate cell ``sg13g2_slgcp_1``.
+
+The checker counts itself at time zero, and the harness prints the count at
+1 ns. At each rising edge of a gate's output the testbench's ``clk`` must be
+high, and at each falling edge low. The clock generator changes ``clk``
+before any logic that follows it is evaluated, so a gate on the core clock
+finds ``clk`` already at its new level, and a gate on an inverted clock finds
+it at the opposite level. The drain gate is the instance whose path holds
+``u_gate_drain``. In the ``workload`` run its rising edges are counted from
+the end of each ``train_start`` pulse to the rise of ``train_end``.
+
+A bound checker cannot stand in the testbench itself. Sign-off's design
+check refuses a bench that reaches inside the design and reported the
+``bind`` line of the first version of this checker as such a place (run 20,
+section 3). Sign-off's gate-level runs also flatten the kit cells, so there
+the same checker found 0 of the 163 gates.
+
 2 Gate-level runs
 =================
 
@@ -813,6 +839,13 @@ listed below.
        ``rst_n`` pulsed and released.
      - No control output is unknown once the core has left reset.
      - passes
+   * - clock gate outputs
+     - The twelve testbench runs on the RTL, in the harness of section 1.7.
+     - Every run passes, watches 163 gate cells with one drain gate, and
+       sees no gate output edge away from the matching ``clk`` edge, and
+       the drain gate does not rise inside the ``workload`` run's trains.
+     - passes (12 runs, 0 faults); failed on an inverted gate clock and on
+       an inverted hold count bit
    * - core clock insertion
      - The routed database at the slow, typical and fast corners.
      - Insertion from the ``clk`` pad to all ``core_clk`` sinks, macro clock
