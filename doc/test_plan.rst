@@ -26,7 +26,12 @@ while the checks that ran beside it were building. Built outside sign-off
 with its Verilator command line at commit 7018ceb and run one after the
 other with nothing else running, the twelve runs took 32.3 seconds before the drains of
 section 1.6 were added and 33.9 seconds with them, with ``closure`` going
-from 2.9 to 4.0 seconds. Sign-off asks for under 40 seconds.
+from 2.9 to 4.0 seconds. Sign-off asks for under 40 seconds. On the frozen
+RTL of release 1.2, built the same way at commit f04c52a, whose bench is that
+of 911f2b1, the twelve runs took 55.3 seconds of CPU time one after the other.
+With the clock gate checker bound inside the bench (commit 38b62e8, section
+3) they took 91.9 seconds, and sign-off's bench check on that commit noted
+94 seconds beside its other builds.
 
 1.1 Runs
 --------
@@ -689,11 +694,10 @@ RTL of release 1.2 (commit 911f2b1, ``signoff run --only mutants``) the draw
 caught 25 of 30 mutants of the first set, below the bar of 26, and 19 of 20
 of the control set. The sign-off command proved one further mutant
 equivalent and drew another in its place: bit 6 of one sum of the new-start
-prefix count stuck at 0, which no column can set. The bench is locked for
-this work, so no frame was added, and the mutant item stands in tb/pending.
-Mutants 11, 12 and 14 are those of release 1.1, 22 is the same SPI path as
-21 there, and 97 is the same idle flag as 96. Mutant 18 is new, and it is
-the one that takes the draw below the bar.
+prefix count stuck at 0, which no column can set. Mutants 11, 12 and 14 are
+those of release 1.1, 22 is the same SPI path as 21 there, and 97 is the
+same idle flag as 96. Mutant 18 is new, and it is the one that takes the
+draw below the bar.
 
 .. list-table:: Survivors on the RTL of release 1.2
    :header-rows: 1
@@ -703,20 +707,22 @@ the one that takes the draw below the bar.
      - Change
      - Answer
    * - 18
-     - the clock of hit queue word 93's gate inverted
-     - None in a zero-delay run of the locked bench. The word's gate then
-       opens on the falling edge of the cycle in which its enable is high,
-       when the write bus already holds that cycle's word, so the word
-       stores the same value half a cycle early. The two differ only if a
-       stage uses the word in the cycle in which it is written. The
-       occupancy builder and the take stage read only entries counted as
-       written (``build_count``, ``queue_count``), and an entry returns to
-       the hit reader's credit (``queue_space``) only after its take, so no
-       stage uses a word in its write cycle. Only timing tells
-       them apart: the write bus then has half a period, which sign-off
-       timing of the layout would report. A bench with an assertion on the
-       gated clock's edge against the core clock would catch it.
-   * - 11, 12, 14
+     - the clock of hit queue word 93's gate inverted (reported at pin
+       ``CLK`` of ``g_queue_word[93].u_gate.u_cell``)
+     - None at the ports. The word's gate then opens on the falling edge of
+       the cycle in which its enable is high, when the write bus already
+       holds that cycle's word, so the word stores the same value half a
+       cycle early. The two differ only if a stage uses the word in the
+       cycle in which it is written. The occupancy builder and the take
+       stage read only entries counted as written (``build_count``,
+       ``queue_count``), and an entry returns to the hit reader's credit
+       (``queue_space``) only after its take, so no stage uses a word in
+       its write cycle. Caught by the clock gate check of section 1.7.
+   * - 14
+     - ``u_clk_rst`` drain gate hold counter, bit 3 inverted
+     - None at the ports, as in release 1.1. Caught by the clock gate
+       check's count of drain gate edges inside the ``workload`` trains.
+   * - 11, 12
      - as at ``ACC_COUNT`` 12 below
      - As below.
    * - 22
@@ -725,6 +731,52 @@ the one that takes the draw below the bar.
    * - 97
      - ``u_olink_tx`` ready word left out of the idle flag (control draw)
      - As mutant 96 below.
+
+Three checks were tried against mutant 18.
+
+1. The clock gate checker of section 1.7 was first bound inside the
+   testbench itself (commit 38b62e8). ``signoff run --only
+   bench,gatesim,coverage,mutants`` on that commit caught 27 of 30 of the
+   first set and 19 of 20 of the control set, with mutant 18 failing the
+   ``merges`` run at 5 ns on the first falling edge of ``clk``:
+
+   .. code-block:: text
+
+      5.0 ns  ERROR clock gate yaffle_roc_tb.dut.u_core.u_column.g_queue_word[93].u_gate.u_cell.u_gate_check fell with clk at the pad 1 since 5.000 ns
+
+   and mutant 14 failing the ``workload`` run on the drain gate's edges
+   inside the trains. The same bench failed sign-off twice, though. Its
+   design check refuses a bench that reaches inside the design, and named
+   the ``bind`` line. Its gate-level runs flatten the kit cells, so the
+   checker found 0 of 163 gates there and every run failed on its count
+   line. The bench went back to that of 911f2b1 (commit 9ae44b7).
+2. The same checker runs as a project script around the unchanged
+   testbench (``make check-gates``, commit 05193bc). It passes the twelve
+   runs on the RTL, fails every run on a copy of ``roc_column`` whose word
+   93 gate takes the inverted clock (86 faults in ``workload``), and fails
+   ``workload`` on a copy of ``roc_clk_rst`` with bit 3 of the drain hold
+   count inverted (1,336 drain gate edges inside the trains). Sign-off's
+   mutant check does not run project scripts, so its figure stays at 25 of
+   30.
+3. A test at the ports was sought for any one of the five survivors, which
+   would bring the draw to 26 without mutant 18. This was done by reading
+   the RTL against the interface specification, not by a run. Mutant 18
+   stores the same word half a cycle early, and every driver of the queue's
+   write bus and enables is a register of the drain branch, so no clock
+   waveform at the pad changes what the word holds when it is read. Mutant
+   14 runs the drain branch inside trains, but the frame order and the lane
+   ready flags are kept on the always-on branch, and the drain timer and
+   counters restart at each drain start, so no port changes. Mutant 22
+   shifts out the answer data in writes, which the register block sets to
+   zero for every write; a stale acknowledge from the previous read would
+   need ``spi_cs_n`` high for under about 40 ns, against 100 ns in the
+   interface specification. Mutants 11 and 12 are answered as below.
+
+The best figure for sign-off's draw on the frozen RTL is therefore 25 of 30,
+held there by mutant 18, which only the gate's own output shows in a
+zero-delay run, and by mutants 11, 12, 14 and 22, which change no port. The
+mutant item stands in tb/pending, and release 1.2 cannot pass the release
+bars with this bench and this RTL.
 
 On the first gated RTL (commit 53e3cbd) the draw caught 24 of 30, with the
 prefix-count mutant above as an undecided survivor; that RTL was changed in
