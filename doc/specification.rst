@@ -1141,6 +1141,15 @@ read each gated array as one memory with many write clocks and could not
 map it (the record of run 18). Each gated word is now a register of its
 generate block.
 
+Release 1.2 is not signed off. Run 21, the sign-off command with
+``--record`` on the layout of 911f2b1, failed on one output path: the BIST
+done flag reaches ``scan_out[0]`` 7 ps after its budget at the slow corner
+in the func and mbist modes. Its mutant draw catches 25 of 30 against 26.
+The survivor that decides it, an inverted clock at one hit queue word's
+gate, changes no port in a zero-delay run and is seen only at the gate's
+output (section 7.5), which the testbench may not watch, so a project
+check watches it instead (the Yaffle-ROC test plan, sections 1.7 and 3).
+
 The built design also departs from the plan in a second place that stays open:
 a merged-away accumulator is free for new runs one column later than a cluster
 that closes (section 5.3 and the Yaffle-ROC interface specification, section

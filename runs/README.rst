@@ -31,6 +31,8 @@ area in mm2; DRC counts the router's markers.
    17  7f00cde routed, ECO       +0.101 / 0      +0.136   0        0   92,874  n/a  r17_power
    18  90ccb80 sign-off, FAIL    +0.191 / 0      +0.043   0        0   92,836  1.89 r18_signoff
    19  911f2b1 sign-off, stopped +0.032 / 0      +0.124   0        0   92,972  n/a  r18_signoff
+   20  38b62e8 sign-off, stopped +0.032 / 0      +0.124   0        0   92,972  n/a  r21_signoff
+   21  9ae44b7 sign-off, FAIL    -0.007 / -0.007 +0.045   0        0   SYNTH   AREA r21_signoff
    === ======= ================= =============== ======== ======== === ======= ==== ===================
 
 Run 02 covers the column unit, accumulators and packer alone; the other runs
@@ -99,3 +101,15 @@ Run 19 is the same command from a clean checkout of 911f2b1, the frozen RTL
 of release 1.2. It was stopped during sign-off at the end of the session,
 after ten checks had passed. Its setup and hold are the flow's own figures
 after the ECO stage, and its cells those of synthesis.
+
+Run 20 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+38b62e8, whose testbench held a clock gate checker bound inside the design.
+Its flow rebuilt the layout of run 19, and sign-off's design check refused
+the bench, so it was stopped; its setup and hold are the flow's figures
+after the ECO stage. Run 21 is the same command at 9ae44b7, with the
+testbench of 911f2b1, on the same layout (final DEF MD5 dd2e08e8). It
+failed on one output path, BIST done to ``scan_out[0]``, by 7 ps at the
+slow corner in the func and mbist modes, the only failing endpoint of
+either mode. Its setup and hold are the sign-off command's worst slacks
+over the three modes and corners, its cells and area the sign-off
+command's synthesis and placed figures.
