@@ -18,7 +18,8 @@ gate cell, and was stopped when sign-off's design check refused that bench.
 
    PASS  lock, design, size, structure, placement, equiv, antenna, bench,
          grid, crossings, coverage, parasitics, electrical, corners, routing,
-         macros, gatesim, power, exceptions, constrained, clocks, sdc, ir, rtl
+         macros, gatesim, power, exceptions, constrained, clocks, sdc, ir, rtl,
+         drc (3 of 3 items, 8,316 s)
    FAIL  slack        61 of 63 items passed, 2947 s
          fail output_setup/func/slow_1p08V_125C: -0.007431 ns (at least 0),
          u_core.u_mbist.bist_done$_DFFE_PN0P_/Q to scan_out[0]
@@ -27,7 +28,7 @@ gate cell, and was stopped when sign-off's design check refused that bench.
    OPEN  mutants      1 of 2 items passed, 6454 s
          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others
          proved equivalent) [open: tb/pending]
-   PENDING  drc, lvs, goals, record, levels: still running when this record
+   PENDING  lvs, goals, record, levels: still running when this record
          was committed
 
 The run started at 23:45. It took 11 min of flow to the final database
@@ -169,7 +170,7 @@ twelve runs with 163 gates watched and no fault.
   runs/signoff.csv stays that of run 15 (release 1.1): a record of a
   failing layout would be a wrong base for the release run.
 * The mutant item stands open at 25 of 30 (Yaffle-ROC test plan, section 3).
-* DRC, LVS and the closing checks of the sign-off command, the project's
+* LVS and the closing checks of the sign-off command, the project's
   own checks of this run (scan shift, four-state reset, insertion, idle
   power, pad list) and the sign-off command's figures of workload power,
   cells, cell area, wire length, insertion, skew and slew had not finished
