@@ -32,7 +32,7 @@ area in mm2; DRC counts the router's markers.
    18  90ccb80 sign-off, FAIL    +0.191 / 0      +0.043   0        0   92,836  1.89 r18_signoff
    19  911f2b1 sign-off, stopped +0.032 / 0      +0.124   0        0   92,972  n/a  r18_signoff
    20  38b62e8 sign-off, stopped +0.032 / 0      +0.124   0        0   92,972  n/a  r21_signoff
-   21  9ae44b7 sign-off, FAIL    -0.007 / -0.007 +0.045   0        0   92,972  n/a  r21_signoff
+   21  9ae44b7 sign-off, FAIL    -0.007 / -0.007 +0.045   0        0   92,934  1.88 r21_signoff
    === ======= ================= =============== ======== ======== === ======= ==== ===================
 
 Run 02 covers the column unit, accumulators and packer alone; the other runs
@@ -111,5 +111,5 @@ testbench of 911f2b1, on the same layout (final DEF MD5 dd2e08e8). It
 failed on one output path, BIST done to ``scan_out[0]``, by 7 ps at the
 slow corner in the func and mbist modes, the only failing endpoint of
 either mode. Its setup and hold are the sign-off command's worst slacks
-over the three modes and corners; its cells are those of synthesis in the
-flow, and its area was not read back before the record was written.
+over the three modes and corners, its cells and area the sign-off
+command's synthesis and placed figures.

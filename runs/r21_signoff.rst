@@ -19,7 +19,7 @@ gate cell, and was stopped when sign-off's design check refused that bench.
    PASS  lock, design, size, structure, placement, equiv, antenna, bench,
          grid, crossings, coverage, parasitics, electrical, corners, routing,
          macros, gatesim, power, exceptions, constrained, clocks, sdc, ir, rtl,
-         drc (3 of 3 items, 8,316 s)
+         drc (3 of 3 items, 8,316 s), lvs (27 of 27 items, 9,094 s), goals
    FAIL  slack        61 of 63 items passed, 2947 s
          fail output_setup/func/slow_1p08V_125C: -0.007431 ns (at least 0),
          u_core.u_mbist.bist_done$_DFFE_PN0P_/Q to scan_out[0]
@@ -28,14 +28,16 @@ gate cell, and was stopped when sign-off's design check refused that bench.
    OPEN  mutants      1 of 2 items passed, 6454 s
          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others
          proved equivalent) [open: tb/pending]
-   PENDING  lvs, goals, record, levels: still running when this record
-         was committed
+   N/A   frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL yaffle_roc (not signed off): 27 passed; failed: slack;
+         open: mutants
 
 The run started at 23:45. It took 11 min of flow to the final database
 (synthesis 44 s, clock tree 6 min), 27 min of GDS fill, 4 min of views and
 CI-flow checks (floorplan check 49.79% on the release 1.1 outline,
 constraints check clean, stitched netlist equivalent to the RTL), and the
-sign-off command started at 00:27. The rtl check, which failed in run 18,
+sign-off command ran from 00:27 to 03:05 (2 h 38 min). The project's own
+checks were still running when this record was committed. The rtl check, which failed in run 18,
 passed (7 of 7 items, 7,185 s), so the rewrite of 911f2b1 answers it.
 
 2 Run 20 and the clock gate check
@@ -118,7 +120,15 @@ typical corner, pads included.
    utilization, placed                        54.06%           51.16%
    setup, worst of modes and corners (ns)     +0.182           -0.007 (+0.162 inside the core)
    hold, worst of modes and corners (ns)      +0.076           +0.045
+   workload power, whole die (mW)             46.17            39.11
+   workload clock power (mW)                  6.87             4.88
+   cells at synthesis (sign-off count)        111,138          92,934
+   placed cells                               131,392          117,589
+   cell area (mm2)                            1.979            1.876
+   wire length (m)                            9.74             8.69
    static IR drop, VDD                        0.12% (1.47 mV)  0.10% (1.18 mV)
+   DRC, LVS                                   clean            clean, 27 of 27
+   coverage, lines and branches               98.8%, 97.0%     98.8%, 97.0%
    mutants, all and control                   26/30, 19/20     25/30, 19/20
    ========================================== ================ ================
 
@@ -170,10 +180,9 @@ twelve runs with 163 gates watched and no fault.
   runs/signoff.csv stays that of run 15 (release 1.1): a record of a
   failing layout would be a wrong base for the release run.
 * The mutant item stands open at 25 of 30 (Yaffle-ROC test plan, section 3).
-* LVS and the closing checks of the sign-off command, the project's
-  own checks of this run (scan shift, four-state reset, insertion, idle
-  power, pad list) and the sign-off command's figures of workload power,
-  cells, cell area, wire length, insertion, skew and slew had not finished
-  when this record was committed, at the session's end. The idle power
+* The project's own checks of this run (scan shift, four-state reset,
+  insertion, idle power, pad list) had not finished when this record was
+  committed, at the session's end, and the insertion, link port skew and
+  typical clock slew of this layout were not read out. The idle power
   figures above come from the same layout built in a second checkout.
 * The kit's extra DRC rules were not run (as in release 1.1).
