@@ -612,7 +612,7 @@ package roc_model;
     if (any_hit)
       clusters.add_column(column_now, rows, charges, times);
     clusters.close_all();
-    if (have_trailer)
+    if (have_trailer && stored_trailer[29])
       result.drop_overflow = stored_trailer[15:0];
 
     pack_records(result.records, packed_words);
