@@ -170,7 +170,7 @@ port's hold are derived in the Yaffle-ROC design specification, section 3.
 The die starts up in the following steps:
 
 1. With the supplies up, ``test_mode`` and ``scan_en`` low and ``clk``
-   running, ``rst_n`` is held low.
+   running at 100 MHz, ``rst_n`` is held low.
 2. ``rst_n`` rises. The core leaves reset at the second ``clk`` edge. Each
    lane leaves reset at the second edge of its link clock, and
    ``STATUS.LANE_READY`` bit f then rises.
@@ -180,11 +180,12 @@ The die starts up in the following steps:
    6 us after ``rst_n`` rises, and can read ``ID`` (0x59A1) to check the
    connection.
 
-The hold counts core cycles, so with a slower ``clk`` the first access must
-wait 514 of its periods plus margin. An access during reset returns status
-``00`` with ``spi_miso`` low, and an access that starts earlier than allowed
-has an undefined outcome. The access format and timing are given in the
-Yaffle-ROC interface specification, section 4.
+The hold is counted in core cycles at 100 MHz, and SPI status and read data
+are valid only while ``clk`` runs at that frequency (Yaffle-ROC interface
+specification, section 4.2). An access during reset returns status ``00``
+with ``spi_miso`` low, and an access that starts earlier than allowed has an
+undefined outcome. The access format and timing are given in the Yaffle-ROC
+interface specification, section 4.
 
 7 Loading before the first drain
 ================================
@@ -220,8 +221,9 @@ specification, sections 3.2 and 5.
      - reset value 1
    * - ``CONTROL`` (0x01)
      - ``LINK_RESET``
-     - set for each lane without a front end, or every drain waits for that
-       lane's time-out
+     - set for each lane without a front end. A lane whose link clock has
+       not run since the reset is skipped, and one whose clock ran and
+       stopped makes every drain wait for its time-out.
    * - counters (0x06 to 0x08)
      - ``DROP_OVERFLOW``, ``DROP_ORDER``, ``DROP_CLUSTER``
      - zero after reset, cleared by any write
@@ -229,10 +231,12 @@ specification, sections 3.2 and 5.
 ``MEM_ADDR`` is written once for each memory. Each word then takes four data
 writes and a ``MEM_COMMAND`` of 1, after which ``WORD`` increments, and a
 command of 3 fills the whole memory with one word. Every access of a load
-must return status ``A1``. Status ``A2`` means that a drain or a BIST run was
-under way and the word was not written. At 10 MHz an access takes about
-5 us, so a class memory takes about 26 ms to load and all five memories
-about 0.11 s (derived).
+must return status ``A1``. Status ``A2`` means that a drain, a BIST run or
+another memory command, a fill included, was under way and the word was not
+written. A fill of a class memory takes 10.24 us, longer than one access, so
+the host waits that long before the next ``MEM_COMMAND``. At 10 MHz an access
+takes about 5 us, so a class memory takes about 26 ms to load and all five
+memories about 0.11 s (derived).
 
 8 Power
 =======

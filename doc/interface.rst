@@ -64,15 +64,17 @@ While ``test_mode`` is low the scan outputs carry status, as listed below.
    ================ =========================================================
    ``scan_out[0]``  BIST done (``BIST_STATUS.DONE``)
    ``scan_out[1]``  BIST fail (``BIST_STATUS.FAIL``)
-   ``scan_out[2]``  phase of ``fe_clk``: high in the 10 ns core period in
-                    which the front-end controls are launched
+   ``scan_out[2]``  phase of ``fe_clk``: high in the 10 ns core period that
+                    ends at the ``clk`` edge which launches the front-end
+                    controls
    ``scan_out[3]``  low
    ================ =========================================================
 
 1.3 Timing at the pins
 ----------------------
 
-The pin timing below is what the constraints hold the die to.
+The pin timing below is what the constraints hold the die to, and at the
+train inputs what the die needs.
 
 .. table:: Pin timing
 
@@ -87,6 +89,7 @@ The pin timing below is what the constraints hold the die to.
    front-end controls           change only after the ``clk`` edge at which ``scan_out[2]`` is high,
                                 and are valid 12 ns after that ``clk`` edge
    SPI                          half the SPI period (50 ns) each way, mode 0
+   train inputs                 high and low for at least 20 ns each
    ============================ =======================================================================
 
 2 Input links
@@ -141,7 +144,9 @@ If a frame ends without a trailer, the receiver writes a trailer of its own
 with the truncated flag. If a frame would leave fewer than one free entry,
 the receiver keeps the last entry for a trailer, drops the further hits,
 counts them, and at the frame's end writes a trailer with the overflow flag
-and the count. Stored trailers have this form:
+and the count. Room is judged at each word. A header that finds no free
+entry is dropped, and the output frame then carries frame identifier 0.
+Stored trailers have this form:
 
 .. table:: Stored trailer
 
@@ -155,7 +160,8 @@ and the count. Stored trailers have this form:
    [15:0]    number of hits dropped, saturating at 65535
    ========= ===============================================================
 
-A trailer received on the link is stored as is, with bits [29:28] cleared.
+A trailer received on the link is stored with bits [29:28] cleared. Its
+other bits are ignored.
 
 3 Data path
 ===========
@@ -164,26 +170,34 @@ A trailer received on the link is stored as is, with bits [29:28] cleared.
 ----------
 
 A drain starts at the rising edge of ``train_end`` or at a write of
-``CONTROL.DRAIN_START``. ``fe_drain`` rises with it. During a drain, the die
-reads one frame from each lane that is out of reset. A frame is read only
-once it is complete in its hit buffer, that is, once its trailer is stored, or
-once the frame time-out has closed it. Frames are read whole, one at a time,
-in the order in which they complete; frames that complete in the same cycle
-are read in lane order. The drain ends when every lane that was out of reset
-has had its frame read or closed, and the last output frame has been written
-to the output FIFO. ``fe_drain`` then falls and ``DRAIN_COUNT`` increments.
+``CONTROL.DRAIN_START``, and ``fe_drain`` rises with it. A drain triggered
+during a memory command waits for the command (section 5.1). A ``CONTROL``
+write that sets ``DRAIN_START`` applies its ``LINK_RESET`` bits first.
+
+During a drain, the die reads one frame from each lane whose
+``STATUS.LANE_READY`` bit is set. A frame is read only once it is complete in
+its hit buffer, that is, once its trailer is stored, or once the frame
+time-out has closed it. Frames are read whole, one at a time, in the order in
+which they complete; frames that complete in the same cycle are read in lane
+order. The drain ends when each of these lanes has had its frame read or
+closed, and the last output frame has been written to the output FIFO.
+``fe_drain`` then falls and ``DRAIN_COUNT`` increments.
 
 Frames that complete while no drain is active stay in their buffer and are
 read in the next drain.
 
 The frame time-out closes every frame that is not complete ``TIMEOUT`` x 16
-core cycles after the drain started (``TIMEOUT`` = 0 disables it). The words
-of the frame that are already stored are processed, and the output trailer
-carries the time-out flag. A lane with no stored word gives an output frame
-with frame identifier 0, no records and the time-out flag. The rest of a
-timed-out frame, up to the end of that frame on the link, is discarded and
-never appears in an output frame; the next frame on the link is received
-normally.
+core cycles after the drain started (``TIMEOUT`` = 0 disables it). A
+``TIMEOUT`` written during a drain applies at once, counted from the drain's
+start. The words of the frame that are already stored are processed, and the
+output trailer carries the time-out flag. A lane with no stored word gives an
+output frame with frame identifier 0, no records and the time-out flag.
+
+The rest of a timed-out frame, up to the end of that frame on the link, is
+discarded and never appears in an output frame. The next frame on the link is
+received normally. On a lane that had no stored word at the time-out, a frame
+that starts after the time-out is discarded if it starts before the drain
+ends, and is otherwise read by the next drain.
 
 3.2 Calibration
 ---------------
@@ -313,8 +327,7 @@ is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no
 reflection, no final XOR) over the bytes of the header, the record words and
 the trailer, in the order in which they are sent.
 
-Frames of different lanes may leave in any order. The frames of one lane keep
-their order.
+Frames leave in the order in which they are read (section 3.1).
 
 3.6 Output link
 ---------------
@@ -391,19 +404,26 @@ short. A read has no side effect.
 4.2 Status
 ----------
 
+Every access ends with one of the status bytes below.
+
 .. table:: Status byte
 
    ======== ==============================================================
    Value    Meaning
    ======== ==============================================================
    ``A1``   done
-   ``A2``   refused: a memory command was refused because a drain or a
-            BIST run is in progress
+   ``A2``   refused: a memory command was refused because a drain, a
+            BIST run or another memory command is in progress
    ``A4``   error: no register at the address, a write to a read-only
-            register, or a BIST start refused by its interlock
+            register, a memory command or target out of range, or a BIST
+            start refused by its interlock
    ``A8``   no answer from the core domain
    ``00``   the SPI port was in reset
    ======== ==============================================================
+
+Status and read data are valid only while ``clk`` runs at 100 MHz. With a
+slower or stopped ``clk`` an access may be answered ``A8``, or with the status
+and data of the access before it.
 
 4.3 Resets
 ----------
@@ -420,7 +440,8 @@ undefined outcome, and the host must not start one.
 ===========
 
 Registers are 16 bits wide, in the core clock domain. Unused bits read 0.
-Write-one bits marked "pulse" read 0.
+Write-one bits marked "pulse" read 0. A read of a W register returns 0 with
+status ``A1``. The registers are listed below.
 
 .. table:: Register map
 
@@ -440,9 +461,9 @@ Write-one bits marked "pulse" read 0.
    0x06    ``DROP_OVERFLOW`` RW     0x0000    hits dropped by receivers, from stored trailers;
                                               saturating; a write clears it
    0x07    ``DROP_ORDER``    RW     0x0000    hits dropped for column order or beyond 128 in a
-                                              column; a write clears it
-   0x08    ``DROP_CLUSTER``  RW     0x0000    runs dropped for lack of an accumulator; a write
-                                              clears it
+                                              column; saturating; a write clears it
+   0x08    ``DROP_CLUSTER``  RW     0x0000    runs dropped for lack of an accumulator;
+                                              saturating; a write clears it
    0x09    ``FE_CONTROL``    RW     0x0001    [0] ``POWER_PULSING``
    0x10    ``MEM_ADDR``      RW     0x0000    [12:10] ``MEM_SELECT`` (0 to 3 class memory f,
                                               4 charge table); [9:0] ``WORD``
@@ -462,23 +483,25 @@ Write-one bits marked "pulse" read 0.
 
 ``MEM_COMMAND`` = 1 writes ``MEM_DATA3..0`` to word ``WORD`` of the selected
 memory, and 2 reads that word into ``MEM_DATA3..0``. Both then increment
-``WORD``. The value 3 writes ``MEM_DATA3..0`` to every word of the selected
-memory in 1,024 core cycles (256 for the charge table) and leaves ``WORD``
-unchanged. A ``MEM_SELECT`` above 4 or a ``WORD`` above 255 for the charge
-table gives status ``A4`` and no access. The charge-table word is addressed
-by {class, ToT}.
+``WORD``. ``WORD`` wraps from 1,023 to 0, and ``MEM_SELECT`` is unchanged. The
+value 3 fills the selected memory, writing ``MEM_DATA3..0`` to every word in
+1,024 core cycles (256 for the charge table), whatever ``WORD`` holds, and
+leaves ``WORD`` unchanged. Any other value gives status ``A4`` and no access,
+as does a ``MEM_SELECT`` above 4, or a ``WORD`` above 255 in a write or read
+of the charge table. The charge-table word is addressed by {class, ToT}.
 
-A memory command during a drain or a BIST run is refused with status ``A2``
-and has no effect. A command accepted before a drain starts finishes first;
-the drain's reads then wait until it has finished. A fill that is running
-holds off a drain's start until it ends.
+A memory command is refused with status ``A2``, and has no effect, while a
+drain, a BIST run or another memory command, a fill included, is in progress.
+A drain triggered while a memory command runs, a fill included, starts, with
+``fe_drain``, when the command has finished.
 
 5.2 Counters
 ------------
 
-``DROP_OVERFLOW`` adds the count of each stored trailer that is read.
-``DROP_ORDER`` and ``DROP_CLUSTER`` count each dropped hit and run. A write
-of any value clears a counter; a count in the same cycle is lost.
+``DROP_OVERFLOW`` adds the count of each stored trailer with the overflow
+flag that is read. ``DROP_ORDER`` and ``DROP_CLUSTER`` count each dropped hit
+and run. A write of any value clears a counter; a count in the same cycle is
+lost.
 
 5.3 BIST
 --------
@@ -541,19 +564,28 @@ The SPI port's reset is described in section 4.3.
 8 Where requests meet
 =====================
 
-.. table:: Outcomes of colliding requests
+The outcome of requests that meet in the same cycle or overlap is listed
+below.
 
-   ======================================== ==========================================================
-   Case                                     Outcome
-   ======================================== ==========================================================
-   two lanes complete in one cycle          read in lane order
-   memory command during a drain or BIST    refused, status ``A2``
-   drain start during a memory command      the drain's reads wait for the command to finish
-   BIST start during a drain, with FIFO     refused, status ``A4``, ``REFUSED`` set
-   data or with a lane out of reset
-   ``train_end`` during a drain             ignored
-   counter write in the cycle of a count    the write wins
-   SPI access while ``rst_n`` is low        MISO low throughout, status ``00``
-   ``LINK_RESET`` set while a frame of      frame closed with the lane-reset flag
-   that lane is being read
-   ======================================== ==========================================================
+.. list-table:: Outcomes of colliding requests
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Case
+     - Outcome
+   * - two lanes complete in one cycle
+     - read in lane order
+   * - memory command during a drain, a BIST run or another memory command
+     - refused, status ``A2``
+   * - drain triggered during a memory command, a fill included
+     - the drain starts, with ``fe_drain``, when the command has finished
+   * - BIST start during a drain, with FIFO data or with a lane out of reset
+     - refused, status ``A4``, ``REFUSED`` set
+   * - ``train_end`` during a drain
+     - ignored
+   * - counter write in the cycle of a count
+     - the write wins
+   * - SPI access while ``rst_n`` is low
+     - MISO low throughout, status ``00``
+   * - ``LINK_RESET`` set while a frame of that lane is being read
+     - frame closed with the lane-reset flag

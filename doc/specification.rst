@@ -342,8 +342,9 @@ ToT}, and bits [16f+15:16f] of its word hold the 16-bit charge of front end f.
 Software loads both memories over SPI from injection scans and must load them
 again after an MBIST run.
 
-A memory command during a drain or a BIST run is refused with the busy status
-``A2``, which the host reads in the same access (R18). An accepted request is
+A memory command that arrives while a drain, a BIST run or another memory
+command is in progress is refused with the busy status ``A2``, which the host
+reads in the same access (R18). An accepted request is
 copied into the core domain before ``spi_cs_n`` can reset the SPI port. A
 write is accepted when bit 23 has been sampled, and ``spi_cs_n`` may rise no
 sooner than 100 ns after the last rising edge of ``spi_sclk``. A toggle
