@@ -70,10 +70,18 @@ set_output_delay -clock olink_clk -min 0.0 $olink_ports
 # Front-end controls
 # ----------------------------------------------------------------------------
 
-# 12 ns after the clk pad edge that launches them
+# 12 ns after the clk pad edge that launches them. The budget is set on
+# core_clk, which has no latency at the port, because an output delay on
+# fe_clk would add the gate's source latency to the required time.
 set fe_ports [get_ports fe_*]
-set_output_delay -clock fe_clk -max 8.0 $fe_ports
-set_output_delay -clock fe_clk -min 0.0 $fe_ports
+set_output_delay -clock core_clk -max 8.0 $fe_ports
+set_output_delay -clock core_clk -min 0.0 $fe_ports
+# The controls change only at fe_clk edges, every other core edge, and are
+# sampled at the next launching edge, 20 ns later. The testbench's front-end
+# monitor fails any change that does not follow a launching edge within 12 ns.
+set_multicycle_path -setup 2 -from [get_clocks fe_clk] -to $fe_ports
+# Hold stays at the launching edge, one core period back from the default.
+set_multicycle_path -hold -end 1 -from [get_clocks fe_clk] -to $fe_ports
 
 # ----------------------------------------------------------------------------
 # SPI

@@ -609,16 +609,19 @@ module roc_column #(
   // The previous column's codes, one for each pair of rows. Each merge
   // leaves a component map of the labels merged away there. The codes are
   // written through the last two maps, so that they name no cluster merged
-  // away before the merge that runs beside the labelling.
-  logic [4:0]      window_code   [PAIRS];
-  logic [4:0]      window_next   [PAIRS];
-  logic [4:0]      component_map [ACC_COUNT];
-  logic [4:0]      previous_map  [ACC_COUNT];
-  logic [4:0]      map_next      [ACC_COUNT];
-  logic [4:0]      previous_next [ACC_COUNT];
-  logic [4:0]      both_maps     [ACC_COUNT];
-  logic [ROWS-1:0] source_real;
-  logic [ROWS-1:0] run_start;
+  // away before the merge that runs beside the labelling. A flag beside
+  // each code tells whether it is real.
+  logic [4:0]       window_code   [PAIRS];
+  logic [4:0]       window_next   [PAIRS];
+  logic [PAIRS-1:0] window_real;
+  logic [4:0]       component_map [ACC_COUNT];
+  logic [4:0]       previous_map  [ACC_COUNT];
+  logic [4:0]       map_next      [ACC_COUNT];
+  logic [4:0]       previous_next [ACC_COUNT];
+  logic [4:0]       both_maps     [ACC_COUNT];
+  logic [ROWS-1:0]  source_real;
+  logic [ROWS-1:0]  link_real;
+  logic [ROWS-1:0]  run_start;
 
   function automatic logic [4:0] map_code(input logic [4:0] code, input logic [4:0] map [ACC_COUNT]);
     logic [4:0] mapped;
@@ -631,9 +634,12 @@ module roc_column #(
     return mapped;
   endfunction
 
+  // Real sources and links. A link through an empty row of the column
+  // holds only where the previous column's code there is real.
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
-      source_real[row] = touched[row] && (window_code[row/2] != CODE_DROPPED);
+      source_real[row] = touched[row] && window_real[row/2];
+      link_real[row]   = link[row] && (current_occupied[row] || window_real[row/2]);
       run_start[row]   = current_occupied[row]
                        && ((row == 0) || !current_occupied[(row > 0) ? row - 1 : 0]);
     end
@@ -662,15 +668,15 @@ module roc_column #(
 
   always_comb begin
     for (int pair = 0; pair < PAIRS; pair++) begin
-      pair_up_valid[pair]   = source_real[2*pair+1] | (link[2*pair] & source_real[2*pair]);
-      pair_down_valid[pair] = source_real[2*pair] | (link[2*pair] & source_real[2*pair+1]);
+      pair_up_valid[pair]   = source_real[2*pair+1] | (link_real[2*pair] & source_real[2*pair]);
+      pair_down_valid[pair] = source_real[2*pair] | (link_real[2*pair] & source_real[2*pair+1]);
       forward_value_in[pair*LABEL_BITS +: LABEL_BITS]            = window_code[pair][LABEL_BITS-1:0];
       forward_valid_in[pair]                                     = pair_up_valid[pair];
-      forward_join_in[pair]                                      = (pair > 0) && link[2*pair]
-                                                                && link[(pair > 0) ? 2*pair-1 : 0];
+      forward_join_in[pair]                                      = (pair > 0) && link_real[2*pair]
+                                                                && link_real[(pair > 0) ? 2*pair-1 : 0];
       backward_value_in[(PAIRS-1-pair)*LABEL_BITS +: LABEL_BITS] = window_code[pair][LABEL_BITS-1:0];
       backward_valid_in[PAIRS-1-pair]                            = pair_down_valid[pair];
-      backward_join_in[PAIRS-1-pair]                             = link[2*pair] & link[2*pair+1];
+      backward_join_in[PAIRS-1-pair]                             = link_real[2*pair] & link_real[2*pair+1];
     end
   end
 
@@ -718,14 +724,14 @@ module roc_column #(
         zone_real[0]  = down_real[0];
         zone_label[0] = 5'(down_label[0]);
       end else begin
-        zone_real[2*pair]  = down_real[pair] | (link[2*pair-1] & up_real[pair-1]);
+        zone_real[2*pair]  = down_real[pair] | (link_real[2*pair-1] & up_real[pair-1]);
         zone_label[2*pair] = 5'(down_real[pair] ? down_label[pair] : up_label[pair-1]);
       end
       if (pair == PAIRS - 1) begin
         zone_real[2*pair+1]  = up_real[pair];
         zone_label[2*pair+1] = 5'(up_label[pair]);
       end else begin
-        zone_real[2*pair+1]  = up_real[pair] | (link[2*pair+1] & down_real[pair+1]);
+        zone_real[2*pair+1]  = up_real[pair] | (link_real[2*pair+1] & down_real[pair+1]);
         zone_label[2*pair+1] = 5'(up_real[pair] ? up_label[pair] : down_label[pair+1]);
       end
     end
@@ -750,8 +756,8 @@ module roc_column #(
         label_bit[pair][index] = (window_code[pair] == 5'(index));
       end
       set_value_in[pair*ACC_COUNT +: ACC_COUNT] =
-        (source_real[2*pair+1] || (link[2*pair] && source_real[2*pair])) ? label_bit[pair] : '0;
-      set_join_in[pair] = (pair > 0) && link[2*pair] && link[(pair > 0) ? 2*pair-1 : 0];
+        (source_real[2*pair+1] || (link_real[2*pair] && source_real[2*pair])) ? label_bit[pair] : '0;
+      set_join_in[pair] = (pair > 0) && link_real[2*pair] && link_real[(pair > 0) ? 2*pair-1 : 0];
     end
   end
 
@@ -769,7 +775,7 @@ module roc_column #(
     for (int pair = 0; pair < PAIRS; pair++) begin
       zone_set[pair] = set_value[pair*ACC_COUNT +: ACC_COUNT];
       if (pair < PAIRS - 1) begin
-        if (link[2*pair+1] && source_real[(pair < PAIRS - 1) ? 2*pair+2 : 0]) begin
+        if (link_real[2*pair+1] && source_real[(pair < PAIRS - 1) ? 2*pair+2 : 0]) begin
           zone_set[pair] = zone_set[pair] | label_bit[(pair < PAIRS - 1) ? pair+1 : 0];
         end
       end
@@ -1093,6 +1099,7 @@ module roc_column #(
     if (step_column) begin
       for (int pair = 0; pair < PAIRS; pair++) begin
         window_code[pair] <= zone_touched[pair] ? map_code(window_next[pair], write_map) : window_next[pair];
+        window_real[pair] <= (window_next[pair] != CODE_DROPPED);
       end
     end
   end

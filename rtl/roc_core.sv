@@ -77,6 +77,7 @@ module roc_core #(
   logic        mem_ack;
   logic [63:0] mem_rdata;
   logic        bist_start;
+  logic        bist_allowed;
   logic        bist_busy;
   logic        bist_done;
   logic        bist_fail;
@@ -131,10 +132,7 @@ module roc_core #(
     .clk            (clk_bist),
     .rst_n          (rst_core_n),
     .bist_start     (bist_start),
-    .drain_active   (drain_active),
-    .fifo_empty     (fifo_empty),
-    .olink_idle     (link_idle),
-    .link_reset     (link_reset),
+    .bist_allowed   (bist_allowed),
     .collar_fail    (collar_fail),
     .bist_busy      (bist_busy),
     .bist_done      (bist_done),
@@ -777,6 +775,7 @@ module roc_core #(
     .fifo_empty          (fifo_empty),
     .link_idle           (link_idle),
     .bist_start          (bist_start),
+    .bist_allowed        (bist_allowed),
     .bist_busy           (bist_busy),
     .bist_done           (bist_done),
     .bist_fail           (bist_fail),

@@ -53,6 +53,7 @@ module roc_hit_reader (
   localparam logic [1:0] DISCARD_IDLE    = 2'd0;
   localparam logic [1:0] DISCARD_ASK     = 2'd1;
   localparam logic [1:0] DISCARD_RELEASE = 2'd2;
+  localparam logic [1:0] DISCARD_HELD    = 2'd3;
 
   // Cycles a discard request waits for a link whose clock may be stopped
   localparam logic [5:0] DISCARD_WAIT = 6'd63;
@@ -117,10 +118,13 @@ module roc_hit_reader (
   // Pointers from the link sides
   // ---------------------------------------------------------------------------
   // These synchronisers stand still while the drain branch is stopped, so
-  // their outputs are trusted only once a drain has settled.
+  // their outputs are trusted only once a drain has settled. A lane whose
+  // discard is acknowledged keeps its write pointer until the discard is
+  // absorbed, because the link side goes on publishing later frames.
   logic [39:0]     wptr_synced;
   logic [3:0]      ack_synced;
   logic [3:0][9:0] write_pointer;
+  logic [3:0][1:0] discard_state;
 
   roc_sync #(
     .WIDTH (40)
@@ -145,10 +149,10 @@ module roc_hit_reader (
       write_pointer <= '0;
     end else begin
       for (int f = 0; f < 4; f++) begin
-        if (lane_up[f]) begin
-          write_pointer[f] <= gray_to_binary(wptr_synced[10*f +: 10]);
-        end else begin
+        if (!lane_up[f]) begin
           write_pointer[f] <= '0;
+        end else if (discard_state[f] != DISCARD_HELD) begin
+          write_pointer[f] <= gray_to_binary(wptr_synced[10*f +: 10]);
         end
       end
     end
@@ -163,9 +167,12 @@ module roc_hit_reader (
   logic [3:0]      pending;
   logic [3:0]      timed;
   logic [3:0]      complete;
-  logic [3:0][1:0] discard_state;
   logic [3:0][5:0] discard_timer;
   logic [3:0]      discard_absorb;
+  logic [3:0][3:0] frames_held;
+  logic [3:0][3:0] frames_absorbed;
+  logic [3:0][9:0] read_published;
+  logic [3:0]      published_behind;
   logic            settled;
   logic [2:0]      settle_count;
   logic [19:0]     drain_timer;
@@ -304,7 +311,7 @@ module roc_hit_reader (
   end
 
   assign wrap_up        = drain_active && settled && pending == 4'd0 && read_state == READ_IDLE && frames_open == 3'd0;
-  assign drain_finished = wrap_up && discard_state == '0;
+  assign drain_finished = wrap_up && discard_state == '0 && published_behind == '0;
 
   // ---------------------------------------------------------------------------
   // Frame order
@@ -584,7 +591,6 @@ module roc_hit_reader (
       stop_pointer <= '0;
       pending      <= '0;
       timed        <= '0;
-      rptr_gray    <= '0;
     end else begin
       for (int f = 0; f < 4; f++) begin
         if (!lane_up[f]) begin
@@ -595,7 +601,7 @@ module roc_hit_reader (
         end else begin
           if (discard_absorb[f]) begin
             read_pointer[f] <= write_pointer[f];
-            frames_read[f]  <= count_to_binary(frames_synced[4*f +: 4]);
+            frames_read[f]  <= frames_absorbed[f];
           end else if (shown_consumed && shown_lane == 2'(f)) begin
             read_pointer[f] <= shown_address + 10'd1;
           end
@@ -614,7 +620,34 @@ module roc_hit_reader (
             stop_pointer[f] <= write_pointer[f];
           end
         end
-        rptr_gray[10*f +: 10] <= read_pointer[f] ^ (read_pointer[f] >> 1);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Published read pointers
+  // ---------------------------------------------------------------------------
+  // The read pointer jumps when a discard is absorbed, and its Gray code
+  // must move by one step per cycle into the link domain, so the published
+  // copy follows it one word per cycle. The link side sees less room
+  // meanwhile. A lane reset clears both at once while the link side is held
+  // in reset.
+  logic [3:0][9:0] published_next;
+
+  for (genvar f = 0; f < 4; f++) begin : g_published
+    assign published_behind[f] = read_published[f] != read_pointer[f];
+    assign published_next[f]   = !lane_up[f]         ? 10'd0 :
+                                 published_behind[f] ? read_published[f] + 10'd1 : read_published[f];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_published <= '0;
+      rptr_gray      <= '0;
+    end else begin
+      for (int f = 0; f < 4; f++) begin
+        read_published[f]     <= published_next[f];
+        rptr_gray[10*f +: 10] <= published_next[f] ^ (published_next[f] >> 1);
       end
     end
   end
@@ -624,14 +657,19 @@ module roc_hit_reader (
   // ---------------------------------------------------------------------------
   // A timed-out lane asks its link side to drop the rest of the frame. The
   // request is held to the end of the drain, so a frame that starts late is
-  // dropped too. Once acknowledged, every word written up to then is
-  // skipped. A link whose clock is stopped never answers, and the request
-  // is withdrawn after a wait in which a running link would have answered.
+  // dropped too. At the acknowledge the lane's write pointer and frame count
+  // are kept, and every word up to them is skipped when the drain ends. A
+  // link whose clock is stopped never answers, and the request is withdrawn
+  // after a wait in which a running link would have answered. Its clock
+  // stopped at least eight periods after its last frame ended, so the
+  // pointers it published are settled and every word up to them is skipped
+  // too.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       discard_state <= '0;
       discard_timer <= '0;
       discard_req   <= '0;
+      frames_held   <= '0;
     end else begin
       for (int f = 0; f < 4; f++) begin
         if (!lane_up[f]) begin
@@ -650,12 +688,18 @@ module roc_hit_reader (
               if (discard_timer[f] != DISCARD_WAIT) begin
                 discard_timer[f] <= discard_timer[f] + 6'd1;
               end
-              if (wrap_up && ack_synced[f]) begin
-                discard_state[f] <= DISCARD_RELEASE;
-                discard_timer[f] <= '0;
-                discard_req[f]   <= 1'b0;
+              if (ack_synced[f]) begin
+                discard_state[f] <= DISCARD_HELD;
+                frames_held[f]   <= count_to_binary(frames_synced[4*f +: 4]);
               end else if (wrap_up && discard_timer[f] == DISCARD_WAIT) begin
                 discard_state[f] <= DISCARD_IDLE;
+                discard_req[f]   <= 1'b0;
+              end
+            end
+            DISCARD_HELD: begin
+              if (wrap_up) begin
+                discard_state[f] <= DISCARD_RELEASE;
+                discard_timer[f] <= '0;
                 discard_req[f]   <= 1'b0;
               end
             end
@@ -674,8 +718,13 @@ module roc_hit_reader (
     end
   end
 
+  // Absorbed at the end of the drain, after an acknowledge or a withdrawal
   for (genvar f = 0; f < 4; f++) begin : g_absorb
-    assign discard_absorb[f] = discard_state[f] == DISCARD_ASK && wrap_up && ack_synced[f];
+    assign discard_absorb[f]  = wrap_up && (discard_state[f] == DISCARD_HELD ||
+                                            (discard_state[f] == DISCARD_ASK && !ack_synced[f] &&
+                                             discard_timer[f] == DISCARD_WAIT));
+    assign frames_absorbed[f] = discard_state[f] == DISCARD_HELD ? frames_held[f]
+                                                                 : count_to_binary(frames_synced[4*f +: 4]);
   end
 
   // ---------------------------------------------------------------------------

@@ -168,10 +168,9 @@ module roc_link_rx (
   // ---------------------------------------------------------------------------
   // While the request is seen, the open frame, or else the next one to
   // start, is discarded to its end. The acknowledge follows three cycles
-  // later, after the write pointer has settled. Frames after the discarded
-  // one are stored, but the published pointers are held while the
-  // acknowledge stands, because the reader skips every word up to them when
-  // the drain ends.
+  // later, after the published pointers have settled, and the reader takes
+  // its skip point from them then. Frames after the discarded one are
+  // stored and published as usual.
   logic       discard_seen;
   logic [2:0] discard_delay;
   logic       discard_done;
@@ -312,7 +311,8 @@ module roc_link_rx (
   // Published pointers
   // ---------------------------------------------------------------------------
   // The write pointer is published at the edge that writes the word, and the
-  // frame count one cycle after the pointer that covers its trailer.
+  // frame count one cycle after the pointer that covers its trailer. Both
+  // move by at most one code per cycle, as their synchronisers require.
   logic [3:0] frames;
   logic [3:0] frames_delayed;
 
@@ -327,11 +327,9 @@ module roc_link_rx (
       if (store_trailer && room_for_trailer) begin
         frames <= frames + 4'd1;
       end
-      if (!discard_ack) begin
-        frames_delayed <= frames;
-        frames_gray    <= frames_delayed ^ (frames_delayed >> 1);
-        wptr_gray      <= write_pointer ^ (write_pointer >> 1);
-      end
+      frames_delayed <= frames;
+      frames_gray    <= frames_delayed ^ (frames_delayed >> 1);
+      wptr_gray      <= write_pointer ^ (write_pointer >> 1);
       link_ready <= 1'b1;
     end
   end

@@ -6,10 +6,7 @@ module roc_mbist (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        bist_start,
-  input  logic        drain_active,
-  input  logic        fifo_empty,
-  input  logic        olink_idle,
-  input  logic [3:0]  link_reset,
+  input  logic        bist_allowed,
   input  logic [9:0]  collar_fail,
   output logic        bist_busy,
   output logic        bist_done,
@@ -45,7 +42,6 @@ module roc_mbist (
   logic [9:0] address;
   logic       second;
   logic [2:0] flush_count;
-  logic       interlock_ok;
 
   // ---------------------------------------------------------------------------
   // March C- elements
@@ -66,8 +62,6 @@ module roc_mbist (
   assign op_data      = second ? !first_data : first_data;
   assign element_done = (!two_ops || second) && address == (descending ? 10'd0 : 10'd1023);
   assign next_start   = (element == 3'd2 || element == 3'd3) ? 10'd1023 : 10'd0;
-
-  assign interlock_ok = !drain_active && fifo_empty && olink_idle && link_reset == 4'hF;
 
   // ---------------------------------------------------------------------------
   // Sequence
@@ -95,7 +89,7 @@ module roc_mbist (
 
       case (phase)
         PHASE_IDLE: begin
-          if (bist_start && interlock_ok) begin
+          if (bist_start && bist_allowed) begin
             phase          <= PHASE_ENTER;
             bist_busy      <= 1'b1;
             bist_done      <= 1'b0;

@@ -45,6 +45,7 @@ module roc_regs (
   input  logic        link_idle,
 
   output logic        bist_start,
+  output logic        bist_allowed,
   input  logic        bist_busy,
   input  logic        bist_done,
   input  logic        bist_fail,
@@ -155,7 +156,7 @@ module roc_regs (
   // WORD against the depth of the charge table.
   assign mem_target_valid  = (mem_select < 3'd4) || (mem_select == 3'd4 && (mem_word[9:8] == 2'b00 || spi_wdata[1:0] == MEM_FILL));
   assign mem_command_valid = (spi_wdata[15:2] == '0) && (spi_wdata[1:0] != 2'd0);
-  assign bist_interlock    = ~drain_active & fifo_empty & link_idle & (link_reset == 4'hF);
+  assign bist_interlock    = ~drain_active & ~drain_start & fifo_empty & link_idle & (link_reset == 4'hF);
 
   always_comb begin
     known      = 1'b1;
@@ -233,9 +234,9 @@ module roc_regs (
 
   // Status byte
   // A BIST start goes to the controller whether or not the interlock holds,
-  // and the controller sets REFUSED itself. The status byte is taken from
-  // the same interlock terms. A start during a run is answered as refused
-  // and does not reach the controller.
+  // with the interlock as sampled for the status byte, and the controller
+  // runs or sets REFUSED on that one decision. A start during a run is
+  // answered as refused and does not reach the controller.
   always_comb begin
     status_next        = STATUS_DONE;
     take_write         = 1'b0;
@@ -406,9 +407,11 @@ module roc_regs (
   // the BIST clock gate in the same cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_start <= 1'b0;
+      bist_start   <= 1'b0;
+      bist_allowed <= 1'b0;
     end else begin
-      bist_start <= write_now && send_bist_start;
+      bist_start   <= write_now && send_bist_start;
+      bist_allowed <= bist_interlock;
     end
   end
 
