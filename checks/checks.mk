@@ -17,6 +17,7 @@ CHECK_DEF     = $(firstword $(wildcard $(OUT)/final/$(BLOCK).def $(OUT)/floorpla
 # Limits of the specification
 INSERTION_LIMIT_NS := 3.5
 INSERTION_CORNERS  := slow typ fast
+FE_BUDGET_NS       := 12.0
 IDLE_LIMIT_PCT     := 15
 
 # Kit models of the cells and macros that the RTL instantiates
@@ -30,7 +31,8 @@ XPROP_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
                $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-OWN_CHECKS := check-scan check-xprop check-gates check-insertion check-idle-power check-padlist
+OWN_CHECKS := check-scan check-xprop check-gates check-insertion check-fe-outputs check-idle-power \
+              check-padlist
 
 .PHONY: check-own $(OWN_CHECKS) padlist power-breakdown
 
@@ -102,6 +104,25 @@ check-insertion:
 	 done; \
 	 if [ $$failed -ne 0 ]; then echo "CHECK insertion FAIL"; exit 1; fi; \
 	 echo "CHECK insertion PASS"
+
+# ----------------------------------------------------------------------------
+# Front-end control clock-to-out from the clk pad at every corner
+# ----------------------------------------------------------------------------
+
+check-fe-outputs:
+	@echo "== check-fe-outputs"
+	@test -n "$(CHECK_ODB)" || { echo "CHECK fe_outputs ERROR no routed database"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/fe_outputs
+	@failed=0; for corner in $(INSERTION_CORNERS); do \
+	   log=$(CHECK_DIR)/fe_outputs/fe_outputs_$$corner.log; \
+	   CORNER=$$corner LAYOUT_ODB=$(CHECK_ODB) CHECK_DIR=$(CHECK_DIR)/fe_outputs \
+	   FE_BUDGET_NS=$(FE_BUDGET_NS) timeout $(CHECK_TIMEOUT) \
+	     $(PNR) checks/fe_outputs.tcl > $$log 2>&1 || failed=1; \
+	   grep -E '^(FIGURE|FAULT|CHECK)' $$log || { tail -5 $$log; failed=1; }; \
+	   grep -q "^CHECK fe_outputs $$corner PASS" $$log || failed=1; \
+	 done; \
+	 if [ $$failed -ne 0 ]; then echo "CHECK fe_outputs FAIL"; exit 1; fi; \
+	 echo "CHECK fe_outputs PASS"
 
 # ----------------------------------------------------------------------------
 # Standard-cell idle power against the drain
