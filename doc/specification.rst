@@ -87,7 +87,8 @@ A hit passes through these steps:
 1. The receiver of link f captures the DDR nibbles beside its pads, assembles
    32-bit words while ``link<f>_frame`` is high and writes each frame into hit
    buffer f on ``link<f>_clk``. Its write pointer crosses into the core domain
-   in Gray code.
+   in Gray code, and the reader's read pointer crosses back the same way.
+   Each Gray value moves by at most one code per cycle of its source clock.
 2. The hit reader reads complete frames one at a time, in the order in which
    they complete, at one word per core cycle.
 3. Calibration reads the pixel's class from the class memory of the same lane
@@ -189,7 +190,9 @@ delay of one core period (10 ns).
 
 The front-end controls are launched on ``fe_clk`` and must be valid 12 ns
 after the ``clk`` edge at the pad, which leaves an output delay of 8 ns in the
-20 ns ``fe_clk`` period. Because ``fe_clk`` is divided inside the die, its
+20 ns ``fe_clk`` period. The output delay is set on ``core_clk``, which has no
+latency at the port, with a two-cycle multicycle path from ``fe_clk``, so the
+12 ns count from the pad and not from the ``fe_clk`` gate. Because ``fe_clk`` is divided inside the die, its
 phase is brought out on ``scan_out[2]`` while ``test_mode`` is low (R19), so
 the module can tell which ``clk`` edge launches the controls.
 
@@ -474,7 +477,9 @@ The first stage (labelling) works in row space:
    those clusters are merged away in the merge of the previous column or
    of this one.
 2. Each zone collects the set of labels of the previous-column rows that it
-   touches. Dropped rows are not sources. The sets give the ``ACC_COUNT`` x
+   touches. Dropped rows are not sources, and an empty row whose
+   previous-column code is dropped does not join the runs on either side
+   of it. The sets give the ``ACC_COUNT`` x
    ``ACC_COUNT`` adjacency of labels that share a zone, and their union gives
    the touched labels. Both are registered for the second stage.
 3. A zone with real sources takes one of its own labels, the nearest source
@@ -594,7 +599,12 @@ drop data, and each is counted or flagged in the output trailer.
        the frame with an error trailer. A silent front end then cannot hold the
        drain branch on (R7). The receiver discards the rest of that frame up to
        its end on the link, and the reader skips any of its words already in
-       the buffer (R16).
+       the buffer (R16). A receiver whose clock has stopped does not answer
+       the discard request. The request is then withdrawn after 63 cycles at
+       the end of the drain, and the reader skips every word published up to
+       then as well. After a skip the read pointer that the reader publishes
+       follows it one word per cycle, and the drain ends only once it has
+       caught up.
    * - column below the current one
      - The hit is dropped and counted (R11). The column delta then stays
        non-negative.
@@ -994,7 +1004,9 @@ BIST read is then timed from a ``B_CLK`` on ``core_clk``, and the hit buffers'
 
 A start is refused with an error status unless no drain is in progress, the
 output FIFO is empty, the output link is idle and all links are held in
-reset (R8). The controller holds both memory enables low for a cycle on each
+reset (R8). The interlock is sampled once, in the cycle of the access, and
+that one value gives the status byte and starts or refuses the run. The
+controller holds both memory enables low for a cycle on each
 side of a ``BIST_EN`` change, and the FIFO pointers are held at zero for the
 whole run. Results are readable over SPI and on
 ``scan_out[0]`` (done) and ``scan_out[1]`` (fail) while ``test_mode`` is low.
