@@ -60,9 +60,12 @@ the first column.
    * - ``mbist`` (R8, R10)
      - BIST with all links in reset, a memory command during BIST, starts
        with a lane out of reset and during a drain, then the memories loaded
-       again and a drain.
+       again and a drain. Three starts follow whose bit 23 is sampled 35, 25
+       and 15 ns before the last byte of a 453-word drain output.
      - ``BIST_STATUS``, ``BIST_CYCLES``, ``scan_out[0]`` and ``scan_out[1]``,
        status ``A2`` and ``A4``, ``REFUSED``, and the drain after the run.
+       A start near the end of the output gives ``A4`` with ``REFUSED`` set
+       and no run, or ``A1`` and a run.
      - passes
    * - ``resets`` (R5, R6, R17)
      - ``rst_n`` in mid-drain, an SPI access across the rise of ``rst_n``, an
@@ -128,10 +131,13 @@ the first column.
        after the frame, and the other two lanes hold the drain open with 510
        one-pixel frames. In the last two, all four are closed while sending
        and their clocks run on, with send times half a word apart between
-       the rounds.
+       the rounds. A last round drains lane 0 alone four times from
+       ``train_end`` at ``TIMEOUT`` 20, with the trailer sampled 52 to 82 ns
+       before the time-out and the link clock stopped after the frame.
      - The time-out frames, the discarded rests, the end of the drain with a
        lane that acknowledged the discard and then stopped, and the next
-       drain's frames.
+       drain's frames. In the last round the trailer never appears and the
+       next frame is read whole.
      - passes
    * - ``merges``
      - Four frames of 510 hits, one per lane, stored before the drain. Each
@@ -151,10 +157,12 @@ the first column.
        column, seventeen merge one pair per column while the other clusters
        go on. A probe drain then finds the die's accumulator count N, and a
        drain of pool edges and drains of frames built for N follow
-       (section 1.6).
+       (section 1.6). A last drain, with class 0 and charges of 100, 1,000
+       and 4,095 at ToT 5 to 7, has runs that touch a dropped pixel beside
+       one or two clusters.
      - All records, and the counters after each drain. One count N for all
-       four probe frames, and for the pool edges the planned records,
-       trailer flags and ``DROP_CLUSTER``.
+       four probe frames, and for the pool edges and the dropped pixels the
+       planned records, trailer flags and ``DROP_CLUSTER``.
      - passes
 
 The checks added to ``random``, ``timeouts`` and ``merges`` were each seen to

@@ -929,6 +929,7 @@ module yaffle_roc_tb;
   endtask
 
   task automatic test_mbist();
+    real           leads [$] = '{35.0, 25.0, 15.0};
     roc_link_frame frames [4];
     realtime       start_time;
     realtime       done_time;
@@ -982,6 +983,115 @@ module yaffle_roc_tb;
     wait_output();
     wait_links_idle();
     check_counters();
+    bist_start_at_output_end(leads);
+  endtask
+
+  // Changes of scan_out[0] count BIST runs that clear and set DONE
+  int unsigned bist_done_changes = 0;
+
+  always @(scan_out[0])
+    if (checks_on && rst_n)
+      bist_done_changes++;
+
+  // BIST starts whose bit 23 is sampled just before the last byte of a
+  // drain's output is sampled. The last word is then still on the output
+  // link, so a start must be refused with REFUSED set and no run, unless
+  // the die answers A1 and runs. A run leaves the memories undefined, and
+  // only lane 0 drains after it, so its class memory and the charge table
+  // are filled again.
+  task automatic bist_start_at_output_end(real leads [$]);
+    roc_tb_frame_shape shape;
+    logic [31:0]       words [$];
+    roc_link_frame     frame;
+    logic [15:0]       cycles_before;
+    logic [15:0]       value;
+
+    shape         = new(300);
+    shape.largest = 1;
+    reg_read(REG_BIST_CYCLES, cycles_before);
+
+    foreach (leads[i]) begin
+      int unsigned last_word;
+      int unsigned count;
+      int unsigned changes;
+      realtime     edge_time;
+      realtime     last_byte;
+      realtime     limit;
+      logic [15:0] read_data;
+      logic [7:0]  status;
+      logic [47:0] sampled;
+      bit          ran;
+
+      // Lane 0 alone, with a frame stored before the drain
+      control_write(4'hE);
+      #(500.0);
+      for (int attempt = 0; attempt < 10; attempt++) begin
+        cluster_frame(random, shape, 16'(16'h2100 + i), words);
+        frame = link_frame(0, words);
+        if (model_frame(frame, 0, memories, 12).drop_cluster == 0)
+          break;
+      end
+      expect_frame(0, frame, $sformatf("output before a BIST start %.0f ns ahead", leads[i]));
+      last_word = u_olink.words_total + u_olink.expected[0][0].alternatives[0].words.size();
+      link_send(0, words);
+      start_drain_spi();
+      wait_drain_end();
+      control_write(4'hF);
+
+      // Words leave back to back, four bytes each, so the last byte is
+      // timed from the word count; bit 23 comes 47 SCLK half periods after
+      // chip select falls.
+      limit = $realtime + 30000.0;
+      while (u_olink.words_total + 80 < last_word && $realtime < limit)
+        @(posedge olink_clk);
+      count     = u_olink.words_total;
+      edge_time = $realtime;
+      while (u_olink.words_total == count && $realtime < limit) begin
+        @(posedge olink_clk);
+        edge_time = $realtime;
+        #(1.0);
+      end
+      last_byte = edge_time + 4 * period * (last_word - u_olink.words_total);
+      if (last_byte - leads[i] - 47 * u_spi.half_period > $realtime)
+        #(last_byte - leads[i] - 47 * u_spi.half_period - $realtime);
+      if (scan_out[0] !== 1'b1)
+        fail("scan_out[0] low before a BIST start at the end of the output");
+      changes = bist_done_changes;
+      spi_transfer(1, REG_BIST_CONTROL, 16'h0001, 48, read_data, status, sampled);
+      wait_output();
+      note($sformatf("BIST start with bit 23 %.1f ns before the last output byte: status %02h",
+                     u_olink.last_frame_time - u_spi.bit23_time, status));
+
+      // Refused and nothing run, or accepted and run
+      if (status === ERROR) begin
+        reg_expect(REG_BIST_STATUS, 16'h0008, 16'h0009, "BIST_STATUS after a refused start");
+        reg_expect(REG_BIST_CYCLES, cycles_before, 16'hFFFF, "BIST_CYCLES after a refused start");
+        ran = bist_done_changes != changes;
+        if (ran)
+          fail("a BIST start answered A4 ran: scan_out[0] changed");
+      end else begin
+        if (status !== DONE)
+          fail($sformatf("BIST start at the end of the output: status %02h", status));
+        ran = status === DONE || bist_done_changes != changes;
+      end
+      if (ran) begin
+        limit = $realtime + 600000.0;
+        while (!(bist_done_changes >= changes + 2 && scan_out[0] === 1'b1) && $realtime < limit)
+          @(posedge clk);
+        if (scan_out[0] !== 1'b1 || bist_done_changes < changes + 2)
+          fail("BIST done did not clear and return on scan_out[0] after an accepted start");
+        reg_expect(REG_BIST_STATUS, 16'h0002, 16'h000F, "BIST_STATUS after an accepted start");
+        reg_read(REG_BIST_CYCLES, value);
+        note($sformatf("BIST run after the start: BIST_CYCLES %0d", value));
+        if (value == 0)
+          fail("BIST_CYCLES 0 after a run");
+        cycles_before = value;
+        if (i + 1 < leads.size()) begin
+          mem_fill(0, CLASS_FILL);
+          mem_fill(4, CHARGE_FILL);
+        end
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1778,6 +1888,7 @@ module yaffle_roc_tb;
   // send times differ by half a word, so that each lane has a word written
   // between the time-out and the discard in one of the two.
   task automatic test_timeouts();
+    real               margins [$] = '{52.0, 62.0, 72.0, 82.0};
     roc_tb_frame_shape shape;
     logic [31:0]       words [$];
     roc_link_frame     frames [4];
@@ -1853,6 +1964,81 @@ module yaffle_roc_tb;
       wait_links_idle();
       check_counters();
     end
+    trailer_before_timeout(margins);
+  endtask
+
+  // A trailer stored just before the time-out, while the reader has not
+  // yet seen it. The front end stops its clock eight periods after the
+  // frame, so the discard must not depend on link clock edges after the
+  // frame's end. The trailer must never reach an output frame, and the
+  // next frame on the link must be read whole in the next drain. The
+  // window is a few tens of ns wide, so the frame is placed at several
+  // margins before the time-out, with lane 0 reset between them.
+  task automatic trailer_before_timeout(real margins [$]);
+    roc_tb_frame_shape shape;
+    logic [31:0]       words [$];
+    roc_link_frame     frame;
+    real               timeout_ns;
+    realtime           clock_start;
+    realtime           trailer_time;
+    int unsigned       landed;
+
+    timeout_ns = 20 * 16 * period;
+    landed     = 0;
+    shape      = new(12);
+    control_write(4'hE);
+    u_link0.phase = 0.0;
+
+    foreach (margins[m]) begin
+      bit timed_out;
+
+      // The clock starts 1,310 ns before the last trailer nibble is sampled
+      link_clock(0, 0);
+      reg_write(REG_TIMEOUT, 16'd20);
+      cluster_frame(random, shape, 16'(16'h5300 + m), words);
+      frame = link_frame(0, words);
+      u_olink.last_trailer[0] = 32'h0;
+      train_end_event();
+      expect_timed_out(0, frame, $sformatf("trailer %.0f ns before the time-out", margins[m]), 13);
+      clock_start = drain_start_time + timeout_ns - margins[m] - 1310.0;
+      if (clock_start > $realtime)
+        #(clock_start - $realtime);
+      link_clock(0, 1);
+      #(1.0);
+      link_send(0, words);
+      trailer_time = link_frame_end(0) - u_link0.data_delay;
+      #(link_frame_end(0) + 16 * u_link0.half_period - $realtime);
+      link_clock(0, 0);
+      wait_drain_end();
+      wait_output();
+      timed_out = u_olink.last_trailer[0][24];
+      if (timed_out && trailer_time < drain_start_time + timeout_ns)
+        landed++;
+      note($sformatf("trailer sampled %.1f ns before the time-out, frame %s",
+                     drain_start_time + timeout_ns - trailer_time,
+                     timed_out ? "timed out" : "complete"));
+
+      // Next frame, in a drain with the normal time-out
+      link_clock(0, 1);
+      reg_write(REG_TIMEOUT, 16'h0800);
+      words.delete();
+      words.push_back(header_word(random, 16'(16'h0210 + m)));
+      words.push_back(hit_word(random, 64, 64));
+      words.push_back(trailer_word(random));
+      frame = link_frame(0, words);
+      expect_frame(0, frame, $sformatf("after the trailer %.0f ns before the time-out", margins[m]));
+      start_drain_spi();
+      link_send(0, words);
+      wait_drain_end();
+      wait_output();
+      check_counters();
+
+      // Lane 0 reset, so that a stale word cannot reach the next margin
+      control_write(4'hF);
+      control_write(4'hE);
+    end
+    note($sformatf("%0d of %0d frames timed out with their trailer already sampled", landed,
+                   margins.size()));
   endtask
 
   // --------------------------------------------------------------------------
@@ -2222,6 +2408,88 @@ module yaffle_roc_tb;
       end
   endtask
 
+  // Link hit with a given ToT and arrival time
+  function automatic logic [31:0] fixed_hit(int unsigned column, int unsigned row,
+                                            int unsigned tot, int unsigned arrival);
+    return {4'b0000, 7'(column), 7'(row), 4'(tot), 10'(arrival)};
+  endfunction
+
+  // Runs that touch dropped pixels. Lanes 0 and 2 open one-pixel clusters
+  // at every second row of column 30 until the pool is spent, so the run
+  // above them is dropped. In column 31 one run joins the highest cluster
+  // and also touches the dropped pixel, and the run above it touches the
+  // dropped pixel alone. Lanes 1 and 3 hold N clusters for two columns and
+  // a dropped run between the lowest two, which two runs of the next column
+  // touch from either side. Class 0 gives charges of 100, 1,000 and 4,095
+  // at ToT 5, 6 and 7, so a wrongly joined hit shows in every field.
+  task automatic dropped_neighbours();
+    int unsigned     bases [4] = '{0, 0, 64, 32};
+    int unsigned     records [4];
+    int unsigned     drops [4];
+    roc_link_frame   frames [4];
+    roc_frame_result result;
+    logic [31:0]     words [$];
+    int unsigned     count;
+
+    count = accumulators;
+    for (int f = 0; f < 4; f++)
+      mem_fill(f, 64'h0);
+    mem_write(4, 5, {4{16'd100}});
+    mem_write(4, 6, {4{16'd1000}});
+    mem_write(4, 7, {4{16'd4095}});
+
+    for (int f = 0; f < 4; f++) begin
+      int unsigned base;
+      base = bases[f];
+      words.delete();
+      words.push_back(header_word(random, 16'(16'h0940 + f)));
+      if (f % 2 == 0) begin
+        // Pool spent in column 30, runs over the dropped pixel in column 31
+        for (int k = 0; k <= int'(count); k++)
+          words.push_back(fixed_hit(30, base + 2 * k, 5, 100 + k));
+        words.push_back(fixed_hit(31, base + 2 * count - 2, 6, 700));
+        words.push_back(fixed_hit(31, base + 2 * count - 1, 6, 701));
+        words.push_back(fixed_hit(31, base + 2 * count + 1, 7, 702));
+        // One skip record ahead of column 30
+        records[f] = count + 1;
+        drops[f]   = 2;
+      end else begin
+        // Dropped run between clusters 0 and 1, touched from both sides
+        for (int c = 40; c < 42; c++)
+          for (int k = 0; k < int'(count); k++)
+            words.push_back(fixed_hit(c, base + 3 + 4 * k, 5, 200 + 16 * (c - 40) + k));
+        words.push_back(fixed_hit(41, base + 5, 7, 300));
+        words.push_back(fixed_hit(42, base + 4, 6, 400));
+        words.push_back(fixed_hit(42, base + 6, 6, 401));
+        // Two skip records ahead of column 40
+        records[f] = count + 2;
+        drops[f]   = 1;
+      end
+      words.push_back(trailer_word(random));
+      frames[f] = link_frame(f, words);
+    end
+
+    // Expected frames
+    reg_write(REG_DROP_CLUSTER, 16'h0000);
+    for (int f = 0; f < 4; f++) begin
+      expect_sized(f, frames[f], $sformatf("dropped neighbours %0d", f), result);
+      if (result.drop_cluster != drops[f] || result.records.size() != records[f] ||
+          result.trailer[22] != 1'b1)
+        fail($sformatf("dropped neighbours %0d: the model gives %0d records, %0d drops, flag %b",
+                       f, result.records.size(), result.drop_cluster, result.trailer[22]));
+    end
+
+    // Drain
+    start_drain_spi();
+    send_frames(frames);
+    wait_drain_end();
+    wait_output();
+    wait_links_idle();
+    reg_expect(REG_DROP_CLUSTER, 16'(drops[0] + drops[1] + drops[2] + drops[3]), 16'hFFFF,
+               "DROP_CLUSTER after the dropped neighbours");
+    check_counters();
+  endtask
+
   task automatic test_closure();
     roc_tb_pixel_frame frames [$];
     roc_tb_pixel_frame frame;
@@ -2238,6 +2506,7 @@ module yaffle_roc_tb;
     frames.push_back(frame);
     note($sformatf("closure: %0d frames for %0d accumulators", frames.size(), accumulators));
     sized_drains(frames, "sized", 16'h0920);
+    dropped_neighbours();
   endtask
 
   // ==========================================================================
