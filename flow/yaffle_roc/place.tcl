@@ -25,10 +25,12 @@ foreach lane {0 1 2 3} {
 }
 lappend root_cells [place_by_pad u_core.u_clk_rst.u_mux_spi.u_cell u_pad_spi_sclk 0]
 
-# The BIST done and fail registers and the selects in front of their pads
-# start beside scan_out[0] and scan_out[1]. Left to placement they sat by
-# the controller, and the wire to the north edge took 12 inverters of a
-# 10 ns output budget that the 10 pF pad already spends 4.5 ns of.
+# The BIST done and fail registers and the selects in front of scan_out[0]
+# and scan_out[1] are placed by their pads, and the legaliser below takes
+# them with the root cells to where its packing ends, beside the BIST
+# branch's root gate. Their clock then comes early, which the 10 ns status
+# output budget needs, since the 10 pF pad takes 4.5 ns of it. Left to
+# placement they sat by the controller, at the end of the BIST tree.
 foreach {pad register} {u_pad_scan_out_0 u_core.u_mbist.bist_done*
                         u_pad_scan_out_1 u_core.u_mbist.bist_fail*} {
   set pin [[[ord::get_db_block] findInst $pad] findITerm c2p]
