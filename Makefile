@@ -96,6 +96,15 @@ signoff:
 	 own=0; $(MAKE) check-final check-own || own=$$?; \
 	 test $$verdict -eq 0 -a $$own -eq 0
 
+# ECO on the final database: each link's capture registers get their own
+# clock net, split from the far branch behind a buffer. It is not part of
+# the build yet, because no whole sign-off has run on its result.
+capture-eco: $(OUT)/final/done flow/eco/capture_split.tcl
+	@mkdir -p $(OUT)/capture
+	STAGE_DIR=$(OUT)/capture $(PNR) flow/eco/capture_split.tcl > $(OUT)/capture/capture.log 2>&1 \
+	  || { tail -30 $(OUT)/capture/capture.log; exit 1; }
+	@grep -E '^(lane|FIGURE)' $(OUT)/capture/capture.log
+
 # Picture of the final layout, committed as runs/$(BLOCK)_layout.png
 picture: $(OUT)/final/done flow/stages/picture.tcl
 	PICTURE=runs/$(BLOCK)_layout.png STAGE_DIR=$(OUT)/final $(VIEW) flow/stages/picture.tcl
@@ -103,7 +112,7 @@ picture: $(OUT)/final/done flow/stages/picture.tcl
 clean:
 	rm -rf $(OUT)
 
-.PHONY: all synth floorplan place cts route gds views ci ci-flow early signoff picture clean check-final FORCE
+.PHONY: all synth floorplan place cts route gds views ci ci-flow early signoff capture-eco picture clean check-final FORCE
 
 # ----------------------------------------------------------------------------
 # Synthesis
