@@ -33,6 +33,9 @@ area in mm2; DRC counts the router's markers.
    19  911f2b1 sign-off, stopped +0.032 / 0      +0.124   0        0   92,972  n/a  r18_signoff
    20  38b62e8 sign-off, stopped +0.032 / 0      +0.124   0        0   92,972  n/a  r21_signoff
    21  9ae44b7 sign-off, FAIL    -0.007 / -0.007 +0.045   0        0   92,934  1.88 r21_signoff
+   22  1155077 sign-off, stopped +0.145 / 0      +0.063   0        0   93,474  n/a  r23_signoff
+   23  c06251b sign-off, FAIL    +0.145 / 0      +0.063   0        0   93,436  1.90 r23_signoff
+   24  c06251b ECO, partial      +0.145 / 0      +0.063   0        0   n/a     n/a  r23_signoff
    === ======= ================= =============== ======== ======== === ======= ==== ===================
 
 Run 02 covers the column unit, accumulators and packer alone; the other runs
@@ -113,3 +116,18 @@ slow corner in the func and mbist modes, the only failing endpoint of
 either mode. Its setup and hold are the sign-off command's worst slacks
 over the three modes and corners, its cells and area the sign-off
 command's synthesis and placed figures.
+
+Runs 22 to 24 carry the repaired RTL of release 1.2 (82c5175), the
+front-end output constraint on ``core_clk`` and a placement that puts the
+BIST status registers beside the BIST branch's root gate. Run 22 is ``make
+signoff SIGNOFF_ARGS=--record`` at 1155077, stopped during sign-off when the
+testbench's new cases were committed; its setup and hold are those of
+``signoff run --only slack,electrical`` on its final DEF. Run 23 is the same
+command at c06251b, on the same layout (final DEF MD5 0e8bf1a8). It failed
+on the clock slew of link 1's capture registers, 150.56 ps against 150 ps
+at the typical corner, and the mutant item stands open. Its setup and hold
+are the sign-off command's worst slacks, its cells and area the sign-off
+command's synthesis and cell-area figures. Run 24 is the routed ECO of
+``make capture-eco`` on run 23's database with ``signoff run --only
+clocks,slack,electrical``, which passed, clock slew 57.18 ps; nothing else
+was run on its layout.
