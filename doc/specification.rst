@@ -1154,11 +1154,23 @@ read each gated array as one memory with many write clocks and could not
 map it (the record of run 18). Each gated word is now a register of its
 generate block.
 
-Release 1.2 is not signed off. Run 21, the sign-off command with
-``--record`` on the layout of 911f2b1, failed on one output path: the BIST
-done flag reaches ``scan_out[0]`` 7 ps after its budget at the slow corner
-in the func and mbist modes. Its mutant draw catches 25 of 30 against 26.
-The survivor that decides it, an inverted clock at one hit queue word's
+The RTL of release 1.2 is frozen again at commit 82c5175, for the reason
+that tests at the ports against the Yaffle-ROC interface specification
+found four faults in 911f2b1 (sections 1.2, 5.3, 5.4 and 10.1): a run that
+touched only a dropped pixel joined a cluster, a trailer stored just
+before a time-out stayed behind as a frame, a BIST start answered ``A4``
+could still run, and Gray pointers could move by more than one code into
+their synchronisers. The same commit sets the front-end controls' output
+delay on ``core_clk`` (section 2.1). The testbench has a case for each of
+the first three faults.
+
+Release 1.2 is not signed off. Run 23, the sign-off command with
+``--record`` on the layout of that RTL, failed on the clock slew of link
+1's falling-edge capture registers, 150.56 ps against 150 ps at the
+typical corner, and its mutant draw catches 25 of 30 against 26. A routed
+ECO that gives the capture registers a clock net of their own mends the
+slew (57.18 ps, run 24), and has not yet had a whole sign-off run. The
+survivor that decides the draw, an inverted clock at one hit queue word's
 gate, changes no port in a zero-delay run and is seen only at the gate's
 output (section 7.5), which the testbench may not watch, so a project
 check watches it instead (the Yaffle-ROC test plan, sections 1.7 and 3).

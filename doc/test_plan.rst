@@ -870,6 +870,16 @@ form only before the freeze (the record of run 18).
        followed at once by columns that carry it on while the steps run
        back to back. No run has such a frame yet.
 
+On the repaired RTL of commit 82c5175 the draw of sign-off run 23 caught 25
+of 30 of the first set, with the survivors 11, 12, 14, 18 and 22 of the
+frozen RTL of 911f2b1, and 18 of 20 of the second. Survivor 96 is the one
+above. Survivor 104 of that draw is new: it inverts bit 0 of the constant
+in the hit reader's ``discard_state == DISCARD_ASK`` term of
+``discard_absorb``, so that the idle state absorbs at the end of a drain
+once a withdrawal has left the wait count at its end value. No run yet
+ends a drain with a lane idle after a withdrawal and words published
+behind it, so the withdrawal path needs a further ``timeouts`` case.
+
 Sign-off also checks equivalence, crossings, timing in the three modes at the
 slow and fast corners, the layout, the power grid, IR drop, DRC and LVS. Those
 checks belong to the sign-off command and are not repeated here.
@@ -911,6 +921,13 @@ listed below.
      - Insertion from the ``clk`` pad to all ``core_clk`` sinks, macro clock
        pins included, is at most 3.5 ns.
      - passes, 2.59 ns slow
+   * - front-end control timing
+     - The routed database at the slow, typical and fast corners, with the
+       functional constraints.
+     - Each ``fe_*`` output is valid at most 12 ns after the ``clk`` pad
+       edge that launches it, less the setup uncertainty, and holds past
+       that edge.
+     - passes, 9.082 ns slow (run 23); failed with a budget of 8.5 ns
    * - idle power
      - Standard-cell power from the activity of the ``workload`` run in the
        idle and drain windows that it prints.
