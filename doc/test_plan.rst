@@ -134,6 +134,9 @@ the first column.
        the rounds. A last round drains lane 0 alone four times from
        ``train_end`` at ``TIMEOUT`` 20, with the trailer sampled 52 to 82 ns
        before the time-out and the link clock stopped after the frame.
+       After a further discard on lane 0 is withdrawn, lane 0 stores a
+       second frame in the next drain while a late lane 1 frame holds it
+       open, and the drain after must read that frame whole.
      - The time-out frames, the discarded rests, the end of the drain with a
        lane that acknowledged the discard and then stopped, and the next
        drain's frames. In the last round the trailer never appears and the
@@ -876,9 +879,12 @@ frozen RTL of 911f2b1, and 18 of 20 of the second. Survivor 96 is the one
 above. Survivor 104 of that draw is new: it inverts bit 0 of the constant
 in the hit reader's ``discard_state == DISCARD_ASK`` term of
 ``discard_absorb``, so that the idle state absorbs at the end of a drain
-once a withdrawal has left the wait count at its end value. No run yet
-ends a drain with a lane idle after a withdrawal and words published
-behind it, so the withdrawal path needs a further ``timeouts`` case.
+once a withdrawal has left the wait count at its end value. The last
+round of the ``timeouts`` run answers it: after a withdrawal, lane 0 stores
+a second whole frame while lane 1 holds the drain open, and the next drain
+must read that frame. With the mutant applied by hand to a copy of the RTL
+the run fails on that frame (header a0120000, the frame skipped) and it
+passes on the RTL. Sign-off's draw has not been run on this testbench.
 
 Sign-off also checks equivalence, crossings, timing in the three modes at the
 slow and fast corners, the layout, the power grid, IR drop, DRC and LVS. Those

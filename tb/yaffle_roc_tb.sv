@@ -1965,6 +1965,7 @@ module yaffle_roc_tb;
       check_counters();
     end
     trailer_before_timeout(margins);
+    frame_after_withdrawal(82.0);
   endtask
 
   // A trailer stored just before the time-out, while the reader has not
@@ -2039,6 +2040,82 @@ module yaffle_roc_tb;
     end
     note($sformatf("%0d of %0d frames timed out with their trailer already sampled", landed,
                    margins.size()));
+  endtask
+
+  // A discard that lane 0 never acknowledges is withdrawn at the end of the
+  // drain and leaves the lane idle. At the end of a later drain nothing of
+  // the lane may be skipped: its second frame, stored after the first was
+  // read while a late frame on lane 1 holds the drain open, must be read
+  // whole by the drain after.
+  task automatic frame_after_withdrawal(real margin);
+    roc_tb_frame_shape shape;
+    logic [31:0]       words [$];
+    roc_link_frame     frame;
+    roc_link_frame     first;
+    roc_link_frame     second;
+    roc_link_frame     late;
+    real               timeout_ns;
+    realtime           clock_start;
+
+    timeout_ns = 20 * 16 * period;
+    shape      = new(12);
+
+    // Withdrawn discard, timed as in the trailer margins
+    link_clock(0, 0);
+    reg_write(REG_TIMEOUT, 16'd20);
+    cluster_frame(random, shape, 16'h5380, words);
+    frame = link_frame(0, words);
+    train_end_event();
+    expect_timed_out(0, frame, "trailer before the withdrawn discard", 13);
+    clock_start = drain_start_time + timeout_ns - margin - 1310.0;
+    if (clock_start > $realtime)
+      #(clock_start - $realtime);
+    link_clock(0, 1);
+    #(1.0);
+    link_send(0, words);
+    #(link_frame_end(0) + 16 * u_link0.half_period - $realtime);
+    link_clock(0, 0);
+    wait_drain_end();
+    wait_output();
+    check_counters();
+
+    // Two frames on lane 0 while lane 1 holds the drain open
+    link_clock(0, 1);
+    control_write(4'hC);
+    reg_write(REG_TIMEOUT, 16'h0800);
+    cluster_frame(random, shape, 16'h5390, words);
+    first = link_frame(0, words);
+    cluster_frame(random, shape, 16'h5391, words);
+    second = link_frame(0, words);
+    cluster_frame(random, shape, 16'h5392, words);
+    late = link_frame(1, words);
+    expect_frame(0, first, "first frame after the withdrawn discard");
+    expect_frame(1, late, "late frame on lane 1 after the withdrawn discard");
+    start_drain_spi();
+    link_send(0, first.words);
+    #(1000.0);
+    link_send(0, second.words);
+    #(1000.0);
+    link_send(1, late.words);
+    wait_drain_end();
+    wait_output();
+    wait_links_idle();
+    check_counters();
+
+    // Second frame, stored before the drain. The time-out is short, so that
+    // a lost frame ends the drain well within the drain limit.
+    reg_write(REG_TIMEOUT, 16'h0040);
+    cluster_frame(random, shape, 16'h5393, words);
+    late = link_frame(1, words);
+    expect_frame(0, second, "second frame after the withdrawn discard");
+    expect_frame(1, late, "lane 1 frame beside the second frame");
+    start_drain_spi();
+    link_send(1, late.words);
+    wait_drain_end();
+    wait_output();
+    check_counters();
+    control_write(4'hE);
+    reg_write(REG_TIMEOUT, 16'h0800);
   endtask
 
   // --------------------------------------------------------------------------
