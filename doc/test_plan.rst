@@ -136,11 +136,16 @@ the first column.
        before the time-out and the link clock stopped after the frame.
        After a further discard on lane 0 is withdrawn, lane 0 stores a
        second frame in the next drain while a late lane 1 frame holds it
-       open, and the drain after must read that frame whole.
+       open, and the drain after must read that frame whole. Six drains
+       follow at ``TIMEOUT`` 20 with a 480-pixel frame stored on lane 1 and
+       lane 0's clock running, in which lane 0 sends a 12-hit frame whose
+       last nibble is sampled from 85 ns before to 45 ns after the time-out,
+       and a one-hit frame right behind it.
      - The time-out frames, the discarded rests, the end of the drain with a
        lane that acknowledged the discard and then stopped, and the next
-       drain's frames. In the last round the trailer never appears and the
-       next frame is read whole.
+       drain's frames. In the last rounds the trailer never appears alone,
+       a frame that ended before the time-out is read whole, and the frame
+       behind it is read whole by the next drain.
      - passes
    * - ``merges``
      - Four frames of 510 hits, one per lane, stored before the drain. Each
@@ -174,7 +179,11 @@ took extra cycles for merges and new runs. A column stage whose
 pending folds are not retargeted by a later merge in the same column passed
 every other run and failed the dense drains of ``random``. The new rounds of
 ``timeouts`` failed on copies of the hit reader with the two discard
-mutants of section 3 placed in each lane in turn.
+mutants of section 3 placed in each lane in turn. The drains with a frame
+right behind the timed-out one failed on the RTL of commit 82c5175 at seed
+1, with 20 errors: at 25 and 45 ns the first frame came out closed by the
+time-out and the frame behind it never arrived, and the run reached its
+watchdog in the third drain.
 
 1.2 Figures
 -----------

@@ -160,78 +160,88 @@ module roc_core #(
   logic [15:0]  frames_gray;
   logic [39:0]  rptr_gray;
   logic [3:0]   discard_req;
+  logic [15:0]  discard_frames;
   logic [3:0]   discard_ack;
+  logic [3:0]   discard_kept;
   logic [3:0]   link_ready;
   logic [3:0]   hitbuf_men;
   logic [35:0]  hitbuf_addr;
   logic [127:0] hitbuf_rdata;
 
   roc_link_rx u_link_rx0 (
-    .link_clk     (lane_clk[0]),
-    .capture_clk  (capture_clk[0]),
-    .rst_n        (rst_link_n[0]),
-    .link_frame   (link_frame[0]),
-    .link_data    (link_data[3:0]),
-    .hitbuf_men   (link_men[0]),
-    .hitbuf_addr  (link_addr[8:0]),
-    .hitbuf_wdata (link_wdata[31:0]),
-    .wptr_gray    (wptr_gray[9:0]),
-    .frames_gray  (frames_gray[3:0]),
-    .rptr_gray    (rptr_gray[9:0]),
-    .discard_req  (discard_req[0]),
-    .discard_ack  (discard_ack[0]),
-    .link_ready   (link_ready[0])
+    .link_clk       (lane_clk[0]),
+    .capture_clk    (capture_clk[0]),
+    .rst_n          (rst_link_n[0]),
+    .link_frame     (link_frame[0]),
+    .link_data      (link_data[3:0]),
+    .hitbuf_men     (link_men[0]),
+    .hitbuf_addr    (link_addr[8:0]),
+    .hitbuf_wdata   (link_wdata[31:0]),
+    .wptr_gray      (wptr_gray[9:0]),
+    .frames_gray    (frames_gray[3:0]),
+    .rptr_gray      (rptr_gray[9:0]),
+    .discard_req    (discard_req[0]),
+    .discard_frames (discard_frames[3:0]),
+    .discard_ack    (discard_ack[0]),
+    .discard_kept   (discard_kept[0]),
+    .link_ready     (link_ready[0])
   );
 
   roc_link_rx u_link_rx1 (
-    .link_clk     (lane_clk[1]),
-    .capture_clk  (capture_clk[1]),
-    .rst_n        (rst_link_n[1]),
-    .link_frame   (link_frame[1]),
-    .link_data    (link_data[7:4]),
-    .hitbuf_men   (link_men[1]),
-    .hitbuf_addr  (link_addr[17:9]),
-    .hitbuf_wdata (link_wdata[63:32]),
-    .wptr_gray    (wptr_gray[19:10]),
-    .frames_gray  (frames_gray[7:4]),
-    .rptr_gray    (rptr_gray[19:10]),
-    .discard_req  (discard_req[1]),
-    .discard_ack  (discard_ack[1]),
-    .link_ready   (link_ready[1])
+    .link_clk       (lane_clk[1]),
+    .capture_clk    (capture_clk[1]),
+    .rst_n          (rst_link_n[1]),
+    .link_frame     (link_frame[1]),
+    .link_data      (link_data[7:4]),
+    .hitbuf_men     (link_men[1]),
+    .hitbuf_addr    (link_addr[17:9]),
+    .hitbuf_wdata   (link_wdata[63:32]),
+    .wptr_gray      (wptr_gray[19:10]),
+    .frames_gray    (frames_gray[7:4]),
+    .rptr_gray      (rptr_gray[19:10]),
+    .discard_req    (discard_req[1]),
+    .discard_frames (discard_frames[7:4]),
+    .discard_ack    (discard_ack[1]),
+    .discard_kept   (discard_kept[1]),
+    .link_ready     (link_ready[1])
   );
 
   roc_link_rx u_link_rx2 (
-    .link_clk     (lane_clk[2]),
-    .capture_clk  (capture_clk[2]),
-    .rst_n        (rst_link_n[2]),
-    .link_frame   (link_frame[2]),
-    .link_data    (link_data[11:8]),
-    .hitbuf_men   (link_men[2]),
-    .hitbuf_addr  (link_addr[26:18]),
-    .hitbuf_wdata (link_wdata[95:64]),
-    .wptr_gray    (wptr_gray[29:20]),
-    .frames_gray  (frames_gray[11:8]),
-    .rptr_gray    (rptr_gray[29:20]),
-    .discard_req  (discard_req[2]),
-    .discard_ack  (discard_ack[2]),
-    .link_ready   (link_ready[2])
+    .link_clk       (lane_clk[2]),
+    .capture_clk    (capture_clk[2]),
+    .rst_n          (rst_link_n[2]),
+    .link_frame     (link_frame[2]),
+    .link_data      (link_data[11:8]),
+    .hitbuf_men     (link_men[2]),
+    .hitbuf_addr    (link_addr[26:18]),
+    .hitbuf_wdata   (link_wdata[95:64]),
+    .wptr_gray      (wptr_gray[29:20]),
+    .frames_gray    (frames_gray[11:8]),
+    .rptr_gray      (rptr_gray[29:20]),
+    .discard_req    (discard_req[2]),
+    .discard_frames (discard_frames[11:8]),
+    .discard_ack    (discard_ack[2]),
+    .discard_kept   (discard_kept[2]),
+    .link_ready     (link_ready[2])
   );
 
   roc_link_rx u_link_rx3 (
-    .link_clk     (lane_clk[3]),
-    .capture_clk  (capture_clk[3]),
-    .rst_n        (rst_link_n[3]),
-    .link_frame   (link_frame[3]),
-    .link_data    (link_data[15:12]),
-    .hitbuf_men   (link_men[3]),
-    .hitbuf_addr  (link_addr[35:27]),
-    .hitbuf_wdata (link_wdata[127:96]),
-    .wptr_gray    (wptr_gray[39:30]),
-    .frames_gray  (frames_gray[15:12]),
-    .rptr_gray    (rptr_gray[39:30]),
-    .discard_req  (discard_req[3]),
-    .discard_ack  (discard_ack[3]),
-    .link_ready   (link_ready[3])
+    .link_clk       (lane_clk[3]),
+    .capture_clk    (capture_clk[3]),
+    .rst_n          (rst_link_n[3]),
+    .link_frame     (link_frame[3]),
+    .link_data      (link_data[15:12]),
+    .hitbuf_men     (link_men[3]),
+    .hitbuf_addr    (link_addr[35:27]),
+    .hitbuf_wdata   (link_wdata[127:96]),
+    .wptr_gray      (wptr_gray[39:30]),
+    .frames_gray    (frames_gray[15:12]),
+    .rptr_gray      (rptr_gray[39:30]),
+    .discard_req    (discard_req[3]),
+    .discard_frames (discard_frames[15:12]),
+    .discard_ack    (discard_ack[3]),
+    .discard_kept   (discard_kept[3]),
+    .link_ready     (link_ready[3])
   );
 
   // Port A writes on the link clock, port B reads on the drain branch
@@ -382,7 +392,9 @@ module roc_core #(
     .frames_gray         (frames_gray),
     .rptr_gray           (rptr_gray),
     .discard_req         (discard_req),
+    .discard_frames      (discard_frames),
     .discard_ack         (discard_ack),
+    .discard_kept        (discard_kept),
     .link_ready          (link_ready)
   );
 

@@ -30,7 +30,9 @@ module roc_hit_reader (
   input  logic [15:0]  frames_gray,
   output logic [39:0]  rptr_gray,
   output logic [3:0]   discard_req,
+  output logic [15:0]  discard_frames,
   input  logic [3:0]   discard_ack,
+  input  logic [3:0]   discard_kept,
   input  logic [3:0]   link_ready
 );
 
@@ -213,6 +215,8 @@ module roc_hit_reader (
   logic [1:0]      shown_made_kind;
 
   logic [3:0]      ready_now;
+  logic [3:0]      discard_waiting;
+  logic [3:0]      timeout_cancel;
   logic [3:0]      ready_seen;
   logic [3:0][3:0] older;
   logic [3:0]      candidate;
@@ -319,7 +323,7 @@ module roc_hit_reader (
   // older[i][j] is set when lane i became ready before lane j. Lanes that
   // became ready in the same cycle go in lane order. The order is kept on
   // the always-on branch, between drains too.
-  assign ready_now = lane_up & (complete | timed);
+  assign ready_now = lane_up & (complete | timed) & ~discard_waiting;
   assign candidate = {4{drain_active && settled}} & pending & ready_now & ready_seen;
 
   always_ff @(posedge clk_on or negedge rst_n) begin
@@ -618,6 +622,8 @@ module roc_hit_reader (
           end else if (timeout_lanes[f]) begin
             timed[f]        <= 1'b1;
             stop_pointer[f] <= write_pointer[f];
+          end else if (timeout_cancel[f]) begin
+            timed[f] <= 1'b0;
           end
         end
       end
@@ -655,21 +661,50 @@ module roc_hit_reader (
   // ---------------------------------------------------------------------------
   // Discard handshake
   // ---------------------------------------------------------------------------
-  // A timed-out lane asks its link side to drop the rest of the frame. The
-  // request is held to the end of the drain, so a frame that starts late is
-  // dropped too. At the acknowledge the lane's write pointer and frame count
-  // are kept, and every word up to them is skipped when the drain ends. A
-  // link whose clock is stopped never answers, and the request is withdrawn
-  // after a wait in which a running link would have answered. Its clock
-  // stopped at least eight periods after its last frame ended, so the
-  // pointers it published are settled and every word up to them is skipped
-  // too.
+  // A timed-out lane asks its link side to drop the rest of the frame, and
+  // sends its count of frames read, which names that frame. The lane is not
+  // read until the link side answers. If the frame had already ended there,
+  // nothing is discarded and the time-out is cancelled, so the frame is read
+  // whole once its count arrives. Otherwise the request is held to the end of
+  // the drain, so a frame that starts late is dropped too. At the
+  // acknowledge the lane's write pointer and frame count are kept, and every
+  // word up to them is skipped when the drain ends.
+  //
+  // A link whose clock is stopped never answers. After a wait in which a
+  // running link would have answered, the lane is read: whole if its frame
+  // count has arrived meanwhile, and closed at the time-out otherwise. In the
+  // second case the request stands to the end of the drain and is then
+  // withdrawn. The clock stopped at least eight periods after the last frame
+  // ended, so the pointers it published are settled, and every word up to
+  // them is skipped too.
+  logic [3:0] ack_taken;
+  logic [3:0] kept_taken;
+
+  // The answer is held while the acknowledge stands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      discard_state <= '0;
-      discard_timer <= '0;
-      discard_req   <= '0;
-      frames_held   <= '0;
+      ack_taken  <= '0;
+      kept_taken <= '0;
+    end else begin
+      ack_taken  <= ack_synced;
+      kept_taken <= ack_synced & discard_kept;
+    end
+  end
+
+  for (genvar f = 0; f < 4; f++) begin : g_waiting
+    assign discard_waiting[f] = discard_state[f] == DISCARD_ASK && discard_timer[f] != DISCARD_WAIT;
+    assign timeout_cancel[f]  = discard_state[f] == DISCARD_ASK &&
+                                (ack_taken[f] ? kept_taken[f]
+                                              : discard_timer[f] == DISCARD_WAIT - 6'd1 && complete[f]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_state  <= '0;
+      discard_timer  <= '0;
+      discard_req    <= '0;
+      discard_frames <= '0;
+      frames_held    <= '0;
     end else begin
       for (int f = 0; f < 4; f++) begin
         if (!lane_up[f]) begin
@@ -679,16 +714,21 @@ module roc_hit_reader (
           case (discard_state[f])
             DISCARD_IDLE: begin
               if (timeout_lanes[f]) begin
-                discard_state[f] <= DISCARD_ASK;
-                discard_timer[f] <= '0;
-                discard_req[f]   <= 1'b1;
+                discard_state[f]         <= DISCARD_ASK;
+                discard_timer[f]         <= '0;
+                discard_req[f]           <= 1'b1;
+                discard_frames[4*f +: 4] <= frames_read[f] ^ (frames_read[f] >> 1);
               end
             end
             DISCARD_ASK: begin
               if (discard_timer[f] != DISCARD_WAIT) begin
                 discard_timer[f] <= discard_timer[f] + 6'd1;
               end
-              if (ack_synced[f]) begin
+              if (timeout_cancel[f]) begin
+                discard_state[f] <= DISCARD_RELEASE;
+                discard_timer[f] <= '0;
+                discard_req[f]   <= 1'b0;
+              end else if (ack_taken[f]) begin
                 discard_state[f] <= DISCARD_HELD;
                 frames_held[f]   <= count_to_binary(frames_synced[4*f +: 4]);
               end else if (wrap_up && discard_timer[f] == DISCARD_WAIT) begin
@@ -721,7 +761,7 @@ module roc_hit_reader (
   // Absorbed at the end of the drain, after an acknowledge or a withdrawal
   for (genvar f = 0; f < 4; f++) begin : g_absorb
     assign discard_absorb[f]  = wrap_up && (discard_state[f] == DISCARD_HELD ||
-                                            (discard_state[f] == DISCARD_ASK && !ack_synced[f] &&
+                                            (discard_state[f] == DISCARD_ASK && !ack_taken[f] &&
                                              discard_timer[f] == DISCARD_WAIT));
     assign frames_absorbed[f] = discard_state[f] == DISCARD_HELD ? frames_held[f]
                                                                  : count_to_binary(frames_synced[4*f +: 4]);

@@ -15,7 +15,9 @@ module roc_link_rx (
   output logic [3:0]  frames_gray,
   input  logic [9:0]  rptr_gray,
   input  logic        discard_req,
+  input  logic [3:0]  discard_frames,
   output logic        discard_ack,
+  output logic        discard_kept,
   output logic        link_ready
 );
 
@@ -166,14 +168,23 @@ module roc_link_rx (
   // ---------------------------------------------------------------------------
   // Discard handshake
   // ---------------------------------------------------------------------------
-  // While the request is seen, the open frame, or else the next one to
-  // start, is discarded to its end. The acknowledge follows three cycles
-  // later, after the published pointers have settled, and the reader takes
-  // its skip point from them then. Frames after the discarded one are
-  // stored and published as usual.
+  // The request carries the reader's count of the lane's frames, held while
+  // the request stands, and the count is taken one cycle after the request
+  // is seen. If a trailer beyond it is stored by then, the timed-out frame
+  // ended here before the request arrived: nothing is discarded, and
+  // discard_kept tells the reader so. Otherwise, from the next cycle on, the
+  // open frame, or else the next one to start, is discarded to its end. The
+  // acknowledge follows after the published pointers have settled, and the
+  // reader takes its skip point from them then. Frames after the discarded
+  // one are stored as usual.
   logic       discard_seen;
-  logic [2:0] discard_delay;
+  logic [3:0] discard_delay;
+  logic       discard_check;
+  logic       discard_on;
   logic       discard_done;
+  logic       trailer_stored;
+  logic [3:0] frames;
+  logic [3:0] frames_next;
 
   roc_sync #(
     .WIDTH (1)
@@ -184,13 +195,24 @@ module roc_link_rx (
     .q     (discard_seen)
   );
 
+  // A trailer stored in the cycle of the check counts as stored
+  assign frames_next   = frames + {3'd0, trailer_stored};
+  assign discard_check = discard_seen && discard_delay[0] && !discard_delay[1];
+  assign discard_on    = discard_seen && discard_delay[1] && !discard_kept && !discard_done;
+
   always_ff @(posedge link_clk or negedge rst_n) begin
     if (!rst_n) begin
       discard_delay <= '0;
+      discard_kept  <= 1'b0;
       discard_ack   <= 1'b0;
     end else begin
-      discard_delay <= {discard_delay[1:0], discard_seen};
-      discard_ack   <= discard_delay[2] & discard_seen;
+      discard_delay <= {discard_delay[2:0], discard_seen};
+      if (!discard_seen) begin
+        discard_kept <= 1'b0;
+      end else if (discard_check) begin
+        discard_kept <= (frames_next ^ (frames_next >> 1)) != discard_frames;
+      end
+      discard_ack <= discard_delay[3] & discard_seen;
     end
   end
 
@@ -218,7 +240,7 @@ module roc_link_rx (
 
     case (state)
       STATE_IDLE: begin
-        if (frame_start && discard_seen && !discard_done) begin
+        if (frame_start && discard_on) begin
           state_next  = frame_end ? STATE_IDLE : STATE_DISCARD;
           discard_end = frame_end;
         end else if (frame_start && frame_end) begin
@@ -230,7 +252,7 @@ module roc_link_rx (
       end
 
       STATE_ACTIVE: begin
-        if (discard_seen && !discard_done) begin
+        if (discard_on) begin
           state_next  = frame_end ? STATE_IDLE : STATE_DISCARD;
           discard_end = frame_end;
         end else if (frame_end) begin
@@ -263,7 +285,8 @@ module roc_link_rx (
     endcase
   end
 
-  assign write_now = store_word || (store_trailer && room_for_trailer);
+  assign trailer_stored = store_trailer && room_for_trailer;
+  assign write_now      = store_word || trailer_stored;
 
   always_ff @(posedge link_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -313,7 +336,6 @@ module roc_link_rx (
   // The write pointer is published at the edge that writes the word, and the
   // frame count one cycle after the pointer that covers its trailer. Both
   // move by at most one code per cycle, as their synchronisers require.
-  logic [3:0] frames;
   logic [3:0] frames_delayed;
 
   always_ff @(posedge link_clk or negedge rst_n) begin
@@ -324,9 +346,7 @@ module roc_link_rx (
       wptr_gray      <= '0;
       link_ready     <= 1'b0;
     end else begin
-      if (store_trailer && room_for_trailer) begin
-        frames <= frames + 4'd1;
-      end
+      frames         <= frames_next;
       frames_delayed <= frames;
       frames_gray    <= frames_delayed ^ (frames_delayed >> 1);
       wptr_gray      <= write_pointer ^ (write_pointer >> 1);

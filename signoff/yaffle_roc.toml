@@ -141,6 +141,16 @@ from   = ["u_core.u_hit_reader.rptr_gray", "u_core.u_hit_reader.discard_req"]
 reason = "Gray read pointers and discard requests to the link sides"
 
 [[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_hit_reader.discard_frames"]
+reason = "frame count of a discard request, held while discard_req stands; the link side takes it one cycle after its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_link_rx*.discard_kept"]
+reason = "answer of a discard request, set before discard_ack rises and held while it stands; the reader takes it with its synchronised acknowledge"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_spi_slave.spi_req", "u_core.u_regs.spi_ack"]
 reason = "request and acknowledge levels of the SPI handshake"

@@ -1966,6 +1966,7 @@ module yaffle_roc_tb;
     end
     trailer_before_timeout(margins);
     frame_after_withdrawal(82.0);
+    frame_after_timed_out_end('{25.0, 45.0, 65.0, 85.0, -20.0, -45.0});
   endtask
 
   // A trailer stored just before the time-out, while the reader has not
@@ -2116,6 +2117,88 @@ module yaffle_roc_tb;
     check_counters();
     control_write(4'hE);
     reg_write(REG_TIMEOUT, 16'h0800);
+  endtask
+
+  // A time-out that meets the end of a frame on lane 0, with the link clock
+  // running on. Frame B follows frame A with the shortest gap, and a long
+  // frame on lane 1 holds the drain open well past the time-out. A's last
+  // nibble is sampled at several margins around the time-out, where the
+  // reader may not yet have counted the frame. A must come out in the first
+  // drain, whole where it ended before the time-out, and B whole in the
+  // next drain. That drain holds B alone, which takes less time than an SPI
+  // write, so it is started from train_end.
+  task automatic frame_after_timed_out_end(real margins [$]);
+    roc_tb_frame_shape shape;
+    logic [31:0]       words [$];
+    roc_link_frame     hold;
+    roc_link_frame     first;
+    roc_link_frame     second;
+    real               timeout_ns;
+    realtime           clock_start;
+    realtime           trailer_time;
+    string             name;
+    string             outcome;
+
+    timeout_ns    = 20 * 16 * period;
+    shape         = new(480);
+    shape.largest = 1;
+    u_link0.phase = 0.0;
+
+    foreach (margins[m]) begin
+      name = $sformatf("frame end %.0f ns before the time-out", margins[m]);
+      control_write(4'hF);
+      control_write(4'hC);
+      reg_write(REG_TIMEOUT, 16'd20);
+      link_clock(0, 0);
+
+      // Single pixels on lane 1, stored before the drain
+      cluster_frame(random, shape, 16'(16'h5400 + m), words);
+      hold = link_frame(1, words);
+      expect_frame(1, hold, {"lane 1 beside the ", name});
+      link_send(1, hold.words);
+
+      // Frame A in column 5, frame B right behind it
+      words.delete();
+      words.push_back(header_word(random, 16'h010D));
+      for (int row = 10; row <= 21; row++)
+        words.push_back(fixed_hit(5, row, 6, random.below(1024)));
+      words.push_back(trailer_word(random));
+      first = link_frame(0, words);
+      words.delete();
+      words.push_back(header_word(random, 16'h030D));
+      words.push_back(fixed_hit(50, 50, 6, random.below(1024)));
+      words.push_back(trailer_word(random));
+      second = link_frame(0, words);
+
+      train_end_event();
+      if (margins[m] > 0.0)
+        expect_frame(0, first, name);
+      else
+        expect_timed_out(0, first, name, 14);
+      clock_start = drain_start_time + timeout_ns - margins[m] - 1310.0;
+      if (clock_start > $realtime)
+        #(clock_start - $realtime);
+      link_clock(0, 1);
+      #(1.0);
+      link_send(0, first.words);
+      trailer_time = link_frame_end(0) - u_link0.data_delay;
+      link_send(0, second.words);
+      wait_drain_end();
+      wait_output();
+      outcome = u_olink.last_trailer[0][24] ? "timed out" : "whole";
+      note($sformatf("frame A's last nibble sampled %.1f ns before the time-out, frame %s",
+                     drain_start_time + timeout_ns - trailer_time, outcome));
+      check_counters();
+
+      // B in the next drain, lane 0 alone
+      control_write(4'hE);
+      reg_write(REG_TIMEOUT, 16'h0800);
+      expect_frame(0, second, {"frame after the ", name});
+      train_end_event();
+      wait_drain_end();
+      wait_output();
+      check_counters();
+    end
   endtask
 
   // --------------------------------------------------------------------------
