@@ -97,8 +97,9 @@ signoff:
 	 test $$verdict -eq 0 -a $$own -eq 0
 
 # ECO on the final database: each link's capture registers get their own
-# clock net, split from the far branch behind a buffer. It is not part of
-# the build yet, because no whole sign-off has run on its result.
+# clock net, split from the far branch behind a buffer. It is outside the
+# build, since the clock tree script now makes the same split, and it
+# applies to the layout of commit c06251b (run 23).
 capture-eco: $(OUT)/final/done flow/eco/capture_split.tcl
 	@mkdir -p $(OUT)/capture
 	STAGE_DIR=$(OUT)/capture $(PNR) flow/eco/capture_split.tcl > $(OUT)/capture/capture.log 2>&1 \

@@ -66,6 +66,24 @@ foreach link {0 1 2 3} {
   lassign [register_centre $fall_pins] x y
   $inst setLocation $x $y
   puts "link $link: [get_full_name $driver] as sg13g2_inv_8 at [um $x] [um $y]"
+
+  # The inverter also drives the branch of the link's other falling-edge
+  # registers, which can lie a millimetre off. A buffer beside the inverter
+  # takes that wire off the capture registers' net, whose slew it had
+  # pushed to the limit.
+  set far {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {![string match "u_core.u_link_rx$link.fall_*" [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend far [get_full_name $pin]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far \
+    -location [list [um [expr {$x + 2000}]] [um $y]] \
+    -buffer_name capture_split$link -net_name capture_split$link]
+  puts "link $link: [llength $far] far loads behind [$buffer getName]"
 }
 
 # Port delays follow the tree once it is built
