@@ -56,8 +56,8 @@ runs of the testbench described in the Yaffle-ROC test plan.
        one word in 8 cycles, and four full buffers take at least 5,632 cycles
        from the first read.
      - serious
-     - A frame is read only once complete, in the order in which frames
-       complete.
+     - A frame is read only once complete, lanes in the order in which they
+       became ready.
      - ``drain_cycles`` and the closing of the drain window in ``workload``
    * - R5
      - Link 2 is reset at write pointer 300 and read pointer 100. Gray 442

@@ -177,11 +177,13 @@ write that sets ``DRAIN_START`` applies its ``LINK_RESET`` bits first.
 During a drain, the die reads one frame from each lane whose
 ``STATUS.LANE_READY`` bit is set. A frame is read only once it is complete in
 its hit buffer, that is, once its trailer is stored, or once the frame
-time-out has closed it. Frames are read whole, one at a time, in the order in
-which they complete; frames that complete in the same cycle are read in lane
-order. The drain ends when each of these lanes has had its frame read or
-closed, and the last output frame has been written to the output FIFO.
-``fe_drain`` then falls and ``DRAIN_COUNT`` increments.
+time-out has closed it. Frames are read whole, one at a time, lanes in the
+order in which they became ready. A lane is ready while its buffer holds a
+complete frame that has not been read, or its frame has been closed by the
+time-out. Lanes that become ready in the same cycle are read in lane order.
+The drain ends when each of these lanes has had its frame read or closed, and
+the last output frame has been written to the output FIFO. ``fe_drain`` then
+falls and ``DRAIN_COUNT`` increments.
 
 Frames that complete while no drain is active stay in their buffer and are
 read in the next drain.
@@ -191,13 +193,17 @@ core cycles after the drain started (``TIMEOUT`` = 0 disables it). A
 ``TIMEOUT`` written during a drain applies at once, counted from the drain's
 start. The words of the frame that are already stored are processed, and the
 output trailer carries the time-out flag. A lane with no stored word gives an
-output frame with frame identifier 0, no records and the time-out flag.
+output frame with frame identifier 0, no records and the time-out flag. A
+frame whose last nibble is sampled before the time-out is read whole, and one
+whose last nibble is sampled up to 100 ns after it may be read whole too,
+without the time-out flag.
 
 The rest of a timed-out frame, up to the end of that frame on the link, is
 discarded and never appears in an output frame. The next frame on the link is
-received normally. On a lane that had no stored word at the time-out, a frame
-that starts after the time-out is discarded if it starts before the drain
-ends, and is otherwise read by the next drain.
+received normally. On a lane that had no stored word at the time-out, the
+first frame that starts after the time-out is discarded if it starts more
+than 1 us before the drain ends, and is read by the next drain if it starts
+after the drain ends. In between it is either discarded or read whole.
 
 3.2 Calibration
 ---------------
@@ -573,7 +579,7 @@ below.
 
    * - Case
      - Outcome
-   * - two lanes complete in one cycle
+   * - two lanes become ready in one cycle
      - read in lane order
    * - memory command during a drain, a BIST run or another memory command
      - refused, status ``A2``

@@ -89,8 +89,8 @@ A hit passes through these steps:
    buffer f on ``link<f>_clk``. Its write pointer crosses into the core domain
    in Gray code, and the reader's read pointer crosses back the same way.
    Each Gray value moves by at most one code per cycle of its source clock.
-2. The hit reader reads complete frames one at a time, in the order in which
-   they complete, at one word per core cycle.
+2. The hit reader reads complete frames one at a time, lanes in the order in
+   which they became ready, at one word per core cycle.
 3. Calibration reads the pixel's class from the class memory of the same lane
    and then the charge from the shared charge table.
 4. The column stage queues the hits, builds each column's 128-row occupancy
@@ -375,8 +375,8 @@ The core contains the units below, one module per file.
        hit-buffer write and Gray write pointer
    * - ``roc_hit_reader``
      - ``core_clk``
-     - Read pointers, complete frames in the order they complete, frame
-       time-out and credit-based flow control
+     - Read pointers, complete frames in the order their lanes became ready,
+       frame time-out and credit-based flow control
    * - ``roc_calib``
      - ``core_clk``
      - Class lookup in each lane beside its class memory and the shared
@@ -597,14 +597,20 @@ drop data, and each is counted or flagged in the output trailer.
    * - frame not complete in time
      - ``TIMEOUT`` x 16 core cycles after the drain starts, the reader closes
        the frame with an error trailer. A silent front end then cannot hold the
-       drain branch on (R7). The receiver discards the rest of that frame up to
-       its end on the link, and the reader skips any of its words already in
-       the buffer (R16). A receiver whose clock has stopped does not answer
-       the discard request. The request is then withdrawn after 63 cycles at
-       the end of the drain, and the reader skips every word published up to
-       then as well. After a skip the read pointer that the reader publishes
-       follows it one word per cycle, and the drain ends only once it has
-       caught up.
+       drain branch on (R7). The reader sends the receiver a discard request
+       with its count of the lane's frames, and reads the lane only once the
+       receiver has answered. If the receiver has by then stored a trailer
+       beyond that count, the frame ended on the link before the request
+       arrived. Nothing is discarded, the time-out is cancelled and the frame
+       is read whole. Otherwise the receiver discards the rest of the frame up
+       to its end on the link, and the reader skips any of its words already
+       in the buffer (R16). A receiver whose clock has stopped does not
+       answer. After 63 cycles the lane is read, whole if its frame count has
+       arrived meanwhile, and closed at the time-out otherwise. In the second
+       case the request is withdrawn at the end of the drain, and the reader
+       skips every word published up to then as well. After a skip the read
+       pointer that the reader publishes follows it one word per cycle, and
+       the drain ends only once it has caught up.
    * - column below the current one
      - The hit is dropped and counted (R11). The column delta then stays
        non-negative.
@@ -1049,8 +1055,8 @@ design review record.
      - A step's closes and merges enter the accumulator stream behind the
        last hit of the previous column, through a port of their own.
    * - R4
-     - A frame is read only once it is complete, and frames are read in the
-       order in which they complete.
+     - A frame is read only once it is complete, and lanes are read in the
+       order in which they became ready.
    * - R5
      - A link reset is a lane reset. Both core-side pointers are held at zero,
        the reader skips the lane, a frame being read is closed with an error
