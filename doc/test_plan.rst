@@ -134,18 +134,20 @@ the first column.
        the rounds. A last round drains lane 0 alone four times from
        ``train_end`` at ``TIMEOUT`` 20, with the trailer sampled 52 to 82 ns
        before the time-out and the link clock stopped after the frame.
-       After a further discard on lane 0 is withdrawn, lane 0 stores a
-       second frame in the next drain while a late lane 1 frame holds it
-       open, and the drain after must read that frame whole. Six drains
-       follow at ``TIMEOUT`` 20 with a 480-pixel frame stored on lane 1 and
-       lane 0's clock running, in which lane 0 sends a 12-hit frame whose
-       last nibble is sampled from 85 ns before to 45 ns after the time-out,
-       and a one-hit frame right behind it.
+       After a further time-out on lane 0, once with the trailer just
+       before it and once on a silent lane whose clock stays stopped, so
+       that the discard request is withdrawn, lane 0 stores a second frame
+       in the next drain while a late lane 1 frame holds it open, and the
+       drain after must read that frame whole. Eight drains follow at
+       ``TIMEOUT`` 20 with a 480-pixel frame stored on lane 1 and lane 0's
+       clock running, in which lane 0 sends a 12-hit frame whose last
+       nibble is sampled from 85 ns before to 45 ns after the time-out, and
+       a one-hit frame right behind it.
      - The time-out frames, the discarded rests, the end of the drain with a
        lane that acknowledged the discard and then stopped, and the next
        drain's frames. In the last rounds the trailer never appears alone,
-       a frame that ended before the time-out is read whole, and the frame
-       behind it is read whole by the next drain.
+       a frame whose last nibble came 5 ns or more before the time-out is
+       read whole, and the frame behind it is read whole by the next drain.
      - passes
    * - ``merges``
      - Four frames of 510 hits, one per lane, stored before the drain. Each
@@ -183,7 +185,7 @@ mutants of section 3 placed in each lane in turn. The drains with a frame
 right behind the timed-out one failed on the RTL of commit 82c5175 at seed
 1, with 20 errors: at 25 and 45 ns the first frame came out closed by the
 time-out and the frame behind it never arrived, and the run reached its
-watchdog in the third drain.
+watchdog in the third drain (that run had six of the eight margins).
 
 1.2 Figures
 -----------
@@ -882,18 +884,25 @@ form only before the freeze (the record of run 18).
        followed at once by columns that carry it on while the steps run
        back to back. No run has such a frame yet.
 
-On the repaired RTL of commit 82c5175 the draw of sign-off run 23 caught 25
-of 30 of the first set, with the survivors 11, 12, 14, 18 and 22 of the
-frozen RTL of 911f2b1, and 18 of 20 of the second. Survivor 96 is the one
-above. Survivor 104 of that draw is new: it inverts bit 0 of the constant
-in the hit reader's ``discard_state == DISCARD_ASK`` term of
-``discard_absorb``, so that the idle state absorbs at the end of a drain
-once a withdrawal has left the wait count at its end value. The last
-round of the ``timeouts`` run answers it: after a withdrawal, lane 0 stores
-a second whole frame while lane 1 holds the drain open, and the next drain
-must read that frame. With the mutant applied by hand to a copy of the RTL
-the run fails on that frame (header a0120000, the frame skipped) and it
-passes on the RTL. Sign-off's draw has not been run on this testbench.
+On the RTL of commit 6a59cdc, with the testbench of that commit, the draw
+of ``signoff run --only lock,design,bench,coverage,mutants`` caught 25 of 30
+of the first set, with the survivors 11, 12, 14, 18 and 22 of the frozen RTL
+of 911f2b1 and one mutant proved equivalent, and 17 of 20 of the second.
+Survivor 96 is the one above. The other two are in the hit reader's
+discard handshake. Survivor 105 inverts bit 0 of the constant in the
+``discard_state == DISCARD_ASK`` term of ``discard_absorb``, so that the
+idle state absorbs at the end of a drain once a withdrawal has left the
+wait count at its end value. Survivor 101 holds the state term of
+``timeout_cancel`` at 0, so that a time-out is never cancelled and a frame
+that ended on the link before the request arrived is closed at the
+time-out. The ``timeouts`` run then gained a withdrawal on a silent lane
+whose clock stays stopped, the only case in which the request stands to
+the end of the drain, and margins of 5 and 15 ns before the time-out, at
+which the frame's last word is not yet in the reader's copy of the write
+pointer. With each mutant applied by hand to a copy of the RTL the run
+fails at seeds 1 and 2 (105 on the second frame after the withdrawal,
+header a0150000, the frame skipped, and 101 on the frames at 5 to 45 ns,
+closed by the time-out), and it passes on the RTL at seeds 1 to 3.
 
 Sign-off also checks equivalence, crossings, timing in the three modes at the
 slow and fast corners, the layout, the power grid, IR drop, DRC and LVS. Those

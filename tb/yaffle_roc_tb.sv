@@ -1966,7 +1966,8 @@ module yaffle_roc_tb;
     end
     trailer_before_timeout(margins);
     frame_after_withdrawal(82.0);
-    frame_after_timed_out_end('{25.0, 45.0, 65.0, 85.0, -20.0, -45.0});
+    frame_after_withdrawal(0.0, 1);
+    frame_after_timed_out_end('{5.0, 15.0, 25.0, 45.0, 65.0, 85.0, -20.0, -45.0});
   endtask
 
   // A trailer stored just before the time-out, while the reader has not
@@ -2047,8 +2048,12 @@ module yaffle_roc_tb;
   // drain and leaves the lane idle. At the end of a later drain nothing of
   // the lane may be skipped: its second frame, stored after the first was
   // read while a late frame on lane 1 holds the drain open, must be read
-  // whole by the drain after.
-  task automatic frame_after_withdrawal(real margin);
+  // whole by the drain after. A frame whose trailer is sampled before the
+  // time-out is read whole once its count arrives, and its request is then
+  // dropped before the end of the drain, so the silent round, in which lane
+  // 0 sends nothing and its clock stays stopped, is the one whose request
+  // stands to the end of the drain.
+  task automatic frame_after_withdrawal(real margin, bit silent = 0);
     roc_tb_frame_shape shape;
     logic [31:0]       words [$];
     roc_link_frame     frame;
@@ -2061,21 +2066,28 @@ module yaffle_roc_tb;
     timeout_ns = 20 * 16 * period;
     shape      = new(12);
 
-    // Withdrawn discard, timed as in the trailer margins
+    // Withdrawn discard, timed as in the trailer margins, or on a silent lane
     link_clock(0, 0);
     reg_write(REG_TIMEOUT, 16'd20);
     cluster_frame(random, shape, 16'h5380, words);
     frame = link_frame(0, words);
-    train_end_event();
-    expect_timed_out(0, frame, "trailer before the withdrawn discard", 13);
-    clock_start = drain_start_time + timeout_ns - margin - 1310.0;
-    if (clock_start > $realtime)
-      #(clock_start - $realtime);
-    link_clock(0, 1);
-    #(1.0);
-    link_send(0, words);
-    #(link_frame_end(0) + 16 * u_link0.half_period - $realtime);
-    link_clock(0, 0);
+    if (silent) begin
+      words.delete();
+      frame = link_frame(0, words, 0);
+      train_end_event();
+      expect_frame(0, frame, "silent lane before the withdrawn discard");
+    end else begin
+      train_end_event();
+      expect_timed_out(0, frame, "trailer before the withdrawn discard", 13);
+      clock_start = drain_start_time + timeout_ns - margin - 1310.0;
+      if (clock_start > $realtime)
+        #(clock_start - $realtime);
+      link_clock(0, 1);
+      #(1.0);
+      link_send(0, words);
+      #(link_frame_end(0) + 16 * u_link0.half_period - $realtime);
+      link_clock(0, 0);
+    end
     wait_drain_end();
     wait_output();
     check_counters();
@@ -2702,6 +2714,7 @@ module yaffle_roc_tb;
       "workload":    watchdog_us = 3000.0;
       "mbist":       watchdog_us = 2000.0;
       "shapes":      watchdog_us = 3000.0;
+      "timeouts":    watchdog_us = 3000.0;
       "closure":     watchdog_us = 5000.0;
       default:       watchdog_us = 2000.0;
     endcase
