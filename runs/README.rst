@@ -36,6 +36,9 @@ area in mm2; DRC counts the router's markers.
    22  1155077 sign-off, stopped +0.145 / 0      +0.063   0        0   93,474  n/a  r23_signoff
    23  c06251b sign-off, FAIL    +0.145 / 0      +0.063   0        0   93,436  1.90 r23_signoff
    24  c06251b ECO, partial      +0.145 / 0      +0.063   0        0   n/a     n/a  r23_signoff
+   25  2ead565 timing, partial   +0.113 / 0      +0.051   0        0   n/a     n/a  r27_signoff
+   26  6a59cdc timing, partial   +0.193 / 0      +0.044   0        0   93,801  n/a  r27_signoff
+   27  bb1be66 sign-off, FAIL    +0.193 / 0      +0.044   0        0   93,801  1.91 r27_signoff
    === ======= ================= =============== ======== ======== === ======= ==== ===================
 
 Run 02 covers the column unit, accumulators and packer alone; the other runs
@@ -131,3 +134,16 @@ command's synthesis and cell-area figures. Run 24 is the routed ECO of
 ``make capture-eco`` on run 23's database with ``signoff run --only
 clocks,slack,electrical``, which passed, clock slew 57.18 ps; nothing else
 was run on its layout.
+
+Run 25 is the flow at 2ead565 with the clock tree script of 8fad66a, which
+splits each link's capture clock branch, and ``signoff run --only
+clocks,slack,electrical`` on its final DEF. Run 26 is the flow at 6a59cdc,
+the RTL that mends the time-out at the end of a frame, with ``--only
+crossings,structure,clocks,slack,electrical``; its final DEF equals run
+27's (MD5 3697c24c). Both passed every item but the pending row of the
+clock slew, which no longer matched. Their setup and hold are the sign-off
+command's worst slacks. Run 27 is ``make signoff SIGNOFF_ARGS=--record`` at
+bb1be66. It passed 28 checks and failed the mutant item, 25 of 30, whose
+row that commit had dropped from the pending list by mistake. Its cells
+and area are the sign-off command's synthesis and cell-area figures.
+
