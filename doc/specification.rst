@@ -733,7 +733,10 @@ corner. With a branch like the rising-edge registers' they arrive about
 0.6 ns after the mean arrival of their clock's registers, at the port skew
 bound of 3% of the 20 ns period. Their clock inverter therefore drives them
 alone, sized up and placed beside them, and no buffer stands between
-(runs/r09_signoff.rst).
+(runs/r09_signoff.rst). The same inverter also feeds the branch of the
+link's other falling-edge registers, which can lie a millimetre off. A
+buffer beside the inverter takes that branch, so that its wire does not
+load the capture registers' net (runs/r27_signoff.rst).
 
 7.3 Idle power
 --------------
@@ -1170,16 +1173,24 @@ their synchronisers. The same commit sets the front-end controls' output
 delay on ``core_clk`` (section 2.1). The testbench has a case for each of
 the first three faults.
 
-Release 1.2 is not signed off. Run 23, the sign-off command with
-``--record`` on the layout of that RTL, failed on the clock slew of link
-1's falling-edge capture registers, 150.56 ps against 150 ps at the
-typical corner, and its mutant draw catches 25 of 30 against 26. A routed
-ECO that gives the capture registers a clock net of their own mends the
-slew (57.18 ps, run 24), and has not yet had a whole sign-off run. The
-survivor that decides the draw, an inverted clock at one hit queue word's
-gate, changes no port in a zero-delay run and is seen only at the gate's
-output (section 7.5), which the testbench may not watch, so a project
-check watches it instead (the Yaffle-ROC test plan, sections 1.7 and 3).
+The RTL of release 1.2 is frozen again at commit 6a59cdc, for the reason
+that tests at the ports found a time-out that met the end of a frame losing
+the frame behind it (section 5.4). The discard request now names the
+timed-out frame by the reader's frame count, and the testbench has a case
+that fails on 82c5175. The clock tree script gives each link's capture
+registers a clock net of their own (section 7.2), for the reason that run
+23 found 150.56 ps of clock slew at link 1's capture registers, against
+150 ps at the typical corner.
+
+Release 1.2 is not signed off. Run 27, the sign-off command with
+``--record`` on the layout of that RTL, passed every check but the mutant
+item, and its draw catches 25 of 30 against 26. The run ended ``SIGNOFF
+FAIL`` rather than open, because the pending list had been removed from
+the tree by mistake in the commit it ran on. The survivor that decides the
+draw, an inverted clock at one hit queue word's gate, changes no port in a
+zero-delay run and is seen only at the gate's output (section 7.5), which
+the testbench may not watch, so a project check watches it instead (the
+Yaffle-ROC test plan, sections 1.7 and 3).
 
 The built design also departs from the plan in a second place that stays open:
 a merged-away accumulator is free for new runs one column later than a cluster
