@@ -1186,7 +1186,8 @@ Release 1.2 is not signed off. Run 27, the sign-off command with
 ``--record`` on the layout of that RTL, passed every check but the mutant
 item, and its draw catches 25 of 30 against 26. The run ended ``SIGNOFF
 FAIL`` rather than open, because the pending list had been removed from
-the tree by mistake in the commit it ran on. The survivor that decides the
+the tree by mistake in the commit it ran on. Run 28, the sign-off command
+on the same build with the list restored, ended ``SIGNOFF OPEN``. The survivor that decides the
 draw, an inverted clock at one hit queue word's gate, changes no port in a
 zero-delay run and is seen only at the gate's output (section 7.5), which
 the testbench may not watch, so a project check watches it instead (the

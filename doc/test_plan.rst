@@ -899,10 +899,14 @@ time-out. The ``timeouts`` run then gained a withdrawal on a silent lane
 whose clock stays stopped, the only case in which the request stands to
 the end of the drain, and margins of 5 and 15 ns before the time-out, at
 which the frame's last word is not yet in the reader's copy of the write
-pointer. With each mutant applied by hand to a copy of the RTL the run
-fails at seeds 1 and 2 (105 on the second frame after the withdrawal,
-header a0150000, the frame skipped, and 101 on the frames at 5 to 45 ns,
-closed by the time-out), and it passes on the RTL at seeds 1 to 3.
+pointer. With each mutant applied by hand to a copy of the RTL, in every lane,
+the run fails at seeds 1 and 2 (105 on the second frame after the
+withdrawal, header a0150000, the frame skipped, and 101 on the frames at 5
+to 45 ns, closed by the time-out), and it passes on the RTL at seeds 1 to
+3. In sign-off's draw of run 28, on that testbench, both still survive: its
+``timeouts`` run of mutant 101 passed with every frame whole. The likely
+cause, not checked, is that the draw changes one lane's copy of the
+generate block while every time-out round is on lane 0.
 
 Sign-off also checks equivalence, crossings, timing in the three modes at the
 slow and fast corners, the layout, the power grid, IR drop, DRC and LVS. Those

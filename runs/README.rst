@@ -39,6 +39,7 @@ area in mm2; DRC counts the router's markers.
    25  2ead565 timing, partial   +0.113 / 0      +0.051   0        0   n/a     n/a  r27_signoff
    26  6a59cdc timing, partial   +0.193 / 0      +0.044   0        0   93,801  n/a  r27_signoff
    27  bb1be66 sign-off, FAIL    +0.193 / 0      +0.044   0        0   93,801  1.91 r27_signoff
+   28  0ec3f48 sign-off, OPEN    +0.193 / 0      +0.044   0        0   93,801  1.91 r27_signoff
    === ======= ================= =============== ======== ======== === ======= ==== ===================
 
 Run 02 covers the column unit, accumulators and packer alone; the other runs
@@ -146,4 +147,10 @@ command's worst slacks. Run 27 is ``make signoff SIGNOFF_ARGS=--record`` at
 bb1be66. It passed 28 checks and failed the mutant item, 25 of 30, whose
 row that commit had dropped from the pending list by mistake. Its cells
 and area are the sign-off command's synthesis and cell-area figures.
+
+Run 28 is ``signoff run`` at 0ec3f48 on run 27's build, whose layout that
+commit leaves as it was (it changes the testbench, the pending list and
+documents only), followed by ``make check-final check-own``. It ended
+``SIGNOFF OPEN`` with the mutant item open under its row, and every project
+check passed.
 

@@ -75,10 +75,22 @@ The draw of ``signoff run --only lock,design,bench,coverage,mutants`` at
 959b135, which had the row, gave the same 25 of 30 and showed the item as
 open.
 
-Run 28 is ``signoff run --only lock,design,bench,coverage,mutants`` at
-4c55b78, whose ``timeouts`` run catches control survivors 101 and 105 of
-run 27 by hand (Yaffle-ROC test plan, section 3). Its result is in the
-runs table.
+Run 28 is the sign-off command, without ``--record``, at 0ec3f48 on run
+27's build, since that commit changes only the testbench, the pending list
+and documents, followed by the project's checks. Its ``timeouts`` run
+catches control survivors 101 and 105 of run 27 when they are applied by
+hand in every lane, but sign-off's draw still has both surviving
+(Yaffle-ROC test plan, section 3). Its verdict::
+
+   OPEN  mutants      1 of 2 items passed, 5586 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+           [open: 25 of 30 on the RTL of release 1.2 (6a59cdc) against 26 (run 27), ...]
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF OPEN yaffle_roc (not signed off): 29 passed; open: mutants;
+     not applicable: frozen, rebuilt, levels, faults
+
+It took 1 h 41 min, beside the project's checks.
+
 
 3 Result
 ========
@@ -118,6 +130,7 @@ of 27), slack (63 of 63), clocks (51 of 51), crossings (16 of 16), bench
    mutants, all and control           25 of 30, 18 of 20 25 of 30, 17 of 20
    ================================== ================== ==================
 
-The record (runs/signoff.csv) is run 27's. No simulation with delays was
+The record (runs/signoff.csv) is run 27's, and run 28 compared its figures
+with it. No simulation with delays was
 run on the new crossings, and the kit's extra DRC rules were not run, as
 before.
