@@ -36,34 +36,37 @@ def box_cell(name, boxes):
 
 # Fill shapes land flat in the top cell, so the GDS keeps the database's
 # cells and no fill cell stands beside them
-def lay(region, cell, pitch_x, pitch_y):
+def lay(region, cell, width, height, pitch_x, pitch_y):
     if region.is_empty():
-        return 0
+        return pya.Region(), 0
     holder = layout.create_cell(cell.name + "_TILES")
-    pitch = pya.Box(0, 0, um(pitch_x), um(pitch_y))
-    holder.fill_region(region, cell.cell_index(), pitch, None, None, pya.Vector(), None)
+    footprint = pya.Box(0, 0, um(width), um(height))
+    holder.fill_region(region, cell.cell_index(), footprint, pya.Vector(um(pitch_x), 0),
+                       pya.Vector(0, um(pitch_y)), None, None, pya.Vector(), None)
 
     # The fitted origins are free, so each tile moves onto the 5 nm
     # manufacturing grid; the margins below leave room for that step
     grid = um(0.005)
+    placed = pya.Region()
+    count = 0
     for instance in holder.each_inst():
         disp = instance.trans.disp
         snapped = pya.Vector(int(round(disp.x / grid)) * grid, int(round(disp.y / grid)) * grid)
         if snapped != disp:
             instance.trans = pya.Trans(instance.trans.rot, instance.trans.is_mirror(), snapped)
+        placed.insert(instance.bbox())
+        count += instance.cell_inst.size()
 
-    count = 0
     for index in layout.layer_indexes():
         flat = pya.Region(holder.begin_shapes_rec(index))
         if not flat.is_empty():
             top.shapes(index).insert(flat)
-            count += flat.count()
     holder.prune_cell()
-    return count
+    return placed, count
 
 
 def report(name, count):
-    print("fill %-10s %9d shapes  %5.0f s" % (name, count, time.time() - started), flush=True)
+    print("fill %-10s %9d tiles  %5.0f s" % (name, count, time.time() - started), flush=True)
 
 
 # ----------------------------------------------------------------------------
@@ -109,36 +112,45 @@ front = inside - cells.sized(um(1.21)) - passivation.sized(um(2.0))
 # taller strip costs Activ less than a tenth of its density
 tile = box_cell("FILL_ACTIV", [((1, 22), (0.0, 0.0, 3.4, 3.4)),
                                ((5, 22), (0.0, 4.5, 3.4, 6.3))])
-report("Activ", lay(front, tile, 4.6, 7.4))
+report("Activ", lay(front, tile, 4.6, 7.4, 4.6, 7.4)[1])
 
 # ----------------------------------------------------------------------------
 # Metal1 to Metal5
 # ----------------------------------------------------------------------------
 
-# Large squares first, then smaller ones in what is left between the wires.
-# Metal over 10 um wide, as in the ring's filler cells, keeps 0.71 um, over
-# the 0.6 um that the rules ask of it, and other metal keeps 0.44 um, over
-# the 0.42 um of filler to drawn metal. The arrays are packed close, down
-# to 0.3 um squares, because in the dense logic of the column stage drawn
-# Metal2 and Metal3 cover only 10 to 17% of an 800 um window and fill must
-# bring each window to 25%.
-metals = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
-squares = [("L", 3.0, 3.5, 0.46), ("M", 1.0, 1.35, 0.46), ("S", 0.5, 0.81, 0.31), ("T", 0.4, 0.66, 0.26),
-           ("U", 0.3, 0.53, 0.23)]
-for name, layer in metals:
+# Tiles follow the kit's filler rules for Metal1 to Metal5: 1.0 to 5.0 um
+# on a side and 0.42 um apart. They keep 0.44 um from drawn metal and
+# 0.71 um from metal over 10 um wide (0.42 and 0.6 in the rules), and 0.45
+# um from each other, so that the 5 nm snap breaks none of these.
+# Squares go first, then strips along the layer's routing direction, which
+# fit between its wires, then strips across it and small squares. In the
+# column stage's dense logic drawn Metal2 and Metal3 cover only 10 to 17%
+# of an 800 um window, and fill must bring each window to 25%.
+metals = [("Metal1", 8, "x"), ("Metal2", 10, "y"), ("Metal3", 30, "x"), ("Metal4", 50, "y"),
+          ("Metal5", 67, "x")]
+space = 0.45
+for name, layer, direction in metals:
     keep_out = pads + passivation.sized(um(3.0))
     if layer != 67:
         keep_out += macros
     drawn = shapes(layer, 0) + shapes(layer, 2)
     wide = drawn.sized(-um(5.0)).sized(um(5.0))
     free = inside - keep_out - drawn.sized(um(0.44)) - wide.sized(um(0.71))
+    along = (5.0, 1.0) if direction == "x" else (1.0, 5.0)
+    across = (along[1], along[0])
+    tiles = [("L", (3.0, 3.0)), ("A", along), ("C", across), ("M", (1.0, 1.0))]
+    filled = pya.Region()
     count = 0
-    for size_name, side, pitch, margin in squares:
-        cell = box_cell("FILL_%s_%s" % (name.upper(), size_name), [((layer, 22), (0.0, 0.0, side, side))])
-        if count:
-            free = free - shapes(layer, 22, deep=False).sized(um(margin))
-        opening = um(side / 2 - 0.01)
-        count += lay(free.sized(-opening).sized(opening), cell, pitch, pitch)
+    for size_name, (width, height) in tiles:
+        cell = box_cell("FILL_%s_%s" % (name.upper(), size_name), [((layer, 22), (0.0, 0.0, width, height))])
+        if not filled.is_empty():
+            free = free - filled.sized(um(space))
+        opening_x = um(width / 2 - 0.01)
+        opening_y = um(height / 2 - 0.01)
+        fitting = free.sized(-opening_x, -opening_y).sized(opening_x, opening_y)
+        placed, placed_count = lay(fitting, cell, width, height, width + space, height + space)
+        filled += placed
+        count += placed_count
     report(name, count)
 
 # ----------------------------------------------------------------------------
@@ -151,10 +163,10 @@ for name, layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
     # seal ring's 45 degree corners too
     drawn = (shapes(layer, 0) + shapes(layer, 2)).sized(um(3.2))
     free = inside - pads - passivation.sized(um(5.0)) - drawn
-    report(name, lay(free, cell, 8.0, 8.0))
+    report(name, lay(free, cell, 8.0, 8.0, 8.0, 8.0)[1])
 
 # Fill cells are flattened into the top cell and removed
-for name in ["FILL_ACTIV"] + ["FILL_%s_%s" % (n.upper(), s[0]) for n, _ in metals for s in squares] + \
+for name in ["FILL_ACTIV"] + ["FILL_%s_%s" % (n.upper(), t) for n, _, _ in metals for t in "LACM"] + \
             ["FILL_TOPMETAL1", "FILL_TOPMETAL2"]:
     cell = layout.cell(name)
     if cell is not None:
