@@ -192,8 +192,8 @@ mode     = "func"
 # Decks
 # ----------------------------------------------------------------------------
 
-# The main rules and the density rules after fill, as at a release of a die
-# of this size; the extra rules run over an hour on a 3.3 mm die
+# The main rules, the extra rules and the density rules after fill. The
+# extra rules hold the width and spacing rules of the fill shapes.
 [decks]
 density     = true
-extra_rules = false
+extra_rules = true
