@@ -36,7 +36,7 @@ def box_cell(name, boxes):
 
 # Fill shapes land flat in the top cell, so the GDS keeps the database's
 # cells and no fill cell stands beside them
-def lay(region, cell, width, height, pitch_x, pitch_y):
+def lay(region, cell, width, height, pitch_x, pitch_y, space=None):
     if region.is_empty():
         return pya.Region(), 0
     holder = layout.create_cell(cell.name + "_TILES")
@@ -47,20 +47,29 @@ def lay(region, cell, width, height, pitch_x, pitch_y):
     # The fitted origins are free, so each tile moves onto the 5 nm
     # manufacturing grid; the margins below leave room for that step
     grid = um(0.005)
-    placed = pya.Region()
-    count = 0
     for instance in holder.each_inst():
         disp = instance.trans.disp
         snapped = pya.Vector(int(round(disp.x / grid)) * grid, int(round(disp.y / grid)) * grid)
         if snapped != disp:
             instance.trans = pya.Trans(instance.trans.rot, instance.trans.is_mirror(), snapped)
-        placed.insert(instance.bbox())
-        count += instance.cell_inst.size()
 
+    # Each polygon of the region gets its own raster, so tiles of two
+    # polygons that lie close together can come closer than the space; both
+    # tiles of such a pair are left out
+    placed = pya.Region()
+    count = 0
     for index in layout.layer_indexes():
-        flat = pya.Region(holder.begin_shapes_rec(index))
-        if not flat.is_empty():
-            top.shapes(index).insert(flat)
+        tiles = pya.Region()
+        tiles.insert(pya.Region(holder.begin_shapes_rec(index)))
+        if tiles.is_empty():
+            continue
+        tiles.merged_semantics = False
+        if space is not None:
+            crowded = tiles.isolated_check(um(space)).polygons(1)
+            tiles = tiles.not_interacting(crowded)
+        top.shapes(index).insert(tiles)
+        placed += tiles
+        count = max(count, tiles.count())
     holder.prune_cell()
     return placed, count
 
@@ -148,7 +157,7 @@ for name, layer, direction in metals:
         opening_x = um(width / 2 - 0.01)
         opening_y = um(height / 2 - 0.01)
         fitting = free.sized(-opening_x, -opening_y).sized(opening_x, opening_y)
-        placed, placed_count = lay(fitting, cell, width, height, width + space, height + space)
+        placed, placed_count = lay(fitting, cell, width, height, width + space, height + space, space)
         filled += placed
         count += placed_count
     report(name, count)
