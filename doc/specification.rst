@@ -970,7 +970,9 @@ use Metal1 to Metal5 only.
 Static IR drop must stay within 3% on each rail, which is 36 mV at the typical
 corner's 1.20 V. The die is one flat level with no hardened block inside it,
 so the whole budget belongs to this level and no share is held back for a
-lower one. The die gets a seal ring and fill.
+lower one. The die gets a seal ring and fill. Metal fill on Metal1 to
+Metal5 is laid in tiles of 1 to 5 um, 0.45 um apart and 0.44 um from drawn
+metal, which keeps the kit's filler rules of 1 um width and 0.42 um space.
 
 10 Test
 =======
@@ -1192,6 +1194,12 @@ draw, an inverted clock at one hit queue word's gate, changes no port in a
 zero-delay run and is seen only at the gate's output (section 7.5), which
 the testbench may not watch, so a project check watches it instead (the
 Yaffle-ROC test plan, sections 1.7 and 3).
+
+The fill script changed after run 28, for the reason that the kit's extra
+DRC rules, which sign-off had left out, found metal fill tiles under the
+1 um width and 0.42 um space of the kit's filler rules. Sign-off now runs
+the extra rules (section 9). Run 30 passed DRC, with the extra rules, and
+LVS on the new fill (the record of runs 29 and 30).
 
 The built design also departs from the plan in a second place that stays open:
 a merged-away accumulator is free for new runs one column later than a cluster

@@ -40,6 +40,8 @@ area in mm2; DRC counts the router's markers.
    26  6a59cdc timing, partial   +0.193 / 0      +0.044   0        0   93,801  n/a  r27_signoff
    27  bb1be66 sign-off, FAIL    +0.193 / 0      +0.044   0        0   93,801  1.91 r27_signoff
    28  0ec3f48 sign-off, OPEN    +0.193 / 0      +0.044   0        0   93,801  1.91 r27_signoff
+   29  cfe8eb6 sign-off, stopped +0.193 / 0      +0.044   0        0   93,801  n/a  r29_fill
+   30  c96d534 drc, lvs, partial +0.193 / 0      +0.044   0        0   93,801  1.91 r29_fill
    === ======= ================= =============== ======== ======== === ======= ==== ===================
 
 Run 02 covers the column unit, accumulators and packer alone; the other runs
@@ -154,3 +156,10 @@ documents only), followed by ``make check-final check-own``. It ended
 ``SIGNOFF OPEN`` with the mutant item open under its row, and every project
 check passed.
 
+Run 29 is ``make signoff`` at cfe8eb6, the first run of the kit's extra DRC
+rules. Its fill broke the fill space rule on Metal2 to Metal5 in 278
+places, which c96d534 mends. It was stopped during sign-off, after its lvs
+check had passed, when the machine ran short of memory with run 30 beside
+it. Run 30 is ``signoff run --only drc,lvs`` at c96d534. Both built a final DEF equal to run 27's (MD5 3697c24c),
+so their setup, hold, cells and area are run 27's. Run 30 passed both
+checks, DRC with the extra rules.
