@@ -282,7 +282,7 @@ corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
      - ``yaffle_roc.gds``
      - final layout with the cells' layouts, the kit's seal ring and the
        density fill, as sign-off checked it for DRC, with the kit's extra
-       rules, and LVS in run 30
+       rules, and LVS in run 31
    * - abstract
      - ``yaffle_roc.lef``
      - outline, signal pins on Metal5 over the bond pads, and every occupied

@@ -1184,22 +1184,15 @@ registers a clock net of their own (section 7.2), for the reason that run
 23 found 150.56 ps of clock slew at link 1's capture registers, against
 150 ps at the typical corner.
 
-Release 1.2 is not signed off. Run 27, the sign-off command with
-``--record`` on the layout of that RTL, passed every check but the mutant
-item, and its draw catches 25 of 30 against 26. The run ended ``SIGNOFF
-FAIL`` rather than open, because the pending list had been removed from
-the tree by mistake in the commit it ran on. Run 28, the sign-off command
-on the same build with the list restored, ended ``SIGNOFF OPEN``. The survivor that decides the
-draw, an inverted clock at one hit queue word's gate, changes no port in a
-zero-delay run and is seen only at the gate's output (section 7.5), which
-the testbench may not watch, so a project check watches it instead (the
-Yaffle-ROC test plan, sections 1.7 and 3).
-
-The fill script changed after run 28, for the reason that the kit's extra
-DRC rules, which sign-off had left out, found metal fill tiles under the
-1 um width and 0.42 um space of the kit's filler rules. Sign-off now runs
-the extra rules (section 9). Run 30 passed DRC, with the extra rules, and
-LVS on the new fill (the record of runs 29 and 30).
+Release 1.2 is not signed off. Run 31, the whole sign-off from a clean
+checkout of 0c05998, ended ``SIGNOFF OPEN``, with every check passed but
+the mutant item, whose draw catches 25 of 30 against 26. Its DRC check ran
+the kit's main, extra and density rules, which the metal fill of section 9
+keeps, and LVS passed (the record of runs 29 to 31). The survivor that
+decides the draw, an inverted clock at one hit queue word's gate, changes
+no port in a zero-delay run and is seen only at the gate's output (section
+7.5), which the testbench may not watch, so a project check watches it
+instead (the Yaffle-ROC test plan, sections 1.7 and 3).
 
 The built design also departs from the plan in a second place that stays open:
 a merged-away accumulator is free for new runs one column later than a cluster

@@ -42,6 +42,7 @@ area in mm2; DRC counts the router's markers.
    28  0ec3f48 sign-off, OPEN    +0.193 / 0      +0.044   0        0   93,801  1.91 r27_signoff
    29  cfe8eb6 sign-off, stopped +0.193 / 0      +0.044   0        0   93,801  n/a  r29_fill
    30  c96d534 drc, lvs, partial +0.193 / 0      +0.044   0        0   93,801  1.91 r29_fill
+   31  0c05998 sign-off, OPEN    +0.193 / 0      +0.044   0        0   93,801  1.91 r29_fill
    === ======= ================= =============== ======== ======== === ======= ==== ===================
 
 Run 02 covers the column unit, accumulators and packer alone; the other runs
@@ -157,9 +158,13 @@ documents only), followed by ``make check-final check-own``. It ended
 check passed.
 
 Run 29 is ``make signoff`` at cfe8eb6, the first run of the kit's extra DRC
-rules. Its fill broke the fill space rule on Metal2 to Metal5 in 278
-places, which c96d534 mends. It was stopped during sign-off, after its lvs
-check had passed, when the machine ran short of memory with run 30 beside
-it. Run 30 is ``signoff run --only drc,lvs`` at c96d534. Both built a final DEF equal to run 27's (MD5 3697c24c),
-so their setup, hold, cells and area are run 27's. Run 30 passed both
-checks, DRC with the extra rules.
+rules. Its fill broke the fill space rule on Metal2 to Metal5 in 278 places,
+which c96d534 mends. It was stopped during sign-off, after its lvs check had
+passed, when the machine ran short of memory with run 30 beside it. Run 30
+is ``signoff run --only drc,lvs`` at c96d534. Both built a final DEF equal
+to run 27's (MD5 3697c24c), so their setup, hold, cells and area are run
+27's. Run 30 passed both checks, DRC with the extra rules. Run 31 is ``make
+signoff SIGNOFF_ARGS=--record`` from a clean checkout of 0c05998. It built
+the same final DEF and ended ``SIGNOFF OPEN`` with only the mutant item
+open, DRC passed with the main, extra and density rules, and every project
+check passed; its setup and hold are the sign-off command's worst slacks.

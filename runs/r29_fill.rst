@@ -1,5 +1,5 @@
 =================================================
-Runs 29 and 30: metal fill under the extra rules
+Runs 29 to 31: metal fill under the extra rules
 =================================================
 
 Run 29 is ``make signoff`` from a fresh clone of commit cfe8eb6, the first
@@ -8,7 +8,10 @@ threads for the flow and eight sign-off jobs. It was stopped during
 sign-off. Run 30 is ``signoff run --only drc,lvs`` at c96d534 on a build
 whose final DEF equals run 27's (MD5 3697c24c). Only the GDS differs from
 run 27's layout, because only the fill script changed, so the checks that
-read the GDS are the ones run again.
+read the GDS are the ones run again. Run 31 is ``make signoff
+SIGNOFF_ARGS=--record`` from a fresh clone of 0c05998, whose layout inputs
+are those of c96d534, at four threads for the flow and eight sign-off jobs,
+with nothing else running on the machine.
 
 1 Fault
 =======
@@ -131,6 +134,37 @@ pad meets its I/O cell, whose metal leaves the pad over less than the
 recommended 7 um. Moving the bond pads out would need a metal bridge to
 each cell and was not tried.
 
-The kit's antenna deck was not run. The rest of sign-off was not run on
-the layout of c96d534, whose final DEF and netlist equal run 27's; run 28
-holds their results.
+The kit's antenna deck was not run; the sign-off command's own antenna
+check passed in run 31.
+
+5 Whole sign-off
+================
+
+Run 31 rebuilt the layout from a clean checkout and ran the sign-off
+command and the project's checks. It took 3 h 16 min, of which the flow
+and GDS took 17 min. The final DEF equals run 27's (MD5 3697c24c), and the
+record it wrote to runs/signoff.csv equals run 27's line for line. The
+command's summary ends::
+
+   PASS  lvs          27 of 27 items passed, 5910 s
+   PASS  slack        63 of 63 items passed, 7076 s
+   PASS  power        8 of 8 items passed, 9237 s
+   PASS  drc          3 of 3 items passed, 9299 s
+           note: not counted: 1139 markers inside black boxes, where a bond
+           pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4,
+           Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   OPEN  mutants      1 of 2 items passed, 9475 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+   PASS  ir           2 of 2 items passed, 9481 s
+   SIGNOFF OPEN yaffle_roc (not signed off): 28 passed; open: mutants;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+Every DRC part gave no marker but the main rules' back-end part, which
+holds the 1,139 ``Pad.fR`` markers of section 4. The project's checks
+(``make check-final check-own``) passed with run 27's figures: core clock
+insertion 2.741 to 3.404 ns at the slow corner, idle power 5.81% of the
+drain figure (2.562 against 44.094 mW), and four scan chains of 3,799
+flops, each shifted without a mismatch.
+
+The mutant item is the only one open, at 25 of 30 with the survivors 11,
+12, 14, 18 and 22, as in run 27 (tb/pending).
